@@ -1,0 +1,433 @@
+.. ============================================================================
+.. specification.rst  Nisida-PIMC block specification
+.. ============================================================================
+
+==================================
+Nisida-PIMC block specification
+==================================
+
+1. Design
+=========
+
+Nisida-PIMC cancels the passive intermodulation that two downlink carriers
+leave in the uplink band of one antenna path. It is one flat ASAP7 block,
+``pimc``, closed at 800 MHz at the SS corner, and the SoC instantiates four
+copies.
+
+Every received sample is corrected by subtracting a weighted sum of twelve
+complex basis terms formed from the two transmit streams. The weights are
+learned in the background by QR-decomposition RLS on captured blocks of 64
+samples. The real-time path never waits for the adaptation, and the
+adaptation never stalls the real-time path.
+
+The units are given in the following table. ``ROT_CELLS`` is the number of
+rotation cells and is 2.
+
+========================  ======================  ==============================================
+Unit                      Module                  Function
+========================  ======================  ==============================================
+Input stage               ``pimc_input``          port registers, transmit histories, alignment,
+                                                  slot timing, overrun and idle detection
+Product array             ``pimc_product``        13 multipliers in three ranks, basis history
+Estimate filter           ``pimc_filter``         complex multiply-accumulate, weights, subtract
+Capture unit              ``pimc_capture``        ping-pong buffers and their control
+Rotation array            ``pimc_rotation_array`` sequencer, shared unit and rotation cells
+Rotation cell             ``pimc_rotation_cell``  six 24 x 20 multipliers, factor bank, hand-off
+Reciprocal square root    ``pimc_rsqrt``          shared, pipelined
+Adaptation sequencer      ``pimc_sequencer``      modulo schedule, block events, back-substitution
+Register port             ``pimc_regport``        four-phase handshake on ``reg_clk``
+Configuration             ``pimc_config``         registers and status on ``clk``
+========================  ======================  ==============================================
+
+2. Notation and number formats
+==============================
+
+All quantities are two's complement integers. A format Qm.n has m integer
+bits including the sign and n fractional bits. The following operators are
+used in every formula of this specification.
+
+=================  ==========================================================
+Operator           Meaning
+=================  ==========================================================
+rnd(v, n)          floor((v + 2^(n-1)) / 2^n) for n >= 1, rounding half up
+sat_w(v)           v limited to the range -2^(w-1) to 2^(w-1) - 1
+v >> n             floor(v / 2^n) of a non-negative v
+=================  ==========================================================
+
+Every narrowing is sat_w(rnd(v, n)) and is applied to the exact sum of the
+products that the formula lists. No intermediate sum is rounded.
+
+The formats of the design are given in the following table.
+
+========================  ========  ======  ================================
+Quantity                  Format    Bits    Range
+========================  ========  ======  ================================
+Sample (I or Q)           Q1.15     16      -1 to 1
+Basis term                Q1.17     18      -1 to 1
+Weight                    Q4.16     20      -8 to 8
+Factor element, rotated   Q2.22     24      -2 to 2
+input
+Rotation parameter        Q2.18     20      -2 to 2
+Reciprocal q = 1/r_ii     Q9.11     20      0 to 256
+Back-substitution sum     Q4.20     24      -8 to 8
+INIT (delta)              Q2.22     23      unsigned, 0 to 2
+========================  ========  ======  ================================
+
+The forgetting factor is lambda = 1 - 2^-8. Its square root is the constant
+SQRTL = 261631 in Q2.18 (0.998044 rounded to the nearest).
+
+3. Real-time path
+=================
+
+3.1 Sample numbering and alignment
+----------------------------------
+
+A stream transfers a sample in each cycle in which its valid is high.
+Received samples must be at least 12 cycles apart. A received valid that
+arrives less than 12 cycles after the last accepted one is an overrun
+(section 3.6). Every other received valid is accepted and starts a slot of
+12 cycles.
+
+A transmit sample arrives between 9 cycles before and 1 cycle after the
+received sample that carries the same number. This arrival window is 11
+cycles long, shorter than the 12-cycle minimum spacing, so that a start
+point can be placed between two windows.
+
+While CONTROL.CANCEL_EN is 0 no stream is numbered. When CANCEL_EN is seen
+at 1, the input stage waits for the next accepted received valid. The start
+point is 2 cycles after that valid. The first valid of each stream after the
+start point is numbered 0, and each later valid of the stream adds one.
+Because the start point lies after the window of the arming sample and
+before the window of the next one, the three counts start on samples of the
+same number, whatever the phase of the enable. The arming sample itself has
+no number and its terms are zero.
+
+Received sample n is paired with transmit sample n - D of each carrier,
+where D is DELAY.D (0 to 15). Each carrier's history holds its last 32
+samples, indexed by number modulo 32. The pair is looked up in slot cycle 3
+(section 3.4), when the transmit sample that arrives one cycle late is
+already written. Let T be the number of samples that a carrier has delivered
+by then. The following rules decide what the sample's newest terms are.
+
+* If n - D is negative, the terms are zero and no error is raised.
+* If n - D >= T (the transmit sample is late) or n - D < T - 32 (it was
+  overwritten), the pair is not in the history. STATUS.ALIGN_ERR is set and
+  the terms are zero.
+* Otherwise the product array computes the terms from the two samples.
+
+Every received valid is counted, the dropped ones included, so one overrun
+never shifts the pairing.
+
+3.2 Product array
+-----------------
+
+Let x1 = a + jb and x2 = c + jd be the paired transmit samples (Q1.15). The
+product array computes the following quantities in three ranks, with one
+multiplier for each product.
+
+=======  ===============  ==========================================================
+Rank     Quantity         Formula
+=======  ===============  ==========================================================
+1        s = x1^2         s.re = sat18(rnd(a*a - b*b, 13)), s.im = sat18(rnd(a*b, 12))
+1        p1 = abs(x1)^2   p1 = sat18(rnd(a*a + b*b, 13))
+1        p2 = abs(x2)^2   p2 = sat18(rnd(c*c + d*d, 13))
+2        t3 = s*conj(x2)  t3.re = sat18(rnd(s.re*c + s.im*d, 15)),
+                          t3.im = sat18(rnd(s.im*c - s.re*d, 15))
+3        t5a = 4*t3*p1    t5a.re = sat18(rnd(t3.re*p1, 15)), t5a.im likewise
+3        t5b = 4*t3*p2    t5b.re = sat18(rnd(t3.re*p2, 15)), t5b.im likewise
+=======  ===============  ==========================================================
+
+The fifth-order terms carry a gain of 4, which brings them nearer the
+third-order term at usual signal levels. If x1 or x2 is zero, every term is
+exactly zero.
+
+The basis history keeps the three terms of the last four numbered or arming
+samples. Tap 0 is the newest sample and tap 3 the oldest. Basis term j,
+with j = 3k + m, is term m of tap k, where m = 0 is t3, m = 1 is t5a and
+m = 2 is t5b.
+
+3.3 Estimate filter
+-------------------
+
+The estimate filter holds twelve active weights w_j (Q4.16, I and Q) and
+twelve shadow weights. For each slot it forms the exact sum
+
+* acc.re = sum over j of (w_j.re * phi_j.re - w_j.im * phi_j.im)
+* acc.im = sum over j of (w_j.re * phi_j.im + w_j.im * phi_j.re)
+
+and outputs
+
+* out.i = sat16(rnd(rx.i * 2^18 - acc.re, 18))
+* out.q = sat16(rnd(rx.q * 2^18 - acc.im, 18))
+
+A product has 33 fractional bits, as has rx * 2^18, so the sum is rounded
+once. When every term is zero the output equals the received sample, and
+while CANCEL_EN is 0 the output is the received sample. Both cases take the
+same latency as cancellation.
+
+3.4 Slot schedule
+-----------------
+
+Cycle 0 of a slot is the cycle in which ``rx_valid`` is high at the port.
+The filter multiplies one term by its weight in each of the slot cycles 3
+to 14, the oldest tap first, so that the newest tap is needed only in cycles
+12 to 14. The schedule is given in the following table.
+
+==========  ==================================================================
+Cycle       Event
+==========  ==================================================================
+0           received sample at the port
+1           received sample in the input register, slot tick
+2           a transmit sample that arrived one cycle late is in its register
+3           history lookup, alignment check, operands registered
+4 to 6      rank 1 (two multiplier stages, narrowing)
+7 to 9      rank 2, t3 ready in cycle 10
+10 to 12    rank 3, t5a and t5b ready in cycle 13
+3 to 14     twelve multiply-accumulate issues (taps 3, 2, 1, then t3, t5a, t5b
+            of tap 0 in cycles 12, 13 and 14)
+15 to 17    multiplier and accumulator drain
+18 to 19    subtract, round and saturate
+20 to 21    output registers, the second one near the east edge
+22          ``out_valid`` at the port
+==========  ==================================================================
+
+The latency from ``rx_valid`` to ``out_valid`` is 22 cycles, against the
+specification's limit of 24. The product array takes 9 cycles from its
+operand registers (cycle 4) to t5 (cycle 13). Cancelled samples leave at
+the spacing at which received samples were accepted.
+
+3.5 Idle
+--------
+
+The path is idle in a slot when the four taps are all zero. The estimate is
+then exactly zero and the output is the received sample. While the newest
+pair gives zero terms (a muted carrier, an alignment error or no pair), the
+product array is clock-gated and writes zeros into tap 0. While the whole
+history is zero, the filter datapath is clock-gated too. STATUS.IDLE shows
+the idle state of the last slot.
+
+3.6 Overrun
+-----------
+
+A received valid less than 12 cycles after the last accepted one is an
+overrun. It is dropped and produces no output sample, but it takes its
+number. STATUS.OVERRUNS counts it (saturating at 255). The basis history is
+cleared and the block being captured is discarded. No capture starts until
+four accepted samples have refilled the history.
+
+4. Adaptation
+=============
+
+4.1 Events
+----------
+
+The adaptation is timed in slots, so that every weight change falls on a
+known slot. A slot boundary is the slot tick of an accepted sample. At each
+slot boundary the following events are evaluated in this order.
+
+1. If a block is in rotation and this is its 734th slot after its start, its
+   weights become active for this slot onward, its buffer is released and
+   STATUS.ACTIVATIONS adds one.
+2. If no block is in rotation, ADAPT_EN is 1 and a buffer is full, the block
+   in the buffer that was filled first starts.
+3. The capture unit writes this slot's terms into the buffer being filled,
+   or starts a new buffer as section 4.2 gives.
+
+The rotation array finishes a block in at most 64 P + 600 cycles, which is
+8,792 cycles with P = 128. That is within 734 slots of 12 cycles (8,808
+cycles), so the weights are always written before they become active.
+
+4.2 Capture
+-----------
+
+The capture unit fills one buffer pair with 64 consecutive slots. For sample
+s of a block (0 to 63), tap k's three terms go to word 4s + k of the pair's
+256x128 and the received sample to word s of its 256x32. The word layouts are
+given in the following table.
+
+==========  =========  =======================================
+Memory      Bits       Content
+==========  =========  =======================================
+256x128     35:18      t3 I
+            17:0       t3 Q
+            71:54      t5a I
+            53:36      t5a Q
+            107:90     t5b I
+            89:72      t5b Q
+            127:108    zero
+256x32      31:16      received I
+            15:0       received Q
+==========  =========  =======================================
+
+A new buffer starts at a slot when all of the following hold.
+
+* CANCEL_EN and ADAPT_EN are 1.
+* No buffer is being filled, and the buffer after the one last filled is
+  empty (buffer 0 first after a reset).
+* At least four accepted samples have passed since the last clear of the
+  history (start point, overrun, DELAY write).
+* The twelve terms of the slot are not all zero.
+
+A block that has started continues through a mute with zero terms. It is
+discarded (the buffer becomes empty) by an overrun, a DELAY write, a
+cleared CANCEL_EN or ADAPT_EN, a restart or a core reset. An alignment error
+does not discard it. A full buffer waits for the rotation array, and is
+discarded by a cleared ADAPT_EN, a restart or a core reset.
+
+4.3 QR-decomposition RLS
+------------------------
+
+The rotation array keeps the upper triangular factor R (12 x 12 complex,
+real diagonal) and the column z (12 complex). For each captured sample it
+forms the input row x_0 to x_12 with x_j = phi_j * 2^5 for j < 12 and
+x_12 = y * 2^7, where y is the received sample, both then in Q2.22. Rows
+0 to 11 are then rotated in order. Row i uses x as the previous row left it.
+
+For row i the shared unit computes, from r = r_ii and x = x_i,
+
+* D = (r*r * 2^8 - r*r) + 2^8 * (x.re*x.re + x.im*x.im), which is
+  lambda*r^2 + abs(x)^2 exactly, with 52 fractional bits
+* q = D^-1/2 in Q9.11 and r' = D^1/2 in Q2.22, as section 4.4 gives
+
+and writes r' and q into the diagonal word. The parameters are then
+
+* u = sat20(rnd(r * q, 15)) and s = sat20(rnd(x * q, 15)), I and Q
+* c = sat20(rnd(u * SQRTL, 18)) and sl = sat20(rnd(s * SQRTL, 18))
+* cl = sat20(rnd(u * 2^8 - u, 8)), which is lambda * u
+
+all in Q2.18. For each j from i + 1 to 12 (z_i for j = 12), with r = r_ij
+and x = x_j before the step,
+
+* r'.re = sat24(rnd(cl*r.re + s.re*x.re + s.im*x.im, 18))
+* r'.im = sat24(rnd(cl*r.im + s.re*x.im - s.im*x.re, 18))
+* x'.re = sat24(rnd(c*x.re - sl.re*r.re + sl.im*r.im, 18))
+* x'.im = sat24(rnd(c*x.im - sl.re*r.im - sl.im*r.re, 18))
+
+and r' replaces r_ij while x' replaces x_j.
+
+The factor is initialized to r_ii = INIT, q_i = 0 and r_ij = z_i = 0 after
+a core reset and on a restart.
+
+4.4 Reciprocal square root
+--------------------------
+
+The unit computes q and r' from D with a table seed and one Newton step.
+
+1. If D is zero, q = 2^19 - 1 and r' = 0.
+2. Let L be the bit length of D. Let k = L - 32 if L is even and L - 31 if it
+   is odd. Then m = D >> k (or D * 2^-k for a negative k) lies in 2^30 to
+   2^32, and E = (k - 20) / 2.
+3. Y0 = T[m >> 25], where T[i] = floor(2^20 / sqrt((i + 0.5) / 128) + 0.5)
+   for i from 32 to 127 (Q2.20).
+4. m24 = m >> 8, S24 = (Y0 * Y0) >> 16, H = (m24 * S24) >> 24,
+   G = 3 * 2^24 - H and Y1 = (Y0 * G) >> 21 (Q2.24).
+5. RN = (m24 * Y1) >> 24.
+6. q = min(2^19 - 1, rnd(Y1, 13 + E)), or Y1 * 2^-(13 + E) when 13 + E is
+   not positive.
+7. r' = min(2^23 - 1, rnd(RN, 2 - E)), or RN * 2^(E - 2) when 2 - E is not
+   positive.
+
+The unit accepts one operand pair in each cycle and returns its result 14
+cycles later.
+
+4.5 Back-substitution and weights
+---------------------------------
+
+After the last sample of a block the weights are computed from row 11 down
+to row 0.
+
+* ACC = z_i * 2^16 - sum over j from i + 1 to 11 of r_ij * w_j, exact with
+  38 fractional bits
+* a = sat24(rnd(ACC, 18)) in Q4.20
+* w_i = sat20(rnd(q_i * a, 15)) in Q4.16
+
+The twelve weights are written to the filter's shadow registers and become
+active together at the block's activation slot.
+
+4.6 Schedule
+------------
+
+The sequencer runs a static modulo schedule with a period of P = 128 cycles
+for each captured sample. Row i belongs to cell i mod ``ROT_CELLS``. The
+schedule is computed and checked by the model's schedule generator, and is
+committed as a generated package with its generator.
+
+(The resource model, the diagonal loop budget and the restart transition
+are derived in this section once the schedule generator lands.)
+
+5. Registers
+============
+
+Registers are 32 bits wide at 8-bit word addresses. Unmapped reads return
+zero and unmapped writes are ignored. The register map is given in the
+following table.
+
+=======  ======================  ======  ===========  =============================================
+Address  Name                    Access  Reset        Content
+=======  ======================  ======  ===========  =============================================
+0x00     CONTROL                 RW      0x00000000   bit 0 CANCEL_EN, bit 1 ADAPT_EN, bit 2 RESTART
+                                                      (write 1 to restart, reads 0)
+0x01     DELAY                   RW      0x00000000   bits 3:0 D
+0x02     INIT                    RW      0x00010000   bits 22:0 delta (Q2.22)
+0x03     STATUS                  RW1C    0x00000000   bits 15:0 ACTIVATIONS, bits 23:16 OVERRUNS,
+                                                      bit 24 ALIGN_ERR, bit 25 BUSY, bit 26 IDLE
+0x04     BLOCK_CYCLES            RO      0x00000000   bits 15:0 cycles of the last block
+0x20     WEIGHT_I(0)             RO      0x00000000   weight 0 I, sign-extended
+0x21     WEIGHT_Q(0)             RO      0x00000000   weight 0 Q, sign-extended
+...      ...                     ...     ...          ...
+0x37     WEIGHT_Q(11)            RO      0x00000000   weight 11 Q, sign-extended
+=======  ======================  ======  ===========  =============================================
+
+Writing 1 to STATUS bit 24 clears ALIGN_ERR, and writing 1 to bit 16
+clears OVERRUNS. ACTIVATIONS counts weight activations and wraps. BUSY is 1
+while a block is in rotation. BLOCK_CYCLES holds the cycles from the start
+of the last block to its last weight write.
+
+6. Register port, clocks and resets
+===================================
+
+6.1 Handshake
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The host raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and
+holds them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while
+``reg_ack`` is high. The host then lowers ``reg_req`` and the block lowers
+``reg_ack``. A new request starts only after ``reg_ack`` is low.
+
+The front end registers the request on ``reg_clk``. The core synchronizes
+the request level, samples the held direction, address and data on its
+rising edge, performs the access in one cycle and raises its acknowledge
+level with the read data held. The front end synchronizes the acknowledge,
+samples the held read data and raises ``reg_ack``. A register write takes
+effect in the core before ``reg_ack`` rises.
+
+6.2 Resets
+----------
+
+Each reset pin is sampled by a two-flop synchronizer of its own domain,
+whose output drives synchronous resets. Assertion and release both take
+effect two or three cycles after the pin. Every clock gate's enable
+includes the synchronized reset of its domain.
+
+A core reset (``rst_n``) clears the datapath, the configuration, the
+weights, the buffers and the adaptation state, and starts the
+initialization of the factor banks when it ends. While the core is in
+reset, every input valid is ignored and ``out_valid`` is low. The core's
+acknowledge level and read-data hold follow the core reset only while the
+synchronized request is low. A transfer that the core acknowledged before
+the reset therefore completes with its data, and no new acknowledge is
+raised until the core has left reset. A request that arrives during a core
+reset waits and completes afterwards, with the reset values.
+
+A register port reset (``reg_rst_n``) clears only the front end, and
+``reg_ack`` is low while it lasts. The core sees the request fall and
+completes its side of any transfer in progress. The datapath, the
+configuration and the adaptation are not affected.
+
+Each reset must be held low for at least 100 ns. The register port reset
+needs three ``reg_clk`` cycles for its synchronizer and one to clear the
+front end (40 ns). The core reset needs three ``clk`` cycles for its
+synchronizer and one to clear every flop behind a clock gate (5 ns). The
+100 ns minimum covers both with a margin, so that the two resets can share
+one pulse width on the board.
