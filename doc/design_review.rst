@@ -1,0 +1,79 @@
+.. ============================================================================
+.. design_review.rst  Review findings against the plan
+.. ============================================================================
+
+=====================
+Design review record
+=====================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second set of cases was worked from the
+plan and the requirements later. Every finding that held is listed below
+with the fix that the specification now carries and the test or run that
+covers it. Severity is high where a wrong output or a lost transfer follows,
+and medium where a figure or a rule is at risk.
+
+2. Findings
+===========
+
+The findings of the first review are given in the following table.
+
+=====  ========  ==============================================  ===========================================  ==================================
+Id     Severity  Failing case                                    Fix                                          Covered by
+=====  ========  ==============================================  ===========================================  ==================================
+R1     high      The kit's SRAM models OR a write into the old   Own behavioural model of every macro, in     bench run full_load (each buffer
+                 word and drive X without a read, so the second  which a write replaces the word and the      filled twice, every output
+                 block read back from a buffer is corrupt.       mask is honoured. A read output is used      compared)
+                                                                 only in the cycle after a read.
+R2     high      Pairing by arrival time moved between D and     Samples are paired by number from 32-entry   bench run alignment (fractional
+                 D + 1 as the valids' phases drifted.            histories. A missing pair is an alignment    phases, D = 0 and D = 15)
+                                                                 error with zero terms.
+R3     medium    18-bit multiplier ports dropped two bits of     24 x 20 multipliers and 20-bit rotation      model test of back-substitution
+                 the 20-bit weights in back-substitution.        parameters.                                  against a double-precision solve;
+                                                                                                              weight read-back in full_load
+R4     medium    Weight changes followed cycle counts, so the    Every adaptation event falls on a slot       bench run full_load (spacing 12
+                 testbench could not predict them.               count. Activation is 734 slots after the     to 14, several activations)
+                                                                 block start.
+R5     high      A core reset in mid-transfer cleared the        The core's acknowledge and read-data hold    bench run core_reset (a reset in
+                 acknowledge, and the old request ran twice.     follow the core reset only while the         each cycle of a read and a write,
+                                                                 synchronized request is low.                 fast and slow host)
+R6     high      Synchronous resets never reached flops behind   Every clock gate's enable includes the       gate-level runs from random and
+                 clock gates.                                    synchronized reset of its domain.            all-ones starts; four-state run
+R7     high      The crossing constraints would not load in      set_max_delay -ignore_clock_latency with     CI flow checks and signoff --early
+                 OpenSTA, and the reset pins had no bound.       set_false_path -hold on the four crossings   in both modes
+                                                                 and both reset inputs.
+R8     medium    A register port reset alone had two outcomes    Only a core reset or a restart initializes   bench run port_reset
+                 for the factor banks.                           the banks.
+R9     medium    Writes in flight after a restart overwrote the  A restart stops issuing, cancels writes and  bench run restart; RTL assertion
+                 initialized factor.                             hand-off entries in flight and any pending   on cancelled bank writes
+                                                                 activation, then initializes.
+R10    high      The filter strip was overfilled at 113%.        The register port moves to the southwest     placement region density report
+                                                                 corner and the filter strip extends east.
+R11    medium    Idle power would reach 25 to 30% of full load.  Idle gating of the product array, basis      power of the three workloads
+                                                                 history, filter and capture, no capture      (bench runs full_load,
+                                                                 while the basis is zero, unit-level gates.   partial_load, idle)
+=====  ========  ==============================================  ===========================================  ==================================
+
+The cases of the second review are given in the following table.
+
+=====  ========  ==============================================  ===========================================  ==================================
+Id     Severity  Failing case                                    Fix                                          Covered by
+=====  ========  ==============================================  ===========================================  ==================================
+S1     high      Counting each stream from its own first valid   A transmit sample arrives between 9 cycles   bench run alignment (enable during
+                 after the enable paired transmit samples of     before and 1 cycle after its received        traffic)
+                 different numbers when the enable fell between  sample. All three counts start together at
+                 two arrivals.                                   a start point 2 cycles after a received
+                                                                 valid, outside every arrival window.
+S2     high      Idle gating stopped the capture unit while its  The capture control stays clocked while any  bench run mute
+                 buffers were in use, so releases were lost.     buffer is filling, full or in rotation. A
+                                                                 started block continues with zero terms.
+S3     high      With the transmit sample one cycle late, the    Issues run in slot cycles 3 to 14. The       bench run alignment (D = 0, late
+                 newest fifth-order term came one cycle after    product array takes 9 cycles, and t5 is      transmit)
+                 the filter used it.                             ready in cycle 13. Latency is 22 cycles.
+S4     medium    A dropped received sample left the numbering    Every received valid is numbered, the        bench run errors (overrun)
+                 and the tap history undefined.                  history is cleared, and no capture starts
+                                                                 until four accepted samples refill it.
+=====  ========  ==============================================  ===========================================  ==================================
