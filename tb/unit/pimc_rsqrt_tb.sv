@@ -1,0 +1,180 @@
+// ============================================================================
+// pimc_rsqrt_tb.sv  Unit testbench of the reciprocal square root
+// ============================================================================
+
+module pimc_rsqrt_tb;
+
+  localparam int LATENCY = 14;
+  localparam int DEPTH   = 65536;
+
+  localparam logic [79:0] IN_END  = '1;
+  localparam logic [43:0] OUT_END = '1;
+
+  // ==========================================================================
+  // Clock, stimulus and unit
+  // ==========================================================================
+
+  logic clk = 1'b0;
+
+  always #1 clk = ~clk;
+
+  logic        rst;
+  logic        in_valid;
+  logic [23:0] in_r;
+  logic [23:0] in_x_i;
+  logic [23:0] in_x_q;
+  logic        out_valid;
+  logic [19:0] out_q;
+  logic [23:0] out_r;
+
+  pimc_rsqrt u_rsqrt (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (1'b0),
+    .in_valid  (in_valid),
+    .in_r      (in_r),
+    .in_x_i    (in_x_i),
+    .in_x_q    (in_x_q),
+    .out_valid (out_valid),
+    .out_q     (out_q),
+    .out_r     (out_r)
+  );
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  logic [79:0] in_words  [DEPTH];
+  logic [43:0] out_words [DEPTH];
+  int          cases;
+
+  initial begin
+    string folder;
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases/rsqrt";
+    for (int n = 0; n < DEPTH; n++) begin
+      in_words[n]  = IN_END;
+      out_words[n] = OUT_END;
+    end
+    $readmemh({folder, "/in.hex"}, in_words);
+    $readmemh({folder, "/out.hex"}, out_words);
+    cases = 0;
+    while (cases < DEPTH && in_words[cases] != IN_END)
+      cases++;
+    if (cases == 0 || cases == DEPTH)
+      $fatal(1, "no vectors read from %s", folder);
+    if (out_words[cases] != OUT_END || out_words[cases - 1] == OUT_END)
+      $fatal(1, "in.hex and out.hex differ in length");
+  end
+
+  // ==========================================================================
+  // Cycle count and issue times
+  // ==========================================================================
+
+  int cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  int issue_cycle [DEPTH];
+  int issued = 0;
+
+  // Inputs change on the falling edge, so the unit sees them for the whole
+  // cycle of issue like outputs of the caller's registers.
+  initial begin
+    rst      = 1'b1;
+    in_valid = 1'b0;
+    in_r     = '0;
+    in_x_i   = '0;
+    in_x_q   = '0;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    repeat (3) @(negedge clk);
+
+    for (int n = 0; n < cases; n++) begin
+      in_valid = 1'b0;
+      repeat (int'(in_words[n][79:72])) @(negedge clk);
+      in_valid          = 1'b1;
+      in_r              = in_words[n][71:48];
+      in_x_i            = in_words[n][47:24];
+      in_x_q            = in_words[n][23:0];
+      issue_cycle[n]    = cycle;
+      issued            = n + 1;
+      @(negedge clk);
+    end
+    in_valid = 1'b0;
+
+    repeat (LATENCY + 20) @(negedge clk);
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Output check
+  // ==========================================================================
+
+  int          received = 0;
+  int          errors   = 0;
+  logic [43:0] held     = '0;
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      if (out_valid) begin
+        if (received >= issued) begin
+          report("output without an operand", 44'(0));
+        end else begin
+          if (cycle != issue_cycle[received] + LATENCY)
+            report($sformatf("latency %0d", cycle - issue_cycle[received]), out_words[received]);
+          else if ({out_q, out_r} != out_words[received])
+            report("value", out_words[received]);
+          received++;
+        end
+        held = {out_q, out_r};
+      end else begin
+        if (received < issued && cycle >= issue_cycle[received] + LATENCY)
+          report("missing output", out_words[received]);
+        if ({out_q, out_r} != held && cycle > LATENCY + 8)
+          report("output changed while not valid", held);
+      end
+    end
+  end
+
+  task automatic report(input string what, input logic [43:0] expected);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR cycle %0d case %0d %s: got q %05h r %06h, expected q %05h r %06h",
+               cycle, received, what, out_q, out_r, expected[43:24], expected[23:0]);
+  endtask
+
+  task automatic finish_run();
+    if (received != cases)
+      errors++;
+    $display("pimc_rsqrt_tb: %0d cases, %0d outputs, %0d errors, %0d cycles",
+             cases, received, errors, cycle);
+    if (errors != 0)
+      $fatal(1, "FAIL");
+    $display("PASS");
+    $finish;
+  endtask
+
+endmodule
+
+// ============================================================================
+// Behavioural model of the kit clock gate
+// ============================================================================
+
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
