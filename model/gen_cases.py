@@ -20,9 +20,10 @@ import numpy as np  # noqa: E402
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
+import pimc_arith as arith  # noqa: E402
 import pimc_model as model  # noqa: E402
-from pimc_model import (BLOCK_CYCLES, CONTROL, DELAY, INIT, STATUS,  # noqa: E402
-                        WEIGHT_FIRST, Operation)
+from pimc_model import (BLOCK_CYCLES, BLOCK_SAMPLES, CONTROL, DELAY, INIT,  # noqa: E402
+                        STATUS, WEIGHT_FIRST, Operation)
 
 CASES = ROOT / "tests" / "cases"
 
@@ -133,6 +134,7 @@ class Plan:
             self.offsets.append([-9 + int((phase + k * drift) % 11) for k in range(count)])
 
         self.init = model.INIT_RESET
+        self.coefficients = true_weights()
         self.tx_override = [{}, {}]
         self.rx_override = {}
         self.operations = []
@@ -208,7 +210,7 @@ class Plan:
 
         floats = [np.array([complex(i, q) for i, q in x[c]]) / (1 << 15) for c in range(2)]
         self.phi = basis_float(floats[0], floats[1], self.delay)
-        self.pim = self.phi @ true_weights()
+        self.pim = self.phi @ self.coefficients
         real, imag = quantize(self.pim + self.noise)
         rx = list(zip(real.tolist(), imag.tolist()))
         for k, value in self.rx_override.items():
@@ -234,6 +236,47 @@ class Plan:
     def activations(self):
         _, trace = self.run()
         return [sample for sample, _ in trace.activations]
+
+
+class Joined:
+
+    # Plans replayed one after the other in a single run, each after a core
+    # reset of the minimum length, so that every part starts from reset.
+
+    def __init__(self, name, parts):
+        self.name = name
+        self.parts = parts
+        self.seed = parts[0].seed
+        self.notes = [note for part in parts for note in part.notes]
+        self.starts = []
+        start = 0
+        for part in parts:
+            self.starts.append(start)
+            start += part.count
+        self.count = start
+
+    @property
+    def operations(self):
+        operations = []
+        for start, part in zip(self.starts, self.parts):
+            if start:
+                operations.append(Operation(start, model.FLAG_CORE_RESET, 0, CORE_RESET_CYCLES, 0))
+            operations += [Operation(op.index + start, op.flags, op.address, op.upper, op.lower)
+                           for op in part.operations]
+        return operations
+
+    def streams(self):
+        joined = ([], [], [])
+        for part in self.parts:
+            for stream, events in zip(joined, part.streams()):
+                stream.extend(events)
+        return joined
+
+    def set_received(self, k, value):
+        for start, part in reversed(list(zip(self.starts, self.parts))):
+            if k >= start:
+                part.set_received(k - start, value)
+                return
 
 
 # ----------------------------------------------------------------------------
@@ -278,6 +321,81 @@ def estimated_cycles(received, operations):
         else:
             cycles += 80
     return cycles
+
+
+# ----------------------------------------------------------------------------
+# Rounding corners of the back-substitution
+# ----------------------------------------------------------------------------
+
+def rotate_logged(factor, x):
+    # arith.qr_update that also returns the parameters of every row
+    steps = []
+    x = list(x)
+    for i in range(arith.ROWS):
+        r = factor.r_diag[i]
+        q, factor.r_diag[i] = arith.rsqrt(arith.diag_input(r, x[i]))
+        factor.q[i] = q
+        _, c, cl, s, sl = arith.rotation_parameters(r, x[i], q)
+        steps.append((c, cl, s, sl))
+        for j in range(i + 1, arith.COLUMNS):
+            factor.off[(i, j)], x[j] = arith.rotate_element(factor.off[(i, j)], x[j], c, cl, s, sl)
+    return steps
+
+
+def rounding_corners(factor):
+    # Rows and parts whose sum ACC + 2^17 ends 1 to 4 LSB below a multiple
+    # of 2^18, and where one more LSB of a also changes the weight
+    weights = [(0, 0)] * arith.ROWS
+    corners = []
+    for i in range(arith.ROWS - 1, -1, -1):
+        z = factor.off[(i, arith.ROWS)]
+        sums = [z[0] << 16, z[1] << 16]
+        for j in range(i + 1, arith.ROWS):
+            r = factor.off[(i, j)]
+            w = weights[j]
+            sums[0] -= r[0] * w[0] - r[1] * w[1]
+            sums[1] -= r[0] * w[1] + r[1] * w[0]
+        a = [arith.narrow(v, 18, 24) for v in sums]
+        q = factor.q[i]
+        weights[i] = tuple(arith.narrow(q * v, 15, 20) for v in a)
+        for part in range(2):
+            below = -(sums[part] + (1 << 17)) % (1 << 18)
+            if (1 <= below <= 4 and a[part] < (1 << 23) - 1
+                    and arith.narrow(q * (a[part] + 1), 15, 20) != weights[i][part]):
+                corners.append((i, part))
+    return corners
+
+
+def place_rounding_corner(plan, block, rows, part):
+    # The received sample that ends the block is chosen so that the
+    # back-substitution of one of the given rows meets a rounding corner.
+    # The factor is rebuilt from the earlier blocks, so no restart may come
+    # before this block.
+    _, trace = plan.run()
+    first = trace.fills[block][0]
+    if (trace.fills[block][1] != trace.block_starts[block][1]
+            or any(first <= k < first + BLOCK_SAMPLES for k in trace.overruns)):
+        raise RuntimeError(f"{plan.name}: block {block} is not a plain capture")
+    factor = arith.Factor.initial(plan.init)
+    for inputs in trace.block_inputs[:block]:
+        for terms, received in inputs:
+            arith.qr_update(factor, arith.row_input(terms, received))
+    inputs = trace.block_inputs[block]
+    for terms, received in inputs[:-1]:
+        arith.qr_update(factor, arith.row_input(terms, received))
+
+    column = [factor.off[(i, arith.ROWS)] for i in range(arith.ROWS)]
+    steps = rotate_logged(factor, arith.row_input(inputs[-1][0], (0, 0)))
+    rng = random.Random(plan.seed + block)
+    for _ in range(400000):
+        y = (rng.randint(-16384, 16383), rng.randint(-16384, 16383))
+        x = (y[0] << 7, y[1] << 7)
+        for i, step in enumerate(steps):
+            factor.off[(i, arith.ROWS)], x = arith.rotate_element(column[i], x, *step)
+        if any(row in rows and p == part for row, p in rounding_corners(factor)):
+            plan.set_received(first + BLOCK_SAMPLES - 1, y)
+            return
+    raise RuntimeError(f"{plan.name}: no rounding corner for block {block}")
 
 
 # ----------------------------------------------------------------------------
@@ -629,6 +747,48 @@ def control():
     return plan
 
 
+def numerics():
+    plan = Plan("numerics", 110, 1800, delay=1)
+
+    # Mirrored carriers 0 to 12 dB above the usual level saturate many terms,
+    # and a received signal of 6j times the newest t3 drives the imaginary
+    # part of z_0 into positive saturation. Most diagonal steps then have D
+    # between 1/16 and 4, where r' depends on the low bits of the seed square.
+    levels = np.exp(np.random.default_rng(plan.seed + 1).uniform(0.0, math.log(4.0), plan.count))
+    for c in range(2):
+        plan.tx[c] = np.conj(plan.tx[c]) * levels
+    plan.coefficients = np.zeros(12, dtype=complex)
+    plan.coefficients[0] = 6j
+
+    enable(plan, 0)
+
+    # An overrun 5 cycles after the last sample of the first block arrives
+    # while that sample is still being written, and must leave the full block
+    # as it is.
+    completing = plan_trace(plan).fills[0][0] + BLOCK_SAMPLES - 1
+    plan.overrun(completing + 1, [5])
+
+    # The received samples that end the first two blocks put the real, then
+    # the imaginary back-substitution sum of an odd row a few LSB below a
+    # rounding half, so that a small error in the accumulation moves a weight.
+    odd_rows = range(1, arith.ROWS, 2)
+    place_rounding_corner(plan, 0, odd_rows, 0)
+    place_rounding_corner(plan, 1, odd_rows, 1)
+    reads_after_activations(plan)
+
+    # INIT at its largest with strong terms gives D above 4, so the first
+    # rows of the new block saturate r'.
+    plan.write(1700, INIT, 0x7FFFFF)
+    plan.write(1700, CONTROL, ENABLE | ADAPT | RESTART)
+    plan.read(1700, INIT)
+    plan.read_status(plan.count)
+    return plan
+
+
+def errors_and_numerics():
+    return Joined("errors", [errors(), numerics()])
+
+
 RUNS = {
     "full_load": full_load,
     "partial_load": partial_load,
@@ -636,7 +796,7 @@ RUNS = {
     "registers": registers,
     "restart": restart,
     "alignment": alignment,
-    "errors": errors,
+    "errors": errors_and_numerics,
     "mute": mute,
     "control": control,
 }

@@ -112,6 +112,7 @@ class Trace:
     overruns: list = field(default_factory=list)
     output_index: list = field(default_factory=list)
     weight_history: list = field(default_factory=list)
+    block_inputs: list = field(default_factory=list)
 
 
 def signed(value, width):
@@ -294,6 +295,7 @@ class Pimc:
                 arith.qr_update(factor, arith.row_input(terms, received))
             self.rotation = Rotation(chosen, 0, factor, arith.back_substitute(factor))
             self.trace.block_starts.append((sample, chosen))
+            self.trace.block_inputs.append(list(buffer.samples))
 
         if self.filling is not None:
             buffer = self.buffers[self.filling]
