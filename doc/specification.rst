@@ -21,7 +21,9 @@ samples. The real-time path never waits for the adaptation, and the
 adaptation never stalls the real-time path.
 
 The units are given in the following table. ``ROT_CELLS`` is the number of
-rotation cells and is 2.
+rotation cells and is 2. The first synthesis gave 97,480 cells with two
+cells and about 115,000 with three, so two comes nearest the planned
+50,000. A block then finishes in 8,458 cycles, well within its 734 slots.
 
 ========================  ======================  ==============================================
 Unit                      Module                  Function
@@ -215,6 +217,15 @@ number. STATUS.OVERRUNS counts it (saturating at 255). The basis history is
 cleared and the block being captured is discarded. No capture starts until
 four accepted samples have refilled the history.
 
+An overrun takes effect after the slot that it interrupts. That slot keeps
+its taps, its output and its capture write, and a block that the slot
+completed stays full. The next accepted sample sees taps 1 to 3 as zero.
+Capture may start again in the slot of the fourth accepted sample after the
+clear, counting that sample. The arming sample of a start point does not
+count. A DELAY write, even of the same value, clears the history in the
+same way. While CANCEL_EN is 0 every slot shifts zero terms into the
+history, and setting CANCEL_EN again arms a new start point.
+
 4. Adaptation
 =============
 
@@ -232,6 +243,14 @@ slot boundary the following events are evaluated in this order.
    in the buffer that was filled first starts.
 3. The capture unit writes this slot's terms into the buffer being filled,
    or starts a new buffer as section 4.2 gives.
+
+The start slot of a block is its slot 0. The activation slot already uses
+the new weights for its own output, and BUSY is 1 from the start slot up to
+the activation slot. A CONTROL write with RESTART applies the restart
+first and then the new enable bits. A restart keeps the active weights,
+cancels a pending activation, empties both buffers and initializes the
+factor with the current INIT, so a new INIT takes effect at the next
+restart. Capture then starts again with buffer 0.
 
 The rotation array finishes a block in at most 64 P + 600 cycles, which is
 8,792 cycles with P = 128. That is within 734 slots of 12 cycles (8,808
@@ -272,7 +291,10 @@ A block that has started continues through a mute with zero terms. It is
 discarded (the buffer becomes empty) by an overrun, a DELAY write, a
 cleared CANCEL_EN or ADAPT_EN, a restart or a core reset. An alignment error
 does not discard it. A full buffer waits for the rotation array, and is
-discarded by a cleared ADAPT_EN, a restart or a core reset.
+discarded by a cleared ADAPT_EN, a restart or a core reset. When both
+buffers are full, the one filled first starts first. A full buffer that
+was discarded still counts as the last one filled, so the fill order is
+not a strict alternation.
 
 4.3 QR-decomposition RLS
 ------------------------
@@ -347,13 +369,78 @@ active together at the block's activation slot.
 4.6 Schedule
 ------------
 
-The sequencer runs a static modulo schedule with a period of P = 128 cycles
-for each captured sample. Row i belongs to cell i mod ``ROT_CELLS``. The
-schedule is computed and checked by the model's schedule generator, and is
-committed as a generated package with its generator.
+The sequencer runs a static modulo schedule. Every step of captured sample
+s of a block issues at s * P + t, where t is the step's time in the
+schedule, so the tables are indexed by the phase t mod P and carry the lag
+t div P. Row i belongs to cell i mod ``ROT_CELLS``. The schedule is
+computed and checked by the model's schedule generator and committed as a
+generated package with its generator.
 
-(The resource model, the diagonal loop budget and the restart transition
-are derived in this section once the schedule generator lands.)
+The steps are given in the following table. Each cell issues at most one
+step a cycle, and each multiplier pass takes the cell's six multipliers for
+one cycle.
+
+==========  =========================================================  ======
+Step        Work                                                       Passes
+==========  =========================================================  ======
+DIAG        reads r_ii and x_i and presents them to the shared unit   0
+PARAM_A     u = r q and s = x q, writes r' and q                      1
+PARAM_B     c = u SQRTL and sl = s SQRTL, cl beside it                1
+ELEMENT     reads r_ij and x_j, forms x' and then r'                  2
+ZLOAD       back-substitution, ACC = z_i 2^16                         1
+MAC         back-substitution, ACC = ACC - r_ij w_j                   1
+WEIGHT      back-substitution, w_i = q_i a, to the filter             1
+==========  =========================================================  ======
+
+The period follows from the busiest cell, as the following table gives.
+Row i takes two diagonal passes and two passes for each of its 12 - i
+elements. The multipliers and the operand registers bind, and the rigid
+diagonal groups need slack above the lower bound.
+
+=====  ======================  =================  =====  =====
+Cells  Rows of busiest cell    Multiplier cycles  P      Load
+=====  ======================  =================  =====  =====
+2      0, 2, 4, 6, 8, 10       96                 128    75%
+3      0, 3, 6, 9              68                 94     72%
+=====  ======================  =================  =====  =====
+
+No schedule exists at P = 86 to 92 with three cells, so three cells would
+take 94 cycles a sample, not the 86 that the plan estimated.
+
+The diagonal loop is given in the following table. Its limit is 26 cycles,
+because the row interleave assumes it.
+
+==================================================  ======
+Part                                                Cycles
+==================================================  ======
+bank read and register                              2
+reciprocal square root                              14
+PARAM_A (u and s)                                   3
+PARAM_B (c and sl)                                  3
+first ELEMENT, x' of the next row to the hand-off   3
+Total                                               25
+==================================================  ======
+
+Consecutive diagonal reads of one sample are 24 cycles apart. The shared
+unit needs no arbitration, because the static schedule gives it to one
+cell in each cycle. The hand-off file of each cell holds 12 entries of 48
+bits. The rotation uses 9 of them, and back-substitution keeps the 12
+weights there.
+
+With two cells one sample spans 295 cycles from its first issue to its last
+write, so the rotation drains 63 P + 295 = 8,359 cycles after the first
+issue. Back-substitution takes 98 cycles, 8 a row, and writes the weights
+from row 11 to row 0. BLOCK_CYCLES reads 8,458, against the limit of
+64 P + 600 = 8,792 cycles.
+
+A restart in cycle r stops the issue in r, suppresses every bank, hand-off
+and weight write presented from r on, clears every pipeline valid and any
+pending activation at the end of r, raises buffer_discard in r + 1 and
+writes the 64 initialization words of every bank in r + 2 to r + 65. A
+block can start at the first slot tick after that. A restart during an
+initialization starts it again. The generator replays a restart in every
+cycle of one period and of back-substitution, and an RTL assertion holds
+that no cancelled step writes a bank after the initialization has started.
 
 5. Registers
 ============
@@ -379,7 +466,7 @@ Address  Name                    Access  Reset        Content
 =======  ======================  ======  ===========  =============================================
 
 Writing 1 to STATUS bit 24 clears ALIGN_ERR, and writing 1 to bit 16
-clears OVERRUNS. ACTIVATIONS counts weight activations and wraps. BUSY is 1
+clears OVERRUNS. An event in the cycle of the clearing write is kept. ACTIVATIONS counts weight activations and wraps. BUSY is 1
 while a block is in rotation. BLOCK_CYCLES holds the cycles from the start
 of the last block to its last weight write.
 
@@ -425,9 +512,135 @@ A register port reset (``reg_rst_n``) clears only the front end, and
 completes its side of any transfer in progress. The datapath, the
 configuration and the adaptation are not affected.
 
-Each reset must be held low for at least 100 ns. The register port reset
+Each reset must be held low for at least 100 ns. The register port front end has no other reset, so power-up needs both
+resets. The register port reset
 needs three ``reg_clk`` cycles for its synchronizer and one to clear the
 front end (40 ns). The core reset needs three ``clk`` cycles for its
 synchronizer and one to clear every flop behind a clock gate (5 ns). The
 100 ns minimum covers both with a margin, so that the two resets can share
 one pulse width on the board.
+
+7. Clocks and modes
+===================
+
+The block has two clocks, which are asynchronous to each other. ``clk`` runs
+the datapath, the SRAMs, the rotation array and the configuration
+registers. ``reg_clk`` runs only the register port front end. There is no
+generated or divided clock, and every path inside ``clk`` is single-cycle.
+
+Two timing modes are signed off, as the following table gives.
+
+=======  ============  ============  ==========  ==========================
+Mode     ``clk``       ``reg_clk``   scan_en     Corners
+=======  ============  ============  ==========  ==========================
+func     1.25 ns       10 ns         0           SS setup, FF hold, TT power
+shift    10 ns         10 ns         1           SS setup, FF hold
+=======  ============  ============  ==========  ==========================
+
+Uncertainty is 40 ps for setup and 8 ps for hold on both clocks, with 5%
+derates on cells and nets early and late, and 10% on the SRAMs, which have
+only a typical view. The port budgets are 550 ps on ``tx*`` inputs, 450 ps
+on ``rx*`` inputs, 500 ps on ``out*`` outputs and 4 ns each way on the
+register port, counted from the mean clock arrival at the registers. Scan
+ports have 40% of the period.
+
+The four clock-domain crossings and the two reset inputs are bounded by
+``set_max_delay -ignore_clock_latency`` of 1.25 ns with
+``set_false_path -hold``. OpenSTA has no ``-datapath_only``, so the bound
+is written this way.
+
+8. Power
+========
+
+Three workloads are measured at TT on the routed database. Full load has
+both carriers active with adaptation running. Partial load has the
+carriers active with adaptation frozen after one activation. Idle has both
+carriers muted. Standard-cell power at idle must be at most 15% of full
+load, and at partial load at most 45%. At least 90% of flops must be behind
+clock gates.
+
+Every register group is gated by its own enable through
+``pimc_clock_gate``. Unit-level gates near the clock root stop the product
+array, the filter datapath, the capture datapath and the rotation array,
+so that the trunk to their leaf gates stops too. Multiplier inputs are held
+when their stage is idle. The slot logic, the input registers and the
+synchronizers are the only flops that are clocked in every cycle.
+
+9. Test
+=======
+
+Every flop is a scan flop. Synthesis maps flops to ``DFFHQNx*``, and an
+odb script replaces them with ``SDFHx*`` after the floorplan, because
+OpenROAD's scan replacement fails on ASAP7. There are 8 chains, stitched by
+placement after global placement. Chains 0 to 6 hold the ``clk`` domain,
+balanced to within 1%, and chain 7 holds the ``reg_clk`` domain. No chain
+crosses a clock domain, and no chain ends on a synchronizer's first stage.
+The chains invert, because ``SDFHx*`` has only QN. In shift mode
+``scan_en`` is high, and it is also the test enable of every clock gate.
+
+10. Floorplan
+=============
+
+The core is a 1.6:1 rectangle sized for 54% utilization, which is the
+synthesized cell area with scan flops plus the macro area, over the core
+area. The floorplan script derives the size from the synthesized netlist.
+The trial netlist has 13,785 um2 of cells and 3,979 um2 of macros, which
+gives a core of 229.4 x 143.4 um and a die of 233.7 x 147.7 um. That is
+1.85 times the cell area of the plan's estimate, because the exact 24-bit
+squares of the shared unit and the six 24 x 20 multipliers of each rotation
+cell take more cells than estimated.
+
+The regions follow the data flow from west to east, as the following table
+gives on the plan's 184 x 115 um grid. The floorplan script scales them to
+the real core and reports the cell density of each one from the placed
+netlist. The regions guide macro and pin placement and are not fences.
+
+=============  ==========  ==========  ==============================================
+Region         x (um)      y (um)      Contents
+=============  ==========  ==========  ==============================================
+Input          0 to 50     15 to 115   input registers, transmit histories, product array
+Register port  0 to 50     0 to 15     front end, synchronizers, configuration
+Buffers        50 to 104   31 to 115   two 256x128 and two stacked 256x32, pins west
+Filter         50 to 140   0 to 31     estimate filter, capture control, weights
+Rotation       104 to 184  31 to 115   rotation cells with their 64x64 banks, shared
+               140 to 169  0 to 31     unit, sequencer
+Output         169 to 184  0 to 31     output registers near the east pins
+Keep-out       161 to 184  92 to 115   no cells, no routing or supply below M5
+=============  ==========  ==========  ==============================================
+
+The keep-out is a square at the northeast corner with a side of a fifth of
+the core height, rounded up to whole rows (28.9 um on the trial core). It
+holds a placement blockage and routing obstructions on M1 to M4, and the
+supply grid has no shape below M5 inside it. Each macro has a 4 um channel
+on its pin side for hold buffers. Transmit and received inputs, ``clk`` and
+``rst_n`` are on the west edge, the cancelled output on the east edge, and
+the register port and scan ports on the south edge.
+
+Signals and clocks use M1 to M7. The supply grid has M1 and M2 rails,
+straps on M5 to M7 over the macros, and a mesh on M8 and M9 whose M9 straps
+are the block's supply pins. Static IR drop is at most 3% per rail, with
+3 mW per 256x128, 1.5 mW per 256x32 and 2 mW per 64x64.
+
+11. Cancellation
+================
+
+The model's numerics script runs the full-load scenario of the testbench:
+two carriers of random tones at about -14 dBFS each, third- and
+fifth-order intermodulation from fixed coefficients, and noise at
+-60 dBFS in the received signal. The results are given in the following
+table. They are figures of the bit-exact model, not of silicon.
+
+=====================================================  ==============
+Figure                                                 Value
+=====================================================  ==============
+PIM before cancellation                                -40.7 dBFS
+PIM after cancellation, INIT = 0x004000                -66.9 dBFS
+Cancellation, three weight sets (first, second, third) 24.4, 27.9, 33.6 dB
+Same, double-precision RLS on the same blocks          24.4, 28.0, 34.5 dB
+Cancellation with INIT at its reset value 0x010000     15.2 dB
+Weights against a double-precision solve of R and z    at most 10.2 LSB
+=====================================================  ==============
+
+The reset value of INIT holds back the weakly excited fifth-order terms
+for several blocks, so a host should write INIT = 0x004000 and restart
+for carriers at these levels.
