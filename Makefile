@@ -1,0 +1,147 @@
+# ==============================================================================
+# Makefile  Build targets of the pimc block
+# ==============================================================================
+
+DESIGN    := pimc
+BUILD     ?= build/$(DESIGN)
+THREADS   ?= 4
+PYTHON    := /usr/bin/python3
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+export BUILD THREADS RTL_FILES
+
+OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS     := yosys -q
+SIGNOFF   := signoff run signoff/pimc.toml
+CONFIG    := flow/config.tcl
+SDC_FUNC  := constraints/pimc_func.sdc
+
+.PHONY: all synth floorplan pdn place check check-model check-generated \
+        check-units check-function check-flow check-floorplan picture cases clean FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+# Each stage reruns when the content of its inputs changes, not their dates,
+# so a fresh checkout over a kept build folder redoes only what changed.
+INPUTS_synth     := $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(CONFIG)
+INPUTS_floorplan := flow/floorplan.tcl $(CONFIG) $(SDC_FUNC)
+INPUTS_pdn       := flow/pdn.tcl $(CONFIG)
+INPUTS_place     := flow/place.tcl flow/scan.tcl scripts/report_regions.tcl $(CONFIG) $(SDC_FUNC)
+
+$(BUILD)/sums/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ------------------------------------------------------------------------------
+# Flow stages
+# ------------------------------------------------------------------------------
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+
+$(BUILD)/synth.v: $(BUILD)/sums/synth.sum
+	@mkdir -p $(BUILD)/logs
+	$(YOSYS) -l $(BUILD)/logs/synth.log -c flow/synth.tcl
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/sums/floorplan.sum
+	$(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(BUILD)/sums/pdn.sum
+	$(OPENROAD) -log $(BUILD)/logs/pdn.log flow/pdn.tcl
+
+$(BUILD)/place.odb: $(BUILD)/pdn.odb $(BUILD)/sums/place.sum
+	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
+
+-include flow/backend.mk
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# The test command of the repository, run by CI
+check: check-model check-generated check-units check-function check-flow
+
+check-model:
+	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) model/schedule.py
+
+# Generated packages must equal what their generators write now
+check-generated:
+	@mkdir -p build/generated
+	$(PYTHON) model/schedule.py --output build/generated/pimc_schedule_pkg.sv
+	cmp build/generated/pimc_schedule_pkg.sv rtl/pimc_schedule_pkg.sv
+	$(PYTHON) model/gen_rsqrt_pkg.py --output build/generated/pimc_rsqrt_table_pkg.sv
+	cmp build/generated/pimc_rsqrt_table_pkg.sv rtl/pimc_rsqrt_table_pkg.sv
+
+check-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/check-function
+
+check-flow: $(BUILD)/place.odb
+	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/check-early
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb
+
+check-floorplan: $(BUILD)/place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb
+
+# ------------------------------------------------------------------------------
+# Unit benches
+# ------------------------------------------------------------------------------
+
+UNITS     := build/units
+VERILATOR := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
+ICG_MODEL := sim/ICGx1_ASAP7_75t_L.sv
+
+# A unit bench passes when it prints PASS and no FAIL
+define run_unit
+	$(UNITS)/$(1)/V$(1) $(2) > $(UNITS)/$(1).$(3).log 2>&1; status=$$?; \
+	cat $(UNITS)/$(1).$(3).log | tail -3; \
+	test $$status -eq 0 && grep -q "PASS" $(UNITS)/$(1).$(3).log && ! grep -q "FAIL" $(UNITS)/$(1).$(3).log
+endef
+
+check-units:
+	@mkdir -p $(UNITS)
+	$(VERILATOR) --Mdir $(UNITS)/pimc_rsqrt_tb --top-module pimc_rsqrt_tb -o Vpimc_rsqrt_tb \
+	    rtl/pimc_rsqrt_table_pkg.sv rtl/pimc_clock_gate.sv rtl/pimc_rsqrt.sv $(ICG_MODEL) \
+	    tb/unit/pimc_rsqrt_tb.sv > $(UNITS)/pimc_rsqrt_tb.build.log 2>&1
+	$(call run_unit,pimc_rsqrt_tb,,main)
+	$(VERILATOR) --output-split-cfuncs 0 --Mdir $(UNITS)/pimc_regport_tb --top-module pimc_regport_tb \
+	    -o Vpimc_regport_tb rtl/pimc_sync.sv rtl/pimc_reset_sync.sv rtl/pimc_clock_gate.sv \
+	    rtl/pimc_regport.sv rtl/pimc_config.sv $(ICG_MODEL) tb/unit/pimc_regport_tb.sv \
+	    > $(UNITS)/pimc_regport_tb.build.log 2>&1
+	$(call run_unit,pimc_regport_tb,+verilator+rand+reset+2 +verilator+seed+1 +seed=1,seed1)
+	$(VERILATOR) --Mdir $(UNITS)/pimc_datapath_tb --top-module pimc_datapath_tb -o Vpimc_datapath_tb \
+	    rtl/pimc_clock_gate.sv rtl/pimc_sram_256x128.sv rtl/pimc_sram_256x32.sv rtl/pimc_input.sv \
+	    rtl/pimc_product.sv rtl/pimc_filter.sv rtl/pimc_capture.sv sim/fakeram_256x128.sv \
+	    sim/fakeram7_256x32.sv $(ICG_MODEL) tb/unit/pimc_datapath_tb.sv \
+	    > $(UNITS)/pimc_datapath_tb.build.log 2>&1
+	$(call run_unit,pimc_datapath_tb,+case=tests/cases/datapath/main,main)
+	$(call run_unit,pimc_datapath_tb,+case=tests/cases/datapath/late,late)
+	$(VERILATOR) --assert --Mdir $(UNITS)/pimc_rotation_array_tb --top-module pimc_rotation_array_tb \
+	    -o Vpimc_rotation_array_tb rtl/pimc_schedule_pkg.sv rtl/pimc_rsqrt_table_pkg.sv \
+	    rtl/pimc_clock_gate.sv rtl/pimc_sram_64x64.sv rtl/pimc_rsqrt.sv rtl/pimc_rotation_cell.sv \
+	    rtl/pimc_sequencer.sv rtl/pimc_rotation_array.sv sim/fakeregfile_64x64.sv $(ICG_MODEL) \
+	    tb/unit/pimc_rotation_array_tb.sv > $(UNITS)/pimc_rotation_array_tb.build.log 2>&1
+	$(call run_unit,pimc_rotation_array_tb,,main)
+
+# ------------------------------------------------------------------------------
+# Pictures and test vectors
+# ------------------------------------------------------------------------------
+
+picture: $(BUILD)/place.odb
+	klayout -b -r scripts/place_picture.py -rd def=$(BUILD)/place.def -rd png=runs/pimc_place.png
+
+cases:
+	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_datapath_cases.py
+	$(PYTHON) model/gen_rotation_cases.py
+	$(PYTHON) model/gen_rsqrt_cases.py
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,30 @@
+====
+Runs
+====
+
+Each run of the flow that decided something has a record in this folder.
+Timing is at SS. Until the clock tree is built the clocks are ideal, so the
+hold figures only show that no path is broken. Figures on paths through the
+SRAMs are estimates, because the macros have a typical view only.
+
+The runs are given in the following table. Area is the standard-cell area
+after the last stage reached, without macros. No run has reached global
+routing, so there is no routing overflow or DRC count yet.
+
+====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
+Run   Netlist                       Stage      WNS (ps)   TNS (ps)      Hold      Overflow   Area (um²)   Record
+====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
+1     product array alone, map      synthesis  -167.6     -819.3        n/a       n/a        2,920        synth_adder_map.rst
+2     product array alone, no map   synthesis  +43.2      0.0           n/a       n/a        2,440        synth_adder_map.rst
+3     full RTL, 97,817 cells        placement  -560.1     -17,350.5     +20.0     n/a        13,872       place_timing_driven.rst
+4     as 3, routability only        placement  -633.6     -44,006.2     +20.0     n/a        13,734       place_timing_driven.rst
+5     full RTL, 97,327 cells        placement  -510.6     -17,197.2     +19.7     n/a        13,779
+6     full RTL, 96,905 cells        placement  -522.5     -17,008.5     +19.9     n/a        13,771       place_scan_enable.rst
+7     full RTL, 97,480 cells        placement  +47.5      0.0           +20.0     n/a        13,699       place_full.rst, synth_full.rst
+====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
+
+Runs 1 and 2 were timed without wires. Run 6 also had 10,973 slew violations
+on the scan enable. Run 7 is the reference placement, and
+``pimc_place.png`` shows it (``make picture``, with
+``scripts/place_picture.py`` in KLayout batch mode). Cells are drawn as grey
+outlines, the macros in blue and the keep-out hatched in red.

@@ -1,0 +1,374 @@
+# ==============================================================================
+# check_floorplan.py  Floorplan and scan rules on the placed database
+# ==============================================================================
+#
+# Run as: openroad -no_init -exit -python scripts/check_floorplan.py PLACED.odb
+
+import math
+import os
+import re
+import sys
+
+import odb
+
+# ------------------------------------------------------------------------------
+# Rules
+# ------------------------------------------------------------------------------
+
+# Port buffers, ties and electrical repair come on top of the 54% that the
+# floorplan sizes for, so the placed figure may lie a few points above it.
+UTILIZATION_RANGE = (52.0, 58.0)
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.01
+KEEPOUT_FRACTION = 0.2
+ROW_HEIGHT = 0.27
+KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
+LOWEST_LAYER_IN_KEEPOUT = "M5"
+SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
+MACRO_ORIENTATIONS = ("R0", "MX")
+CORE_CHAINS = 7
+CHAIN_BALANCE = 0.01
+
+PIN_SIDES = (
+    (r"tx[12]_.*|rx_.*|clk|rst_n", "west", ("M4", "M6")),
+    (r"out_.*", "east", ("M4", "M6")),
+    (r"reg_.*|scan_.*", "south", ("M5", "M7")),
+)
+
+PASS_THROUGH = re.compile(r"(BUF|INV|HB)")
+CONFIG = "flow/config.tcl"
+
+failures = []
+
+
+def report(name, good, detail):
+    print(f"{'PASS' if good else 'FAIL'}  {name:<22} {detail}")
+    if not good:
+        failures.append(name)
+
+
+# ------------------------------------------------------------------------------
+# Database
+# ------------------------------------------------------------------------------
+
+if len(sys.argv) != 2:
+    sys.exit("usage: check_floorplan.py PLACED.odb")
+
+if not os.path.isfile(sys.argv[1]):
+    sys.exit(f"no database {sys.argv[1]}")
+db = odb.dbDatabase.create()
+if odb.read_db(db, sys.argv[1]) is None or db.getChip() is None:
+    sys.exit(f"cannot read {sys.argv[1]}")
+block = db.getChip().getBlock()
+tech = db.getTech()
+dbu = block.getDbUnitsPerMicron()
+
+
+def um(value):
+    return value / dbu
+
+
+def box_of(box):
+    return (um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax()))
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def covers(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+core = box_of(block.getCoreArea())
+die = box_of(block.getDieArea())
+core_width = core[2] - core[0]
+core_height = core[3] - core[1]
+insts = list(block.getInsts())
+
+# ------------------------------------------------------------------------------
+# Size
+# ------------------------------------------------------------------------------
+
+cell_area = 0.0
+macro_area = 0.0
+for inst in insts:
+    master = inst.getMaster()
+    area = um(master.getWidth()) * um(master.getHeight())
+    if master.isBlock():
+        macro_area += area
+    elif master.getType() not in ("CORE_WELLTAP", "ENDCAP"):
+        cell_area += area
+utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
+report("utilization", UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
+       f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
+
+aspect = core_width / core_height
+report("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
+       f"{core_width:.2f} x {core_height:.2f} um, {aspect:.3f}:1")
+
+# ------------------------------------------------------------------------------
+# Keep-out
+# ------------------------------------------------------------------------------
+
+# The square is kept in database units, so that it compares exactly with the
+# blockage and the rows.
+side = round(math.ceil(min(core_width, core_height) * KEEPOUT_FRACTION / ROW_HEIGHT - 1e-6) * ROW_HEIGHT * dbu)
+core_box = block.getCoreArea()
+keepout = (um(core_box.xMax() - side), um(core_box.yMax() - side), um(core_box.xMax()), um(core_box.yMax()))
+side = um(side)
+
+blocked = any(not blockage.isSoft() and covers(box_of(blockage.getBBox()), keepout)
+              for blockage in block.getBlockages())
+report("keep-out blockage", blocked, f"{side:.2f} um square at ({keepout[0]:.2f}, {keepout[1]:.2f})")
+
+obstructed = {layer: False for layer in KEEPOUT_LAYERS}
+for obstruction in block.getObstructions():
+    box = obstruction.getBBox()
+    layer = box.getTechLayer()
+    if layer is not None and layer.getName() in obstructed and covers(box_of(box), keepout):
+        obstructed[layer.getName()] = True
+missing = [layer for layer, found in obstructed.items() if not found]
+report("keep-out routing", not missing, "blocked on " + " ".join(KEEPOUT_LAYERS) if not missing
+       else "no obstruction on " + " ".join(missing))
+
+intruders = [inst.getName() for inst in insts if overlaps(box_of(inst.getBBox()), keepout)]
+intruders += [row.getName() for row in block.getRows() if overlaps(box_of(row.getBBox()), keepout)]
+report("keep-out cells", not intruders, f"{len(intruders)} cells or rows inside" +
+       (f", first {intruders[0]}" if intruders else ""))
+
+limit = tech.findLayer(LOWEST_LAYER_IN_KEEPOUT).getRoutingLevel()
+
+
+def below_limit(layer):
+    return layer is not None and layer.getType() == "ROUTING" and layer.getRoutingLevel() < limit
+
+
+supply_shapes = []
+for net in block.getNets():
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getBlockVia()
+                layer = via.getBottomLayer()
+            else:
+                layer = shape.getTechLayer()
+            if below_limit(layer) and overlaps(box_of(shape), keepout):
+                supply_shapes.append(f"{net.getName()} {layer.getName()}")
+report("keep-out supply", not supply_shapes, f"{len(supply_shapes)} shapes below {LOWEST_LAYER_IN_KEEPOUT}" +
+       (f", first {supply_shapes[0]}" if supply_shapes else ""))
+
+# ------------------------------------------------------------------------------
+# Signal layers
+# ------------------------------------------------------------------------------
+
+config = open(CONFIG).read()
+settings = dict(re.findall(r"^set\s+(\w+_layer)\s+(\S+)", config, re.MULTILINE))
+layer_settings = {key: value for key, value in settings.items() if key.startswith(("min_", "max_"))}
+wrong = [f"{key}={value}" for key, value in layer_settings.items() if value not in SIGNAL_LAYERS]
+if not layer_settings:
+    wrong.append(f"no routing layer settings in {CONFIG}")
+
+decoder = odb.dbWireDecoder()
+wired_layers = set()
+for net in block.getNets():
+    wire = net.getWire()
+    if net.getSigType() in ("POWER", "GROUND") or wire is None:
+        continue
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            wired_layers.add(decoder.getLayer().getName())
+wrong += sorted(f"wire on {layer}" for layer in wired_layers if layer not in SIGNAL_LAYERS)
+report("signal layers", not wrong, ", ".join(wrong) if wrong else
+       ", ".join(f"{key} {value}" for key, value in sorted(layer_settings.items())))
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+
+def side_of(box):
+    left, bottom, right, top = box
+    sides = []
+    if left <= die[0] + 1e-3:
+        sides.append("west")
+    if right >= die[2] - 1e-3:
+        sides.append("east")
+    if bottom <= die[1] + 1e-3:
+        sides.append("south")
+    if top >= die[3] - 1e-3:
+        sides.append("north")
+    return sides
+
+
+misplaced = []
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    rule = next((rule for rule in PIN_SIDES if re.fullmatch(rule[0], name)), None)
+    if rule is None:
+        misplaced.append(f"{name} has no side")
+        continue
+    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+    if not boxes:
+        misplaced.append(f"{name} is not placed")
+    for box in boxes:
+        if rule[1] not in side_of(box_of(box)) or box.getTechLayer().getName() not in rule[2]:
+            misplaced.append(f"{name} on {box.getTechLayer().getName()} {side_of(box_of(box))}")
+report("pin sides", not misplaced, f"{len(misplaced)} misplaced" + (f", first {misplaced[0]}" if misplaced else ""))
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+macros = [inst for inst in insts if inst.getMaster().isBlock()]
+wrong = []
+for inst in macros:
+    box = box_of(inst.getBBox())
+    if inst.getOrient() not in MACRO_ORIENTATIONS:
+        wrong.append(f"{inst.getName()} {inst.getOrient()}")
+    if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+        wrong.append(f"{inst.getName()} {inst.getPlacementStatus()}")
+    if not covers(core, box) or overlaps(box, keepout):
+        wrong.append(f"{inst.getName()} outside the core or in the keep-out")
+report("macros", macros and not wrong, f"{len(macros)} macros, pins west" if not wrong else ", ".join(wrong))
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+
+def pass_input(inst):
+    name = inst.getMaster().getName()
+    if name.startswith("ICG"):
+        return inst.findITerm("CLK")
+    if PASS_THROUGH.match(name):
+        return inst.findITerm("A")
+    return None
+
+
+def source(net):
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = net.getFirstOutput()
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        through = pass_input(inst)
+        if through is None:
+            return inst
+        net = through.getNet()
+    return None
+
+
+clock_roots = {}
+
+
+def domain(inst):
+    net = inst.findITerm("CLK").getNet()
+    if net is None:
+        return None
+    if net.getName() not in clock_roots:
+        root = source(net)
+        clock_roots[net.getName()] = root if isinstance(root, str) else None
+    return clock_roots[net.getName()]
+
+
+def is_scan_flop(inst):
+    return inst.getMaster().getName().startswith("SDFH")
+
+
+def first_stage(inst):
+    origin = source(inst.findITerm("D").getNet())
+    if isinstance(origin, str):
+        return origin in ("rst_n", "reg_rst_n")
+    return origin is not None and is_scan_flop(origin) and domain(origin) != domain(inst)
+
+
+def next_links(net):
+    """Scan inputs and scan outputs reached from a net through buffers and inverters."""
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for bterm in current.getBTerms():
+            if bterm.getName().startswith("scan_out"):
+                found.append(bterm.getName())
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if is_scan_flop(inst) and pin == "SI":
+                found.append(inst)
+            elif PASS_THROUGH.match(inst.getMaster().getName()) and pin == "A":
+                output = next(term for term in inst.getITerms() if term.isOutputSignal())
+                pending.append(output.getNet())
+    return found
+
+
+scan_flops = [inst for inst in insts if is_scan_flop(inst)]
+plain_flops = [inst.getName() for inst in insts if inst.getMaster().getName().startswith("DFF")]
+chains = []
+problems = []
+visited = set()
+for index in range(CORE_CHAINS + 1):
+    expected = "clk" if index < CORE_CHAINS else "reg_clk"
+    port = block.findBTerm(f"scan_in[{index}]")
+    links = next_links(port.getNet()) if port and port.getNet() else []
+    flops = []
+    while True:
+        targets = [link for link in links if not isinstance(link, str)]
+        ports = [link for link in links if isinstance(link, str)]
+        if len(targets) + len(ports) != 1:
+            problems.append(f"chain {index} forks or breaks after {len(flops)} flops")
+            break
+        if ports:
+            if ports[0] != f"scan_out[{index}]":
+                problems.append(f"chain {index} ends on {ports[0]}")
+            break
+        inst = targets[0]
+        if inst.getName() in visited:
+            problems.append(f"chain {index} reaches {inst.getName()} twice")
+            break
+        visited.add(inst.getName())
+        flops.append(inst)
+        links = next_links(inst.findITerm("QN").getNet())
+    crossing = [inst.getName() for inst in flops if domain(inst) != expected]
+    if crossing:
+        problems.append(f"chain {index} holds {len(crossing)} flops outside {expected}, first {crossing[0]}")
+    if flops and first_stage(flops[-1]):
+        problems.append(f"chain {index} ends on the first stage {flops[-1].getName()}")
+    chains.append(len(flops))
+
+core_lengths = chains[:CORE_CHAINS]
+spread = (max(core_lengths) - min(core_lengths)) / max(1, sum(core_lengths) / CORE_CHAINS)
+if spread > CHAIN_BALANCE:
+    problems.append(f"core chains differ by {100 * spread:.2f}%")
+if len(visited) != len(scan_flops):
+    problems.append(f"{len(scan_flops) - len(visited)} scan flops on no chain")
+if plain_flops:
+    problems.append(f"{len(plain_flops)} flops without scan, first {plain_flops[0]}")
+report("scan chains", not problems,
+       "lengths " + " ".join(str(length) for length in chains) + (f"; {'; '.join(problems)}" if problems else ""))
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if failures:
+    print(f"FAILED: {', '.join(failures)}")
+    sys.exit(1)
+print("floorplan and scan rules met")
