@@ -84,6 +84,7 @@ check-function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/check-function
 
 check-flow: $(BUILD)/place.odb
+	$(PYTHON) scripts/check_gating.py $(BUILD)/synth.v
 	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/check-early
 	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb
 

@@ -62,10 +62,10 @@ The cases of the second review are given in the following table.
 =====  ========  ==============================================  ===========================================  ==================================
 Id     Severity  Failing case                                    Fix                                          Covered by
 =====  ========  ==============================================  ===========================================  ==================================
-S1     high      Counting each stream from its own first valid   A transmit sample arrives between 9 cycles   bench run alignment (enable during
-                 after the enable paired transmit samples of     before and 1 cycle after its received        traffic)
-                 different numbers when the enable fell between  sample. All three counts start together at
-                 two arrivals.                                   a start point 2 cycles after a received
+S1     high      Counting each stream from its own first valid   A transmit sample arrives between 9 cycles   bench run alignment (enables
+                 after the enable paired transmit samples of     before and 1 cycle after its received        written between samples); an
+                 different numbers when the enable fell between  sample. All three counts start together at   enable that lands inside an
+                 two arrivals.                                   a start point 2 cycles after a received      arrival window is not tested yet
                                                                  valid, outside every arrival window.
 S2     high      Idle gating stopped the capture unit while its  The capture control stays clocked while any  bench run mute
                  buffers were in use, so releases were lost.     buffer is filling, full or in rotation. A
