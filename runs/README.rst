@@ -19,8 +19,8 @@ Run   Netlist                       Stage      WNS (ps)   TNS (ps)      Hold    
 3     full RTL, 97,817 cells        placement  -560.1     -17,350.5     +20.0     n/a        13,872       place_timing_driven.rst
 4     as 3, routability only        placement  -633.6     -44,006.2     +20.0     n/a        13,734       place_timing_driven.rst
 5     full RTL, 97,327 cells        placement  -510.6     -17,197.2     +19.7     n/a        13,779
-6     full RTL, 96,905 cells        placement  -522.5     -17,008.5     +19.9     n/a        13,771       place_scan_enable.rst
-7     full RTL, 97,480 cells        placement  +47.5      0.0           +20.0     n/a        13,699       place_full.rst, synth_full.rst
+6     full RTL, 96,905 cells        placement  -522.5     -17,008.5     +19.9     n/a        13,771       place_scan_enable.rst, synth_abc_script.rst
+7     full RTL, 97,480 cells        placement  +47.5      0.0           +20.0     n/a        13,699       place_full.rst, synth_full.rst, synth_abc_script.rst
 ====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
 
 Runs 1 and 2 were timed without wires. Run 6 also had 10,973 slew violations
