@@ -17,7 +17,7 @@ CONFIG    := flow/config.tcl
 SDC_FUNC  := constraints/pimc_func.sdc
 
 .PHONY: all synth floorplan pdn place check check-model check-generated \
-        check-units check-function check-flow check-floorplan picture cases clean FORCE
+        check-units check-function check-flow check-dft check-floorplan picture cases clean FORCE
 
 all: place
 
@@ -66,7 +66,7 @@ $(BUILD)/place.odb: $(BUILD)/pdn.odb $(BUILD)/sums/place.sum
 # ------------------------------------------------------------------------------
 
 # The test command of the repository, run by CI
-check: check-model check-generated check-units check-function check-flow
+check: check-model check-generated check-units check-function check-flow check-dft
 
 check-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -87,6 +87,12 @@ check-flow: $(BUILD)/place.odb
 	$(PYTHON) scripts/check_gating.py $(BUILD)/synth.v
 	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/check-early
 	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb
+
+# Scan shift through every chain of the placed netlist, and a four-state
+# reset run of the RTL
+check-dft: $(BUILD)/place.odb
+	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/place.v --build build/checks/scan --threads $(THREADS)
+	$(PYTHON) scripts/four_state.py --build build/checks/four_state
 
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb
