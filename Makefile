@@ -17,7 +17,7 @@ CONFIG    := flow/config.tcl
 SDC_FUNC  := constraints/pimc_func.sdc
 
 .PHONY: all synth floorplan pdn place check check-model check-generated \
-        check-units check-function check-flow check-dft check-floorplan picture cases clean FORCE
+        check-units check-function check-flow check-dft check-power check-floorplan picture cases clean FORCE
 
 all: place
 
@@ -66,7 +66,7 @@ $(BUILD)/place.odb: $(BUILD)/pdn.odb $(BUILD)/sums/place.sum
 # ------------------------------------------------------------------------------
 
 # The test command of the repository, run by CI
-check: check-model check-generated check-units check-function check-flow check-dft
+check: check-model check-generated check-units check-function check-flow check-dft check-power
 
 check-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -93,6 +93,11 @@ check-flow: $(BUILD)/place.odb
 check-dft: $(BUILD)/place.odb
 	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/place.v --build build/checks/scan --threads $(THREADS)
 	$(PYTHON) scripts/four_state.py --build build/checks/four_state
+
+# Standard-cell power of the three workloads at TT, RTL activity on the
+# placed netlist
+check-power: $(BUILD)/place.odb
+	$(PYTHON) scripts/power_workloads.py --odb $(BUILD)/place.odb --build build/checks/power
 
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb

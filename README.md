@@ -22,8 +22,8 @@ The figures below come from commit `12d28c6` unless the source says otherwise: t
 | Outline | 1.6:1, 54% starting utilization | 229.4 x 143.4 um, 1.600:1, 54.0% sized, 53.8% placed | place run 7 |
 | SLVT share | <= 28% | 0% placed, 0.1% after global route | place run 7; back-end trial |
 | Flops behind clock gates | >= 90% | 99.8% (10,758 of 10,777, synthesized netlist) | `scripts/check_gating.py` |
-| Idle power / full load | <= 15% | not measured yet | |
-| Partial-load power / full load | <= 45% | not measured yet | |
+| Idle power / full load | <= 15% at TT, routed | 1.5% estimate (1.77 of 120.5 mW), RTL activity on the placed netlist | `scripts/power_workloads.py` |
+| Partial-load power / full load | <= 45% at TT, routed | 21.6% estimate (26.0 of 120.5 mW), same method | `scripts/power_workloads.py` |
 | Static IR drop per rail | <= 3% | not measured yet | |
 | Testbench | every run passes | 12 of 12 runs, 6.7 s | bench |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | mutants |
@@ -34,7 +34,7 @@ The figures below come from commit `12d28c6` unless the source says otherwise: t
 - No full `signoff run` has been made, so timing with extracted parasitics, DRC, LVS, power, IR drop and gate-level simulation are all unmeasured. The back-end stages (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`) exist as a first trial.
 - The clock-pin slew after the trial clock tree is 66 ps at TT, over the 60 ps that sign-off allows on ASAP7.
 - The design is nearly twice the planned cell count. The exact 24-bit squares of the shared reciprocal square root unit and the six 24 x 20 multipliers of each rotation cell are the main cause.
-- The scan shift simulation, the four-state reset simulation and the power of the three workloads are not written yet.
+- The power of the three workloads is an estimate from RTL activity on the placed netlist, without a clock tree. The routed figure is not measured yet, and the full-load window leaves part of each block's rotation out, which makes both ratios pessimistic.
 - An enable that lands inside the arrival window of one sample is not tested yet. The testbench writes registers between samples.
 - Three mutants survive: two clock-gate enables that only save power and a redundant compare in the sequencer.
 
@@ -42,7 +42,7 @@ The figures below come from commit `12d28c6` unless the source says otherwise: t
 
 The tools are the installed `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, KLayout, and Debian's Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make check`, which CI runs through `.ci/run`. It runs the model tests and the schedule checker, compares the generated packages with their generators, runs the four unit benches, runs `signoff run signoff/pimc.toml --only lock,design,bench,mutants`, builds the flow through placement, runs `signoff run --early` on the placed database, and holds the placed design to the floorplan, scan and clock-gating targets.
+The test command is `make check`, which CI runs through `.ci/run`. It runs the model tests and the schedule checker, compares the generated packages with their generators, runs the four unit benches, runs `signoff run signoff/pimc.toml --only lock,design,bench,mutants`, builds the flow through placement, runs `signoff run --early` on the placed database, holds the placed design to the floorplan, scan and clock-gating targets, shifts a pattern through every scan chain of the placed netlist, and runs the RTL from an all-unknown state through both resets in Icarus.
 
 | Target | Does |
 |---|---|
