@@ -8,8 +8,8 @@ hold figures only show that no path is broken. Figures on paths through the
 SRAMs are estimates, because the macros have a typical view only.
 
 The runs are given in the following table. Area is the standard-cell area
-after the last stage reached, without macros. No run has reached global
-routing, so there is no routing overflow or DRC count yet.
+after the last stage reached, without macros. DRC is the router's marker
+count; the kit's DRC deck has not been run.
 
 ====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
 Run   Netlist                       Stage      WNS (ps)   TNS (ps)      Hold      Overflow   Area (um²)   Record
@@ -21,9 +21,10 @@ Run   Netlist                       Stage      WNS (ps)   TNS (ps)      Hold    
 5     full RTL, 97,327 cells        placement  -510.6     -17,197.2     +19.7     n/a        13,779
 6     full RTL, 96,905 cells        placement  -522.5     -17,008.5     +19.9     n/a        13,771       place_scan_enable.rst, synth_abc_script.rst
 7     full RTL, 97,480 cells        placement  +47.5      0.0           +20.0     n/a        13,699       place_full.rst, synth_full.rst, synth_abc_script.rst
+8     earlier placement, 94,709     routed     +22.4      0.0           -6.1 FF   0, 1 DRC   14,717       backend_first.rst
 ====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
 
-Runs 1 and 2 were timed without wires. Run 6 also had 10,973 slew violations
+Runs 1 and 2 were timed without wires. Run 8 is the first back-end trial, from an earlier placement with the same ABC script (94,709 cells), timed with the flow's own extraction, not by sign-off; its area is the figure after the clock tree. Run 6 also had 10,973 slew violations
 on the scan enable. Run 7 is the reference placement, and
 ``pimc_place.png`` shows it (``make picture``, with
 ``scripts/place_picture.py`` in KLayout batch mode). Cells are drawn as grey

@@ -4,7 +4,8 @@ First clock tree and route
 
 The first back end run started from the placed database of the full design
 (94,709 cells, setup WNS +37 ps at SS with ideal clocks, hold +18.9 ps, LVT
-only) and took it through ``flow/cts.tcl`` and ``flow/route.tcl``. Every
+only) and took it through ``flow/cts.tcl``, ``flow/route.tcl`` and
+``flow/finish.tcl``. Every
 timing figure below comes from the flow's own sessions, with parasitics
 estimated from placement or from the global route. Sign-off was not run.
 
@@ -95,8 +96,9 @@ Hold WNS at FF after repair    not run     not run     not run     +8.7 ps
 =============================  ==========  ==========  ==========  ==========
 
 Setup repair at SS needed 30 buffers and 5 upsized cells. Hold repair at FF
-with a 10 ps margin inserted 8,713 LVT buffers (+3.5% area), most of them on
-scan paths that cross between units. The stage took 562 s and ended at
+with a 10 ps margin inserted 8,713 LVT buffers (+3.5% area). The worst
+endpoints were scan inputs fed from another unit. The stage took 562 s and
+ended at
 105,256 cells, 14,717 um2 of cell area and no SLVT cell. The electrical
 report (slew, capacitance and fanout) is empty.
 
@@ -117,9 +119,9 @@ shift  FF      316.4 ps     360.7 ps     44.3 ps   64.8 ps
 The shift rows cover only the registers that no clock gate drives, because
 OpenSTA passes no clock edge through a gate whose SE is held at 1. The
 ``reg_clk`` tree has 28 ps of skew at SS. The SDC sets no clock path slew
-limit. Note that 28 tree pins exceed 60 ps at TT, among them 9 register
+limit. Note that 28 tree pins exceed 60 ps at TT, among them 8 register
 clock pins in the sequencer (up to 65.1 ps) and 7 clock gate inputs in the
-filter, each behind an ICGx1 that drives long wires.
+filter, most of them behind an ICGx1 that drives long wires.
 
 2. Routing
 ==========
@@ -157,11 +159,114 @@ every pin found its access points in a trial of ``pin_access``. The routing
 stage redraws them ahead of the global route until the floorplan does so
 itself.
 
-3. Figures by stage
+The detailed route then took 4 minutes of pin access and 19 minutes of
+routing at 8 threads. It went from 18,268 markers after the first iteration
+to one, which stayed for all remaining iterations:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: inst:u_capture.g_buffer\[1\].u_sample.u_macro net:u_capture.g_buffer\[0\].u_sample.read_data\[0\]
+       bbox = (109.8900, 103.4880) - (109.9140, 103.5360) on Layer M4
+
+The two sample buffers of the capture unit are stacked in one column, and
+the upper macro's bottom edge lies on the lower macro's top edge at
+y = 103.488 um. The upper macro's ``rd_out[0]`` pin sits 0.048 um above its
+edge, and the lower macro's M4 obstruction covers its whole outline, so the
+pin itself is too close to the obstruction. The marked net was stripped of
+its wires and routed again around the rest, which took another 10 minutes
+and ended on the same marker, so that run was stopped. No routing change can
+clear it, and the floorplan must leave a gap between the two macros (one
+row of 0.27 um is ample). The routing stage keeps that one pass for markers
+on nets, now limited to 8 iterations, which has not been run in this form.
+
+The routed design has 502,673 um of signal wire (M2 133,696, M3 173,772,
+M4 139,829, M5 28,698, M6 24,890, M7 1,788) and 1,008,244 vias. Nothing is
+routed on M1, M8 or M9.
+
+3. Finishing
+============
+
+``flow/finish.tcl`` was run on the database with the one marker, in a
+folder of its own, so that the finishing steps and the GDS were exercised.
+It placed 445,726 fillers and wrote the database, the DEF, the netlist and
+the GDS in 169 s. The stream check found every instance (556,120) and every
+routed via (1,046,787, the supply grid's included) in the GDS. Streamed
+without the technology LEF, the same check failed:
+
+.. code-block:: text
+
+   ERROR: via VIA23 is routed 561797 times and streamed 0 times
+   vias 1046787 routed, 38543 streamed
+
+With one standard cell library left out, it failed on the missing tap cell
+and on the instance count.
+
+On extracted parasitics, setup at SS is +22.4 ps with no violating endpoint.
+Hold at FF is -6.1 ps, on the input port path from ``tx1_valid``, and hold at
+SS is -10.0 ps. Three data pins exceed the Liberty slew limit of 320 ps by at
+most 0.35 ps. The repair at global route used a 5 ps hold margin, which was
+too little for these port paths, so the stage now uses the 10 ps of the
+clock tree stage. That change has not been taken to extraction.
+
+The clock tree on extracted parasitics is given in the following table for
+``clk`` in the functional mode.
+
+======  ===========  ===========  ========  ===============
+Corner  Min latency  Max latency  Skew      Worst tree slew
+======  ===========  ===========  ========  ===============
+SS      450.7 ps     635.4 ps     184.7 ps  88.9 ps
+TT      337.3 ps     470.8 ps     133.5 ps  81.6 ps
+FF      273.4 ps     378.8 ps     105.4 ps  81.5 ps
+======  ===========  ===========  ========  ===============
+
+At TT, 29 tree pins exceed 60 ps: the clock inputs of 11 shadow weight gates
+in the filter and the inputs of 18 leaf buffers behind the rotation cells'
+product gates. The placement estimate had read 66 ps at most, so it is about
+a fifth low. At FF the mean register arrival is 322.1 ps, and the 135
+registers on the sample ports lie between -30.5 and +44.2 ps of it.
+
+3.1 Clock slew step
+-------------------
+
+The clock tree stage now checks every clock net after the trim. Where a
+net's sinks exceed 50 ps at SS on placement parasitics, its BUFx12 driver
+becomes a BUFx24, and a clock gate output gets a BUFx24 of its own. On the
+same placed database this upsized 12 buffers and buffered one gate output.
+The figures are given in the following table, with placement parasitics in
+both columns. The first column is measured on the output of the clock tree
+stage and the second on the trial's tree before repair, which carries the
+same tree without the hold buffers.
+
+=================================  ============  ============
+Figure                             without step  with step
+=================================  ============  ============
+Tree pins above 60 ps at TT        28            8
+Worst tree slew at TT              66.2 ps       62.9 ps
+Skew of clk at FF                  104.8 ps      103.3 ps
+Hold WNS at FF before repair       -54.2 ps      -54.5 ps
+Hold endpoints (10 ps margin)      5,315         5,308
+=================================  ============  ============
+
+The worst pins left are the root buffer's input, which the port's driving
+cell sets, the macro clock pins and the sequencer's ``block_time``
+registers. Because extraction reads about a fifth higher, some pins will
+still exceed 60 ps at TT. The trial's clock tree stage ended at +7.3 ps of
+setup at SS and +8.9 ps of hold at FF, with 8,647 hold buffers, 105,191
+cells and no electrical violation, in 727 s. Its routing stage, with the
+10 ps hold margin, ended global routing at +5.8 ps of setup and +9.7 ps of
+hold (483 hold buffers) and went from 18,805 markers to 1 in detailed
+routing. It was stopped 27 minutes into detailed routing, with the one
+marker left, to keep within the time box, so its database was not written.
+
+4. Figures by stage
 ===================
 
 The stage figures are given in the following table. Runtimes are elapsed
-time at 4 threads, and 8 for detailed routing.
+time at 4 threads, and 8 for detailed routing. The global route row is the
+run that stopped at the router's options, and the routing row is the whole
+stage, with timing on global route parasitics. The last row is the
+extracted timing of the finished database with its one marker.
 
 ==================  ==========  =========  ==========  ========  =====  ===========  =======
 Stage               Setup WNS   TNS        Hold WNS    Overflow  DRC    Cell area    Time
@@ -169,10 +274,14 @@ Stage               Setup WNS   TNS        Hold WNS    Overflow  DRC    Cell are
 Placement           +37.0 ps    0          +18.9 ps    n/a       n/a    13,621 um2   963 s
 Clock tree          +7.3 ps     0          +8.7 ps     n/a       n/a    14,717 um2   562 s
 Global route        +5.3 ps     0          +5.3 ps     0         n/a    14,720 um2   128 s
+Routing             +5.3 ps     0          +5.3 ps     0         1      14,720 um2   1,567 s
+Finishing           +22.4 ps    0          -6.1 ps     n/a       1      14,720 um2   169 s
 ==================  ==========  =========  ==========  ========  =====  ===========  =======
 
-4. Not checked
-==============
+5. Open
+=======
 
-The clock slew above 60 ps at TT, the shift mode with its gated registers,
-and timing on extracted parasitics are left to sign-off, which was not run.
+The macro gap is a floorplan change, after which every stage from placement
+on must run again. The clock slew above 60 ps at TT, the hold misses on the
+input ports and the shift mode with its gated registers are open. Sign-off
+was not run.

@@ -1,0 +1,134 @@
+# ==============================================================================
+# backend.tcl  Shared settings of the clock tree and routing stages
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at FF. Both corners share one session,
+# which is safe here because the design has no generated clock.
+proc read_corners {} {
+    define_corners ss ff
+    source $::platform/liberty_suppressions.tcl
+    foreach lib $::libs_ss {
+        read_liberty -corner ss $lib
+    }
+    foreach lib $::libs_ff {
+        read_liberty -corner ff $lib
+    }
+}
+
+# SLVT is read only ahead of timing repair, so the tree and every earlier
+# buffer stay LVT. Later stages read it from the start, because repair may
+# have placed SLVT cells.
+proc read_repair_corners {} {
+    foreach lib $::libs_ss_repair {
+        read_liberty -corner ss $lib
+    }
+    foreach lib $::libs_ff_repair {
+        read_liberty -corner ff $lib
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The platform estimates clock wires at the M2 value (51 ohm/um). The tree is
+# routed on M4 to M7, so M5 (19 ohm/um) is the closer estimate.
+proc set_backend_parasitics {} {
+    set_parasitics
+    set_wire_rc -clock -layer M5
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_buffer        BUFx12_ASAP7_75t_L
+set clock_buffer_delay_ff 14.0
+set strong_clock_buffer BUFx24_ASAP7_75t_L
+
+# Sign-off allows 60 ps of clock pin slew at TT. Placement estimates read
+# about a fifth below the extracted slew, so the tree is held to 50 ps at SS.
+set clock_slew_limit_ss 50.0
+
+# Gated unit roots that are trimmed after the tree, with their units
+set clock_trim_roots {
+    u_rotation_array.array_clk  u_rotation_array
+    product_clk                 u_product
+    filter_clk                  u_filter
+}
+set sram_clock_pins     {clk wclk rclk}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+set setup_margin        5
+set hold_margin         10
+set slvt_limit_pct      28.0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_threads       [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+set layer_adjustments   {M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+set groute_setup_floor  -50
+set reroute_iterations  8
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# The filler takes the implant of its neighbours, so every flavour is given.
+set filler_masters      {}
+foreach flavour {L R SL} {
+    lappend filler_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set physical_masters    {TAPCELL* DECAP* FILLER*}
+
+# ------------------------------------------------------------------------------
+# Stage summary
+# ------------------------------------------------------------------------------
+
+proc cell_census {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set slvt 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+        if {[string match DECAP* [$master getName]]} continue
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [list $cells $area [expr {100.0 * $slvt / max($cells, 1)}]]
+}
+
+proc write_summary {stage start extra} {
+    lassign [cell_census] cells area slvt_pct
+    set report [open $::report_dir/${stage}_summary.txt w]
+    puts $report [format "%-24s %10.1f ps" "setup WNS (SS)" [worst_slack -max -corner ss]]
+    puts $report [format "%-24s %10.1f ps" "setup TNS (SS)" [total_negative_slack -max -corner ss]]
+    puts $report [format "%-24s %10.1f ps" "hold WNS (FF)" [worst_slack -min -corner ff]]
+    puts $report [format "%-24s %10.1f ps" "hold WNS (SS)" [worst_slack -min -corner ss]]
+    puts $report [format "%-24s %10d" "standard cells" $cells]
+    puts $report [format "%-24s %10.1f um2" "standard cell area" $area]
+    puts $report [format "%-24s %10.1f %%" "SLVT share" $slvt_pct]
+    foreach {name value} $extra {
+        puts $report [format "%-24s %10s" $name $value]
+    }
+    puts $report [format "%-24s %10d s" "stage" [expr {[clock seconds] - $start}]]
+    close $report
+    if {$slvt_pct > $::slvt_limit_pct} {
+        puts "WARNING: SLVT share [format %.1f $slvt_pct] % is above $::slvt_limit_pct %"
+    }
+}

@@ -1,0 +1,149 @@
+# ==============================================================================
+# clock_report.tcl  Clock skew, insertion delay and clock pin slew
+# ==============================================================================
+
+source flow/config.tcl
+source flow/backend.tcl
+
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/cts.odb"}]
+set spef     [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set corners  {ss tt ff}
+
+read_db $database
+define_corners {*}$corners
+source $platform/liberty_suppressions.tcl
+set libs_tt_repair [stdcell_libs TT $vt_repair]
+foreach corner $corners {
+    foreach lib [concat [set libs_$corner] [set libs_${corner}_repair]] {
+        read_liberty -corner $corner $lib
+    }
+}
+set_backend_parasitics
+if {$spef ne ""} {
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock path slew limit of the SDC
+# ------------------------------------------------------------------------------
+
+# The limit is caught as the SDC sets it. The tightest clock path value of
+# either mode binds.
+set clock_path_limit ""
+rename ::set_max_transition ::sdc_set_max_transition
+proc ::set_max_transition {args} {
+    if {"-clock_path" in $args} {
+        set value [lindex $args end-1]
+        if {$::clock_path_limit eq "" || $value < $::clock_path_limit} {
+            set ::clock_path_limit $value
+        }
+    }
+    ::sdc_set_max_transition {*}$args
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree pins
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set tree_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "NULL" && $pin ne ""} {
+            lappend tree_pins $pin
+        }
+    }
+}
+puts "clock tree pins: [llength $tree_pins]"
+
+proc number_after {text label} {
+    foreach line [split $text \n] {
+        if {[lindex $line end] eq $label} {
+            return [lindex $line end-1]
+        }
+    }
+    return ""
+}
+
+# ------------------------------------------------------------------------------
+# Latency, skew and slew by mode and corner
+# ------------------------------------------------------------------------------
+
+set summary [open $report_dir/clock_summary.txt w]
+puts $summary "Database $database, parasitics [expr {$spef eq {} ? {estimated from placement} : $spef}]"
+puts $summary ""
+puts $summary [format "%-6s %-6s %-8s %10s %10s %10s" mode corner clock "min ps" "max ps" "skew ps"]
+set slew_rows {}
+
+set slew_file [open $report_dir/clock_slew.txt w]
+puts $slew_file [format "%-6s %-6s %10s %-s" mode corner "slew ps" pin]
+
+set failures {}
+foreach mode {func shift} {
+    set ::clock_tree_built 1
+    read_constraints constraints/pimc_$mode.sdc
+    if {$spef eq ""} {
+        estimate_parasitics -placement
+    }
+
+    foreach corner $corners {
+        set worst_slew 0.0
+        set worst_pin ""
+        foreach pin $tree_pins {
+            sta::redirect_string_begin
+            report_slews -scenes $corner -digits 2 $pin
+            set text [sta::redirect_string_end]
+            set slew 0.0
+            foreach {match value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+                if {$value > $slew} {
+                    set slew $value
+                }
+            }
+            puts $slew_file [format "%-6s %-6s %10.2f %s" $mode $corner $slew [get_full_name $pin]]
+            if {$slew > $worst_slew} {
+                set worst_slew $slew
+                set worst_pin [get_full_name $pin]
+            }
+            if {$clock_path_limit ne "" && $slew > $clock_path_limit} {
+                lappend failures "$mode $corner [get_full_name $pin] slew $slew ps above $clock_path_limit ps"
+            }
+        }
+
+        foreach clock [get_clocks *] {
+            set name [get_name $clock]
+            sta::redirect_string_begin
+            report_clock_latency -clocks $clock -scenes $corner -digits 2
+            set text [sta::redirect_string_end]
+            set rise [lindex [split [lindex [regexp -inline {rise -> rise.*?skew} $text] 0] \n] end-1]
+            set skew [number_after $text skew]
+            puts $summary [format "%-6s %-6s %-8s %10s %10s %10s" $mode $corner $name \
+                [lindex $rise 0] [lindex $rise 1] $skew]
+        }
+        lappend slew_rows [format "%-6s %-6s %10.2f %-s" $mode $corner $worst_slew $worst_pin]
+        report_clock_latency -scenes $corner > $report_dir/clock_latency_${mode}_$corner.txt
+        report_clock_skew -scenes $corner > $report_dir/clock_skew_${mode}_$corner.txt
+    }
+}
+close $slew_file
+
+puts $summary ""
+puts $summary [format "%-6s %-6s %10s %-s" mode corner "slew ps" "worst clock tree pin"]
+foreach row $slew_rows {
+    puts $summary $row
+}
+
+puts $summary ""
+if {$clock_path_limit eq ""} {
+    puts $summary "The SDC sets no clock path slew limit."
+} else {
+    puts $summary "Clock path slew limit $clock_path_limit ps, [llength $failures] pins above it."
+}
+close $summary
+
+if {[llength $failures]} {
+    error "clock path slew above the SDC's limit:\n[join [lrange $failures 0 19] \n]"
+}

@@ -4,16 +4,16 @@ Nisida-PIMC is the passive-intermodulation canceller of one antenna path of an F
 
 ![Placed pimc, macros in blue, the northeast keep-out hatched](runs/pimc_place.png)
 
-**Status: not signed off.** The RTL, the testbench and the flow through placement are complete at full size. The clock tree and routing have run once as a trial, and no full sign-off run has been made yet.
+**Status: not signed off.** The RTL, the testbench and the flow through placement are complete at full size. The clock tree, routing and finishing have run once as a trial (run 8 in `runs/`), which ended with one router marker between two abutting SRAMs, and no full sign-off run has been made yet.
 
 ## Targets and results
 
-The figures below come from commit `12d28c6` unless the source says otherwise: the testbench and the mutant check from `make check-function`, and the placement from `make place` (run 7 in [runs/](runs/README.rst)). The clock-tree and global-route figures come from the back-end trial described in `runs/backend_first.rst`. Figures on paths through the SRAMs are estimates, because the macros have a typical view only.
+The figures below come from commit `12d28c6` unless the source says otherwise: the testbench and the mutant check from `make check-function`, and the placement from `make place` (run 7 in [runs/](runs/README.rst)). The routed figures come from the back-end trial described in `runs/backend_first.rst`, which started from an earlier placement of the same flow. Figures on paths through the SRAMs are estimates, because the macros have a typical view only.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, WNS >= 0 | WNS +47.5 ps, TNS 0 (placed, ideal clocks); +5.3 ps after clock tree and global route | place run 7; back-end trial |
-| Hold at FF | >= 0 | +5.3 ps after global route (estimated parasitics) | back-end trial |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, WNS >= 0 | WNS +47.5 ps, TNS 0 (placed, ideal clocks); +22.4 ps routed (flow's own extraction) | place run 7; back-end trial (run 8) |
+| Hold at FF | >= 0 | -6.1 ps routed on an input port path (flow's own extraction) | back-end trial (run 8) |
 | Received in to cancelled out | <= 24 cycles | 22 cycles | bench full_load |
 | Interval between cancelled samples at 12-cycle input | <= 12 cycles | 12 cycles | bench full_load |
 | Cycles a captured sample in the rotation array | recorded | 133 (8,458 a block) | bench full_load |
@@ -32,7 +32,9 @@ The figures below come from commit `12d28c6` unless the source says otherwise: t
 ## Open
 
 - No full `signoff run` has been made, so timing with extracted parasitics, DRC, LVS, power, IR drop and gate-level simulation are all unmeasured. The back-end stages (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`) exist as a first trial.
-- The clock-pin slew after the trial clock tree is 66 ps at TT, over the 60 ps that sign-off allows on ASAP7.
+- The clock-pin slew after the trial route is up to 81.6 ps at TT (29 pins over 60 ps), over the 60 ps that sign-off allows on ASAP7.
+- The two stacked 256x32 SRAMs abut, and one read-data pin of the upper one is 0.048 um from the lower one's obstruction, which leaves one routing marker. The floorplan needs a one-row gap there.
+- Hold misses by 6.1 ps on an input port path after routing. The hold margin at global route has been raised from 5 to 10 ps, but not yet run through.
 - The design is nearly twice the planned cell count. The exact 24-bit squares of the shared reciprocal square root unit and the six 24 x 20 multipliers of each rotation cell are the main cause.
 - The power of the three workloads is an estimate from RTL activity on the placed netlist, without a clock tree. The routed figure is not measured yet, and the full-load window leaves part of each block's rotation out, which makes both ratios pessimistic.
 - An enable that lands inside the arrival window of one sample is not tested yet. The testbench writes registers between samples.
