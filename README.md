@@ -8,7 +8,7 @@ Nisida-PIMC is the passive-intermodulation canceller of one antenna path of an F
 
 ## Targets and results
 
-The figures below come from commit `12d28c6` unless the source says otherwise: the testbench and the mutant check from `make check-function`, and the placement from `make place` (run 7 in [runs/](runs/README.rst)). The routed figures come from the back-end trial described in `runs/backend_first.rst`, which started from an earlier placement of the same flow. Figures on paths through the SRAMs are estimates, because the macros have a typical view only.
+The figures below come from commit `12d28c6` unless the source says otherwise: the testbench and the mutant check from `make check-function`, and the placement from `make place` (run 7 in [runs/](runs/README.rst)). `.ci/run` repeated them from a clean clone of commit `71e029a` with an empty home folder in about 30 minutes, with identical figures. The routed figures come from the back-end trial described in `runs/backend_first.rst`, which started from an earlier placement of the same flow. Figures on paths through the SRAMs are estimates, because the macros have a typical view only.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
