@@ -136,12 +136,16 @@ foreach name $basis_buffers {
     set x [expr {$x + $width}]
 }
 
+# The received buffers are stacked with a gap of about a row. Abutted, the
+# upper macro's lowest pin lies 0.048 um from the lower macro's M4
+# obstruction, which no route can clear.
 set x [expr {$x + $macro_channel}]
 set top $core_top
 foreach name $received_buffers {
     lassign [macro_size $name] width height
     set top [expr {$top - $height}]
     put_macro $name $x $top
+    set top [expr {$top - $row_height}]
 }
 set x [expr {$x + $width}]
 
@@ -195,7 +199,9 @@ if {[llength $placed] != 2 * (4 + [llength $factor_banks])} {
 # ------------------------------------------------------------------------------
 
 # Each edge's pins are spread over the edge of the region that uses them, in
-# bus order, alternating between the edge's two layers.
+# bus order, alternating between the edge's two layers. A pin is one wire
+# wide and runs 0.2 um into the die along its layer, or the router finds no
+# access point on the side edges, where M4 and M6 run horizontally.
 proc bus {name width} {
     set bits {}
     for {set bit 0} {$bit < $width} {incr bit} {
@@ -211,12 +217,13 @@ proc place_edge {edge pins layers from to} {
     foreach pin $pins {
         set along [expr {$from + ($index + 0.5) * $pitch}]
         set layer [lindex $layers [expr {$index % 2}]]
+        set width [um [[[$::db getTech] findLayer $layer] getWidth]]
         switch $edge {
-            west  { set location [list 0 $along] }
-            east  { set location [list $::die_width $along] }
-            south { set location [list $along 0] }
+            west  { set location [list 0 $along]; set size [list 0.2 $width] }
+            east  { set location [list $::die_width $along]; set size [list 0.2 $width] }
+            south { set location [list $along 0]; set size [list $width 0.2] }
         }
-        place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.032 0.2} -force_to_die_boundary
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
         incr index
     }
 }

@@ -17,33 +17,6 @@ set block [ord::get_db_block]
 set start [clock seconds]
 
 # ------------------------------------------------------------------------------
-# Side edge pins
-# ------------------------------------------------------------------------------
-
-# The floorplan gives every pin 0.032 x 0.2 um, upright. On the west and east
-# edges the layers run horizontally, and the router finds no access point on
-# such a pin (DRT-0074), so each is redrawn along its layer, one wire wide.
-set die_right [[$block getDieArea] xMax]
-set pin_length [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
-set redrawn 0
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set layer [$box getTechLayer]
-            if {[$layer getDirection] ne "HORIZONTAL"} continue
-            if {[$box xMin] > 0 && [$box xMax] < $die_right} continue
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set half [expr {[$layer getWidth] / 2}]
-            set left [expr {[$box xMin] == 0 ? 0 : $die_right - $pin_length}]
-            odb::dbBox_destroy $box
-            odb::dbBox_create $bpin $layer $left [expr {$y - $half}] [expr {$left + $pin_length}] [expr {$y + $half}]
-            incr redrawn
-        }
-    }
-}
-puts "side edge pins redrawn: $redrawn"
-
-# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
