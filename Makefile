@@ -81,7 +81,7 @@ check-generated:
 	cmp build/generated/pimc_rsqrt_table_pkg.sv rtl/pimc_rsqrt_table_pkg.sv
 
 check-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/check-function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/check-function
 
 check-flow: $(BUILD)/place.odb
 	$(PYTHON) scripts/check_gating.py $(BUILD)/synth.v

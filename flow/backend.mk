@@ -1,5 +1,5 @@
 # ==============================================================================
-# backend.mk  Clock tree, routing and finishing targets
+# backend.mk  Back-end, hand-off and sign-off targets
 # ==============================================================================
 
 ROUTE_THREADS ?= 8
@@ -7,7 +7,7 @@ BACKEND       := flow/backend.tcl
 
 export ROUTE_THREADS
 
-.PHONY: cts route finish clock-report
+.PHONY: cts route eco finish views signoff clock-report
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -15,7 +15,9 @@ export ROUTE_THREADS
 
 INPUTS_cts    := flow/cts.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
 INPUTS_route  := flow/route.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
+INPUTS_eco    := flow/extract.tcl flow/eco.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
 INPUTS_finish := flow/finish.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
+INPUTS_views  := flow/views.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC) constraints/pimc_shift.sdc
 
 # ------------------------------------------------------------------------------
 # Flow stages
@@ -23,6 +25,7 @@ INPUTS_finish := flow/finish.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/sums/cts.sum
@@ -33,8 +36,65 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/sums/cts.sum
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/sums/route.sum
 	$(OPENROAD) -log $(BUILD)/logs/route.log flow/route.tcl
 
-$(BUILD)/final.odb $(BUILD)/final.gds &: $(BUILD)/route.odb $(BUILD)/sums/finish.sum
+# The ECO repairs the last hold and slew misses on an extraction of the
+# routed database, which needs a session of its own.
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/sums/eco.sum
+	$(OPENROAD) -log $(BUILD)/logs/extract.log flow/extract.tcl
+	$(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl
+
+$(BUILD)/final.odb $(BUILD)/final.gds &: $(BUILD)/eco.odb $(BUILD)/sums/finish.sum
 	$(OPENROAD) -log $(BUILD)/logs/finish.log flow/finish.tcl
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, LEF, the scan netlist and SPEF come from one session, and each Liberty
+# corner and SDC mode from a session of its own.
+VIEWS      := $(BUILD)/views
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef \
+              $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: \
+        $(BUILD)/final.odb $(BUILD)/sums/views.sum
+	VIEW=layout $(OPENROAD) -log $(BUILD)/logs/views_layout.log flow/views.tcl
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/sums/views.sum
+	VIEW=liberty_$* $(OPENROAD) -log $(BUILD)/logs/views_liberty_$*.log flow/views.tcl
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(BUILD)/sums/views.sum
+	VIEW=sdc_$* $(OPENROAD) -log $(BUILD)/logs/views_sdc_$*.log flow/views.tcl
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The sign-off command judges the finished layout, and the project's own
+# scripts the targets that it does not measure. Every step runs even after
+# a failure, so that one run gives the whole picture, and the target fails
+# if any of them failed.
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
+CHECKS        := build/checks
+
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds views
+	@mkdir -p $(CHECKS)
+	@failed=""; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb || failed="$$failed floorplan"; \
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/final.odb --final || failed="$$failed layout"; \
+	$(PYTHON) scripts/check_gating.py $(BUILD)/synth.v || failed="$$failed gating"; \
+	CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef \
+	    $(OPENROAD) -log $(BUILD)/logs/clock_report.log scripts/clock_report.tcl || failed="$$failed clocks"; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/final.v --build $(CHECKS)/scan_final \
+	    --threads $(THREADS) || failed="$$failed scan"; \
+	$(PYTHON) scripts/four_state.py --build $(CHECKS)/four_state || failed="$$failed four_state"; \
+	$(PYTHON) scripts/power_workloads.py --odb $(BUILD)/final.odb --spef $(BUILD)/final.spef \
+	    --build $(CHECKS)/power_final || failed="$$failed power"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -5,7 +5,7 @@
 source flow/config.tcl
 source flow/backend.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 read_corners
 read_repair_corners
 set_backend_parasitics

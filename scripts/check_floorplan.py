@@ -1,8 +1,8 @@
 # ==============================================================================
-# check_floorplan.py  Floorplan and scan rules on the placed database
+# check_floorplan.py  Floorplan and scan rules on placed or finished layouts
 # ==============================================================================
 #
-# Run as: openroad -no_init -exit -python scripts/check_floorplan.py PLACED.odb
+# Run as: openroad -no_init -exit -python scripts/check_floorplan.py DATABASE.odb [--final]
 
 import math
 import os
@@ -26,6 +26,8 @@ KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
 LOWEST_LAYER_IN_KEEPOUT = "M5"
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 MACRO_ORIENTATIONS = ("R0", "MX")
+SLVT_SUFFIX = "_ASAP7_75t_SL"
+SLVT_LIMIT = 28.0
 CORE_CHAINS = 7
 CHAIN_BALANCE = 0.01
 
@@ -51,8 +53,9 @@ def report(name, good, detail):
 # Database
 # ------------------------------------------------------------------------------
 
-if len(sys.argv) != 2:
-    sys.exit("usage: check_floorplan.py PLACED.odb")
+if len(sys.argv) not in (2, 3) or sys.argv[2:] not in ([], ["--final"]):
+    sys.exit("usage: check_floorplan.py DATABASE.odb [--final]")
+final = sys.argv[2:] == ["--final"]
 
 if not os.path.isfile(sys.argv[1]):
     sys.exit(f"no database {sys.argv[1]}")
@@ -90,22 +93,43 @@ insts = list(block.getInsts())
 # Size
 # ------------------------------------------------------------------------------
 
+def is_physical(master):
+    kind = master.getType()
+    return (kind in ("CORE_SPACER", "CORE_WELLTAP") or kind.startswith("ENDCAP")
+            or master.getName().startswith(("FILLER", "TAPCELL", "DECAP")))
+
+
 cell_area = 0.0
 macro_area = 0.0
+cells = 0
+slvt_cells = 0
 for inst in insts:
     master = inst.getMaster()
     area = um(master.getWidth()) * um(master.getHeight())
     if master.isBlock():
         macro_area += area
-    elif master.getType() not in ("CORE_WELLTAP", "ENDCAP"):
+    elif not is_physical(master):
         cell_area += area
+        cells += 1
+        slvt_cells += master.getName().endswith(SLVT_SUFFIX)
 utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-report("utilization", UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
-       f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
+detail = f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)"
+
+# The window holds for the starting utilization. The finished layout adds the
+# clock tree and hold buffers, so its figure is reported and not judged.
+if final:
+    print(f"INFO  {'utilization':<22} {detail}, not judged on the finished layout")
+else:
+    report("utilization", UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1], detail)
 
 aspect = core_width / core_height
 report("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
        f"{core_width:.2f} x {core_height:.2f} um, {aspect:.3f}:1")
+
+slvt_share = 100.0 * slvt_cells / max(1, cells)
+slvt_allowed = math.floor(SLVT_LIMIT * cells / 100)
+report("slvt share", cells > 0 and slvt_cells <= slvt_allowed,
+       f"{slvt_share:.2f}% ({slvt_cells} of {cells} standard cells, limit {SLVT_LIMIT:.1f}% or {slvt_allowed} cells)")
 
 # ------------------------------------------------------------------------------
 # Keep-out
@@ -115,7 +139,8 @@ report("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
 # blockage and the rows.
 side = round(math.ceil(min(core_width, core_height) * KEEPOUT_FRACTION / ROW_HEIGHT - 1e-6) * ROW_HEIGHT * dbu)
 core_box = block.getCoreArea()
-keepout = (um(core_box.xMax() - side), um(core_box.yMax() - side), um(core_box.xMax()), um(core_box.yMax()))
+keepout_dbu = (core_box.xMax() - side, core_box.yMax() - side, core_box.xMax(), core_box.yMax())
+keepout = tuple(um(value) for value in keepout_dbu)
 side = um(side)
 
 blocked = any(not blockage.isSoft() and covers(box_of(blockage.getBBox()), keepout)
@@ -137,6 +162,9 @@ intruders += [row.getName() for row in block.getRows() if overlaps(box_of(row.ge
 report("keep-out cells", not intruders, f"{len(intruders)} cells or rows inside" +
        (f", first {intruders[0]}" if intruders else ""))
 
+missing = [name for name in KEEPOUT_LAYERS + (LOWEST_LAYER_IN_KEEPOUT,) if tech.findLayer(name) is None]
+if missing:
+    sys.exit(f"no layer {' '.join(missing)} in the technology")
 limit = tech.findLayer(LOWEST_LAYER_IN_KEEPOUT).getRoutingLevel()
 
 
@@ -158,6 +186,125 @@ for net in block.getNets():
 report("keep-out supply", not supply_shapes, f"{len(supply_shapes)} shapes below {LOWEST_LAYER_IN_KEEPOUT}" +
        (f", first {supply_shapes[0]}" if supply_shapes else ""))
 
+# Wire shapes in database units
+
+# The decoder's getRect has no Python binding for its four output arguments,
+# so patch offsets are read from the raw words that follow each rectangle
+# opcode, in the order that the decoder meets them.
+RAW_RECT = 14
+RAW_OPERAND = 11
+decoder = odb.dbWireDecoder()
+PATH_STARTS = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE)
+
+
+def layer_width(layer, rule):
+    if rule is not None and rule.getNonDefaultRule() is not None:
+        layer_rule = rule.getNonDefaultRule().getLayerRule(layer)
+        if layer_rule is not None:
+            return layer_rule.getWidth()
+    return layer.getWidth()
+
+
+def segment_box(start, end, width):
+    half = width // 2
+    (x1, y1, ext1), (x2, y2, ext2) = sorted((start, end), key=lambda point: point[:2])
+    ext1 = half if ext1 is None else ext1
+    ext2 = half if ext2 is None else ext2
+    if x1 == x2:
+        return (x1 - half, y1 - ext1, x2 + half, y2 + ext2)
+    return (x1 - ext1, y1 - half, x2 + ext2, y2 + half)
+
+
+def patch_offsets(wire):
+    offsets = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1f != RAW_RECT:
+            continue
+        operands = range(index + 1, index + 4)
+        if any(wire.getOpcode(operand) & 0x1f != RAW_OPERAND for operand in operands):
+            raise ValueError("rectangle without its operands")
+        offsets.append([wire.getData(index)] + [wire.getData(operand) for operand in operands])
+    return offsets
+
+
+def wire_shapes(wire):
+    """Layer and box in database units of every segment, via box and patch of a wire."""
+    layer = None
+    rule = None
+    point = None
+    patches = []
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in PATH_STARTS:
+            layer = decoder.getLayer()
+            rule = None
+            point = None
+        elif opcode == odb.dbWireDecoder.RULE:
+            rule = decoder.getRule()
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            if opcode == odb.dbWireDecoder.POINT:
+                current = tuple(decoder.getPoint()) + (None,)
+            else:
+                current = tuple(decoder.getPoint_ext())
+            if point is not None:
+                yield layer, segment_box(point, current, layer_width(layer, rule))
+            point = current
+        elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            x, y = point[:2]
+            for box in via.getBoxes():
+                yield box.getTechLayer(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+            bottom = via.getBottomLayer()
+            layer = via.getTopLayer() if layer.getName() == bottom.getName() else bottom
+            point = (x, y, None)
+        elif opcode == odb.dbWireDecoder.RECT:
+            patches.append((layer, point))
+        elif opcode not in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM):
+            raise ValueError(f"wire opcode {opcode}")
+    if patches:
+        offsets = patch_offsets(wire)
+        if len(offsets) != len(patches):
+            raise ValueError(f"{len(patches)} patches decoded, {len(offsets)} encoded")
+        for (layer, (x, y, _)), (left, bottom, right, top) in zip(patches, offsets):
+            yield layer, (x + left, y + bottom, x + right, y + top)
+
+
+def overlaps_keepout(box):
+    return box[0] < keepout_dbu[2] and keepout_dbu[0] < box[2] and box[1] < keepout_dbu[3] and keepout_dbu[1] < box[3]
+
+
+# Routed wires, finished layout only
+if final:
+    offenders = []
+    routed = 0
+    unreadable = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        routed += 1
+        try:
+            shapes = list(wire_shapes(wire))
+        except (ValueError, TypeError, AttributeError) as error:
+            unreadable.append(f"{net.getName()} ({error})")
+            continue
+        for layer, box in shapes:
+            if below_limit(layer) and overlaps_keepout(box):
+                offenders.append(f"{net.getName()} {layer.getName()} ({', '.join(f'{um(value):.3f}' for value in box)})")
+    if not routed:
+        detail = "no routed signal or clock net"
+    elif unreadable:
+        detail = f"{len(unreadable)} wires not decoded, first {unreadable[0]}"
+    else:
+        detail = (f"{len(offenders)} shapes below {LOWEST_LAYER_IN_KEEPOUT} in {routed} routed nets" +
+                  (f", first {offenders[0]}" if offenders else ""))
+    report("keep-out wires", routed and not unreadable and not offenders, detail)
+
 # ------------------------------------------------------------------------------
 # Signal layers
 # ------------------------------------------------------------------------------
@@ -169,7 +316,6 @@ wrong = [f"{key}={value}" for key, value in layer_settings.items() if value not 
 if not layer_settings:
     wrong.append(f"no routing layer settings in {CONFIG}")
 
-decoder = odb.dbWireDecoder()
 wired_layers = set()
 for net in block.getNets():
     wire = net.getWire()

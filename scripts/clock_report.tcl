@@ -59,6 +59,9 @@ foreach net [$block getNets] {
     }
 }
 puts "clock tree pins: [llength $tree_pins]"
+if {![llength $tree_pins]} {
+    error "no clock tree pin in $database"
+}
 
 proc number_after {text label} {
     foreach line [split $text \n] {
@@ -120,6 +123,9 @@ foreach mode {func shift} {
             set text [sta::redirect_string_end]
             set rise [lindex [split [lindex [regexp -inline {rise -> rise.*?skew} $text] 0] \n] end-1]
             set skew [number_after $text skew]
+            if {[llength $rise] < 2 || ![string is double -strict $skew]} {
+                lappend failures "$mode $corner $name: latency report not read"
+            }
             puts $summary [format "%-6s %-6s %-8s %10s %10s %10s" $mode $corner $name \
                 [lindex $rise 0] [lindex $rise 1] $skew]
         }
@@ -145,5 +151,5 @@ if {$clock_path_limit eq ""} {
 close $summary
 
 if {[llength $failures]} {
-    error "clock path slew above the SDC's limit:\n[join [lrange $failures 0 19] \n]"
+    error "clock report failed:\n[join [lrange $failures 0 19] \n]"
 }

@@ -180,7 +180,7 @@ read_db {odb}
 read_timing $libs_tt
 read_constraints constraints/pimc_func.sdc
 set_parasitics
-estimate_parasitics -placement
+{parasitics}
 
 # ------------------------------------------------------------------------------
 # Trace annotation
@@ -266,9 +266,10 @@ report_power -digits 6
 """
 
 
-def analyse(build, name, odb, threads):
+def analyse(build, name, odb, spef, threads):
     script = build / f"{name}.power.tcl"
-    script.write_text(ANALYSIS.format(odb=odb, activity=build / f"{name}.activity"))
+    parasitics = f"read_spef {spef}" if spef else "estimate_parasitics -placement"
+    script.write_text(ANALYSIS.format(odb=odb, parasitics=parasitics, activity=build / f"{name}.activity"))
     log = build / f"{name}.power.log"
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), str(script)]
     environment = dict(os.environ, BUILD=str(build))
@@ -311,6 +312,7 @@ def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of the bench workloads at TT")
     parser.add_argument("--build", default="build/power")
     parser.add_argument("--odb", default="build/pimc/place.odb")
+    parser.add_argument("--spef", help="extracted parasitics of a routed database; without it, placement estimates")
     parser.add_argument("--window", action="append", default=[], metavar="NAME=FIRST:LAST",
                         help="replace the received-sample window of one workload")
     parser.add_argument("--reuse", action="store_true", help="use the traces already in the build folder")
@@ -330,9 +332,14 @@ def main():
     # Copy the database so that the analysis never opens the flow's own copy
     source = (ROOT / arguments.odb).resolve()
     if not source.exists():
-        sys.exit(f"FAIL no placed database {source}")
-    odb = build / "place.odb"
+        sys.exit(f"FAIL no database {source}")
+    odb = build / "design.odb"
     odb.write_bytes(source.read_bytes())
+    spef = None
+    if arguments.spef:
+        spef = (ROOT / arguments.spef).resolve()
+        if not spef.exists():
+            sys.exit(f"FAIL no parasitics {spef}")
 
     try:
         if not arguments.reuse:
@@ -350,7 +357,7 @@ def main():
             spans[name] = cycles
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-            jobs = {name: pool.submit(analyse, build, name, odb, arguments.threads) for name in windows}
+            jobs = {name: pool.submit(analyse, build, name, odb, spef, arguments.threads) for name in windows}
             results = {name: job.result() for name, job in jobs.items()}
     except (RuntimeError, subprocess.TimeoutExpired, OSError) as error:
         print(f"FAIL {error}")

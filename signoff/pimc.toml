@@ -2,13 +2,21 @@
 # pimc.toml  Sign-off configuration of the pimc block
 # ==============================================================================
 
-include = "signoff/pimc.limits.toml"
-design  = "design.json"
+include  = "signoff/pimc.limits.toml"
+design   = "design.json"
+
+# Gate-level runs and the timing sessions of 110,000 cells outlast the
+# default time-outs
+patience = 4
+
+# The build folder can be moved to judge another run's layout
+[vars]
+build = "build/pimc"
 
 [files]
-synth = "build/pimc/synth.v"
-odb   = "build/pimc/final.odb"
-gds   = "build/pimc/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -92,3 +100,18 @@ reason = "read data is held while the acknowledge is high and sampled on the syn
 module = "pimc_rotation_cell"
 text   = ["assign cl_next = (cl_sum[20] == cl_sum[19])", "(cl_sum[20] ? 20'h80000 : 20'h7ffff)"]
 reason = "cl = u + floor((128 - u) / 256) lies between -522,240 and 522,239 for every 20-bit u, so the saturation of cl_next is never selected"
+
+# ------------------------------------------------------------------------------
+# Frozen outline
+# ------------------------------------------------------------------------------
+
+# Core of the frozen netlist at 54% utilization, 229.392 x 143.37 um
+[[goal]]
+figure = "core_width_um"
+min    = 229.38
+max    = 229.40
+
+[[goal]]
+figure = "core_height_um"
+min    = 143.36
+max    = 143.38

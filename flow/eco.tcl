@@ -1,0 +1,118 @@
+# ==============================================================================
+# eco.tcl  Hold and slew repair on extracted parasitics
+# ==============================================================================
+
+source flow/config.tcl
+source flow/backend.tcl
+
+read_db $build_dir/route.odb
+read_corners
+read_repair_corners
+set_backend_parasitics
+set ::clock_tree_built 1
+read_constraints constraints/pimc_func.sdc
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+# The routing stage repairs on global route estimates, which read some port
+# paths a few ps off at SS. The last misses are repaired here on an
+# extraction of the routed database, made in a session of its own because
+# extraction drops the router's patches. It is read once for each corner.
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/route.spef
+}
+
+proc electrical_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+proc worst_hold {} {
+    return [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
+}
+
+report_checks -path_delay min -corner ss -group_path_count 5 > $report_dir/eco_hold_ss_before.txt
+report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/eco_hold_ff_before.txt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical_before.txt
+set before [list \
+    "setup WNS before (SS)" [format %.1f [worst_slack -max -corner ss]] \
+    "hold WNS before"       [format %.1f [worst_hold]] \
+    "slew and cap before"   [electrical_violations]]
+puts "eco: $before"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Only new, resized or moved cells change the routing, so every instance's
+# master and place are kept to find the nets that lose their wires.
+foreach inst [$block getInsts] {
+    set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+set eco_hold_margin 5
+if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    repair_design
+    set_dont_use {*_ASAP7_75t_SL}
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    check_placement -verbose
+
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[info exists placed($name)] && $placed($name) eq $now} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                set nets([$net getName]) $net
+            }
+        }
+    }
+    foreach {name net} [array get nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: $changed instances new, resized or moved, [array size nets] nets to route again"
+    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+    set drc_report $report_dir/eco_drc.rpt
+    file delete -force $drc_report
+    set_thread_count $route_threads
+    detailed_route -output_drc $drc_report -verbose 1
+    set_thread_count 4
+    set violations 0
+    if {[file exists $drc_report]} {
+        set violations [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
+    }
+    if {$violations > 0} {
+        write_db $build_dir/eco_violations.odb
+        error "detailed route after the repair left $violations violations, see $drc_report"
+    }
+    lappend before "repaired instances" $changed "rerouted nets" [array size nets]
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# The repaired nets carry no parasitics until finishing extracts them again,
+# so only the figures before the repair are reported here.
+write_summary eco $start $before
+write_db $build_dir/eco.odb

@@ -1,0 +1,87 @@
+=====================================
+Own checks on the finished layout
+=====================================
+
+``make signoff`` runs the project's own scripts for the targets that the
+sign-off command does not measure, beside the command itself. This record
+gives the rules that were added for the finished layout and the bad inputs
+on which each script was seen to fail. The scan shift, four-state and
+workload power scripts are covered in ``dft_checks.rst`` and
+``power_placed.rst``, and the placed-database rules of
+``check_floorplan.py`` in ``place_full.rst``.
+
+1. Floorplan and cell rules
+===========================
+
+``scripts/check_floorplan.py`` takes ``--final`` for the finished
+database. Utilization is then printed and not judged, because the 52% to
+58% window holds the starting utilization of the placed database, and the
+finished one carries the clock tree and the hold buffers. Fill and decap
+cells are left out of the figure in both modes. Two rules were added:
+
+- ``slvt share``: at most 28.0% of the standard cells (no macro, fill, tap,
+  endcap or decap) are SLVT, on both databases.
+- ``keep-out wires`` (``--final`` only): no wire segment, via landing or
+  router patch on M1 to M4 overlaps the keep-out square. A routed database
+  without any signal wire fails this rule.
+
+The router's patches are read from the wire words directly, because the
+Python interface of this OpenROAD build has no call that returns them.
+Over the 105,805 routed nets of the back-end trial database (run 8), the
+segment and via boxes that the script builds matched the shapes of
+``dbWirePathItr`` exactly (749,644 segments and 1,008,244 vias).
+
+On that database, the new rules gave the following lines.
+
+.. code-block:: text
+
+   INFO  utilization            56.9% (cells 14720 um2, macros 3979 um2), not judged on the finished layout
+   PASS  slvt share             0.09% (99 of 105291 standard cells, limit 28.0% or 29481 cells)
+   PASS  keep-out wires         0 shapes below M5 in 105805 routed nets
+
+Faults were planted in copies of the trial's finished database and of the
+placed database of run 7 by a scratch OpenROAD script, and the check was
+run on each copy. The results are given in the following table. Every
+rule that the table does not name passed.
+
+==========================================  ==========  ==============================================================  ====
+Fault                                       Database    Output                                                          Exit
+==========================================  ==========  ==============================================================  ====
+M3 wire segment in the keep-out             finished    ``FAIL keep-out wires 1 shapes below M5``                       1
+M2 wire end whose patch reaches the square  finished    ``FAIL keep-out wires 1 shapes below M5``                       1
+VIA45 5 nm west of the square               finished    ``FAIL keep-out wires``, first shape on M4                      1
+VIA56 at the same place (control)           finished    ``PASS keep-out wires``                                         0
+30,000 cells swapped to SLVT                finished    ``FAIL slvt share 28.59% (30099 of 105291)``                    1
+26,585 cells swapped to SLVT                placed      ``FAIL slvt share 28.00% (26585 of 94946)``                     1
+26,584 cells swapped to SLVT (boundary)     placed      ``PASS slvt share 28.00% (26584 of 94946)``                     0
+``out_i[0]`` moved to the west edge         placed      ``FAIL pin sides 1 misplaced``                                  1
+One cell moved into the keep-out            placed      ``FAIL keep-out cells 1 cells or rows inside``                  1
+Keep-out blockage and obstructions removed  placed      ``FAIL keep-out blockage``, ``FAIL keep-out routing``           1
+==========================================  ==========  ==============================================================  ====
+
+Run with ``--final`` on the placed database, which has no wires, the check
+failed with ``no routed signal or clock net``, as it must.
+
+2. Clock gating share
+=====================
+
+``scripts/check_gating.py`` counts the flops of the synthesized netlist
+whose clock pin is on a clock gate's output. On the netlist of run 7 it
+printed the following line.
+
+.. code-block:: text
+
+   PASS 10758 of 10777 flops behind 195 clock gates, 99.8% (minimum 90%)
+
+Two bad netlists were made from it with a text edit. With the output nets
+of three gates in four renamed, so that their flops hang on no gate, it
+failed with ``FAIL 2293 of 10777 flops behind 195 clock gates, 21.3%``.
+With every clock gate renamed to an unknown cell, it failed with
+``FAIL no flops or no clock gates found``. Both exited with 1.
+
+3. Not checked
+==============
+
+The decoder paths for junctions, shorts, virtual wires, non-default rule
+widths and block vias were not exercised, because the trial database has
+none of them.
