@@ -51,8 +51,12 @@ set clock_buffer_delay_ff 14.0
 set strong_clock_buffer BUFx24_ASAP7_75t_L
 
 # Sign-off allows 60 ps of clock pin slew at TT. Placement estimates read
-# about a fifth below the extracted slew, so the tree is held to 50 ps at SS.
-set clock_slew_limit_ss 50.0
+# about a fifth below the extracted slew, and SS about a sixth above TT, so
+# the tree is held to 45 ps at SS on placement parasitics.
+set clock_slew_limit_ss 45.0
+
+# A leaf buffer further than this from the centre of its sinks is moved there
+set clock_leaf_reach    20.0
 
 # Gated unit roots that are trimmed after the tree, with their units
 set clock_trim_roots {

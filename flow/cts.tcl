@@ -27,6 +27,76 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Clock gates with their loads
+# ------------------------------------------------------------------------------
+
+# Placement leaves many clock gates near their enable logic, up to 73 um
+# from the registers that they clock (the filter's output stage), and the
+# weak gate then drives the long wire. Each gate further than the leaf reach
+# from the centre of its loads is moved there, leaf gates first, so that a
+# unit-level gate follows the leaf gates that it drives. The enable path
+# grows instead, and setup repair after the tree buffers it.
+proc gate_loads_centre {inst} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    if {!$count} {
+        return {}
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc drives_gates {inst} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set gate_reach [expr {$clock_leaf_reach * [$block getDbUnitsPerMicron]}]
+set leaf_gates {}
+set unit_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[drives_gates $inst]} {
+        lappend unit_gates $inst
+    } else {
+        lappend leaf_gates $inst
+    }
+}
+set moved_gates 0
+foreach inst [concat $leaf_gates $unit_gates] {
+    set centre [gate_loads_centre $inst]
+    if {![llength $centre]} continue
+    set master [$inst getMaster]
+    set x [expr {[lindex $centre 0] - [$master getWidth] / 2}]
+    set y [expr {[lindex $centre 1] - [$master getHeight] / 2}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) <= $gate_reach} continue
+    $inst setLocation $x $y
+    incr moved_gates
+}
+detailed_placement
+puts "clock gates moved to their loads: $moved_gates of [expr {[llength $leaf_gates] + [llength $unit_gates]}]"
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ------------------------------------------------------------------------------
 
@@ -57,6 +127,31 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 set tree_time [expr {[clock seconds] - $start}]
+
+# ------------------------------------------------------------------------------
+# Root buffers at the clock ports
+# ------------------------------------------------------------------------------
+
+# The tree builder puts its root buffer at the centre of the sinks, 65 um from
+# the clk pin, and a latency buffer on the same port net, so the port's
+# driving cell would see that whole wire. A strong buffer just inside each
+# clock pin takes the wire instead.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port {clk reg_clk} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+    insert_buffer -net $port -buffer_cell $strong_clock_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${port}_root_buffer -net_name ${port}_root
+    set loads [[$block findNet $port] getITerms]
+    if {[llength $loads] != 1} {
+        error "port $port drives [llength $loads] pins after its root buffer"
+    }
+    set root_output [[[lindex $loads 0] getInst] findITerm Y]
+    [$root_output getNet] setSigType CLOCK
+}
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins onto register leaves
@@ -183,6 +278,50 @@ foreach name [lsort [array names sram_loads]] {
 }
 
 global_connect
+
+# ------------------------------------------------------------------------------
+# Leaf buffers with their loads
+# ------------------------------------------------------------------------------
+
+# The tree builder can leave a leaf buffer far from its registers (the
+# sequencer's block time count sat 35 um west and 45 um south of its
+# buffer), and that leaf wire then sets the clock slew at the registers.
+# Such a buffer is moved to the centre of its sinks, so that the long wire
+# moves up to the buffer's own input, which a stronger buffer drives.
+set leaf_reach [expr {$clock_leaf_reach * $dbu}]
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUFx* [[$inst getMaster] getName]]} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+            break
+        }
+        lappend sinks [pin_xy $iterm]
+    }
+    if {!$leaf || ![llength $sinks]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach xy $sinks {
+        incr sum_x [lindex $xy 0]
+        incr sum_y [lindex $xy 1]
+    }
+    set master [$inst getMaster]
+    set x [expr {$sum_x / [llength $sinks] - [$master getWidth] / 2}]
+    set y [expr {$sum_y / [llength $sinks] - [$master getHeight] / 2}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) <= $leaf_reach} continue
+    $inst setLocation $x $y
+    incr moved
+}
+puts "leaf buffers moved to their sinks: $moved"
 
 # ------------------------------------------------------------------------------
 # Propagated clocks

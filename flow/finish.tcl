@@ -25,6 +25,8 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose
 
+check_antennas -report_file $report_dir/final_antennas.txt
+
 # ------------------------------------------------------------------------------
 # Database, DEF and netlist
 # ------------------------------------------------------------------------------

@@ -51,6 +51,15 @@ if {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ff] < 0} {
     estimate_parasitics -global_routing
 }
 
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The ASAP7 technology LEF states no antenna rule, so the repair finds
+# nothing to do, and finishing checks the routed wires again.
+repair_antennas -iterations 3
+check_placement -verbose
+
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $report_dir/groute_setup.txt
 report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/groute_hold.txt
 write_summary groute $start [concat $before_repair [list "global route" "$global_time s"]]

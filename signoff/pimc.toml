@@ -57,6 +57,16 @@ stage  = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched at placement; the RTL ties scan_out low"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[23]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field lies in write data bits 23 or 25 to 31, so synthesis removes their hold flops and the bits are ignored, as the register map states"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
