@@ -58,14 +58,21 @@ foreach inst [$block getInsts] {
     set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-set eco_hold_margin 5
+# Sign-off read the worst hold path about 5 ps tighter than this session's
+# extraction did on run 10, so the margin is 10 ps.
+set eco_hold_margin 10
 if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
     set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental
+
+    # Both modes hold scan_en by case analysis, and the resizer leaves a
+    # constant net alone, so the case is lifted for the electrical repair.
+    unset_case_analysis [get_ports scan_en]
     repair_design
+    set_case_analysis 0 [get_ports scan_en]
     set_dont_use {*_ASAP7_75t_SL}
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement

@@ -25,6 +25,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 
+# M7 straps at the M9 pitch left the factor banks between two of them, and
+# their current ran 10 um along M6 to reach one, which gave 3.3% of static
+# drop. At 5.4 um every macro has M7 straps across it.
+set strap_m7_pitch 5.4
+
 # Rails follow the rows, so none is drawn in the keep-out, which has no rows.
 # M5 to M7 carry the current from the mesh down to the rails, and the M9
 # straps are the block's supply pins.
@@ -34,7 +39,7 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_m5_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $mesh_m9_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_m8_pitch -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_m9_pitch -offset 3.0
 
