@@ -584,11 +584,26 @@ The chains invert, because ``SDFHx*`` has only QN. In shift mode
 The core is a 1.6:1 rectangle sized for 54% utilization, which is the
 synthesized cell area with scan flops plus the macro area, over the core
 area. The floorplan script derives the size from the synthesized netlist.
-The trial netlist has 13,785 um2 of cells and 3,979 um2 of macros, which
-gives a core of 229.4 x 143.4 um and a die of 233.7 x 147.7 um. That is
-1.85 times the cell area of the plan's estimate, because the exact 24-bit
-squares of the shared unit and the six 24 x 20 multipliers of each rotation
-cell take more cells than estimated.
+That is 1.85 times the cell area of the plan's estimate, because the exact
+24-bit squares of the shared unit and the six 24 x 20 multipliers of each
+rotation cell take more cells than estimated.
+
+The RTL is frozen at commit 12d28c6, the last commit that changed ``rtl/``.
+The frozen outline is given in the following table. A later RTL change
+needs a reason from a report, a review finding or a failing test, and is
+recorded in the run records with that reason.
+
+==========================================  ====================
+Figure                                      Value
+==========================================  ====================
+Synthesized cells                           97,480
+Cell area with scan flops                   13,785.0 um2
+Macro area                                  3,979.4 um2
+Core                                        229.39 x 143.37 um
+Core area                                   32,887.6 um2
+Die                                         233.71 x 147.69 um
+Utilization as sized                        54.0%
+==========================================  ====================
 
 The regions follow the data flow from west to east, as the following table
 gives on the plan's 184 x 115 um grid. The floorplan script scales them to

@@ -21,8 +21,18 @@ Run   Netlist                       Stage      WNS (ps)   TNS (ps)      Hold    
 5     full RTL, 97,327 cells        placement  -510.6     -17,197.2     +19.7     n/a        13,779
 6     full RTL, 96,905 cells        placement  -522.5     -17,008.5     +19.9     n/a        13,771       place_scan_enable.rst, synth_abc_script.rst
 7     full RTL, 97,480 cells        placement  +47.5      0.0           +20.0     n/a        13,699       place_full.rst, synth_full.rst, synth_abc_script.rst
-8     earlier placement, 94,709     routed     +22.4      0.0           -6.1 FF   0, 1 DRC   14,717       backend_first.rst
+8     earlier placement, 94,709     routed     +22.4      0.0           -6.1 FF   0, 1 DRC   14,717       backend_first.rst, signoff_trial.rst
+9     full RTL, 97,480 cells        routed     +5.0       0.0           +9.7 FF   0, 0 DRC   14,715       backend_second.rst
+10    full RTL, 97,480 cells        finished   +24.2      0.0           +0.5 SO   0, 0 DRC   14,728       backend_second.rst
+11    full RTL, 97,480 cells        finished   +29.2      0.0           +8.1 FF   0, 0 DRC   14,772       backend_second.rst, signoff_full.rst
 ====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
+
+Run 9 is the first run with the fixed floorplan; its figures are those of
+global route, because its routing stage stopped before writing the database.
+Runs 10 and 11 went through the ECO and finishing. Their WNS and hold are
+the flow's own extraction, except the hold of run 10 marked SO, which is
+the sign-off command's (the flow read +3.7 ps at FF). Run 11 is the
+reference layout, and ``make signoff`` judged it (``signoff_full.rst``).
 
 Runs 1 and 2 were timed without wires. Run 8 is the first back-end trial, from an earlier placement with the same ABC script (94,709 cells), timed with the flow's own extraction, not by sign-off; its area is the figure after the clock tree. Run 6 also had 10,973 slew violations
 on the scan enable. Run 7 is the reference placement, and

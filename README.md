@@ -2,55 +2,67 @@
 
 Nisida-PIMC is the passive-intermodulation canceller of one antenna path of an FDD radio SoC. Two downlink carriers leave third- and fifth-order intermodulation in the uplink band, and the block subtracts an estimate of it from every received sample. Twelve complex basis terms are formed from the two transmit streams, weighted by an estimate filter with a 22-cycle latency, and the weights are learned in the background by QR-decomposition RLS with Givens rotations on captured blocks of 64 samples. The block is `pimc`, one flat ASAP7 macro at 800 MHz with six SRAMs, built from SystemVerilog by our own Yosys and OpenROAD Tcl flow.
 
-![Placed pimc, macros in blue, the northeast keep-out hatched](runs/pimc_place.png)
+![Placed pimc of run 11, macros in blue, the northeast keep-out hatched](runs/pimc_place.png)
 
-**Status: not signed off.** The RTL, the testbench and the flow through placement are complete at full size. The clock tree, routing and finishing have run once as a trial (run 8 in `runs/`), which ended with one router marker between two abutting SRAMs, and no full sign-off run has been made yet.
+**Status: not signed off.** The full design has been taken to GDS and judged by one complete `make signoff` (run 11, scripts of commit `b8c6d54`). Sign-off gave SIGNOFF FAIL with 25 checks passed and three failed: `rtl`, `clocks` and `electrical`. Timing met in both modes at every corner, and routing, DRC, LVS, static IR drop, power, gate-level simulation, equivalence, crossings, coverage and mutants passed. Every own script passed. The misses are listed under "Open" and in `signoff/pending`. The RTL is frozen at commit `12d28c6`.
 
 ## Targets and results
 
-The figures below come from commit `12d28c6` unless the source says otherwise: the testbench and the mutant check from `make check-function`, and the placement from `make place` (run 7 in [runs/](runs/README.rst)). `.ci/run` repeated them from a clean clone of commit `71e029a` with an empty home folder in about 30 minutes, with identical figures. The routed figures come from the back-end trial described in `runs/backend_first.rst`, which started from an earlier placement of the same flow. Figures on paths through the SRAMs are estimates, because the macros have a typical view only.
+The figures come from run 11 (`runs/signoff_full.rst`): `make signoff` on the layout that `make finish` built with the scripts of commit `b8c6d54`, which judged it with the sign-off command (`runs/signoff.csv`) and the project's own scripts. Figures on paths through the SRAMs, and power and IR drop, are estimates, because the macros have a typical view and an abstract only.
 
-| Target (specification) | Limit | Measured | Source |
+| Target (specification) | Limit | Measured (run 11) | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, WNS >= 0 | WNS +47.5 ps, TNS 0 (placed, ideal clocks); +22.4 ps routed (flow's own extraction) | place run 7; back-end trial (run 8) |
-| Hold at FF | >= 0 | -6.1 ps routed on an input port path (flow's own extraction) | back-end trial (run 8) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, WNS >= 0 | setup +29.2 ps, both modes | sign-off `slack` |
+| Hold at SS, TT and FF | >= 0 | +8.7 ps worst | sign-off `slack` |
+| Clock pin slew at TT | <= 60 ps | 69.9 ps at one register, 10,776 of 10,777 pins within | sign-off `clocks`, missed |
+| Port registers near the mean clock arrival | <= 62.5 ps at SS | 67.0 ps at `out_valid`, 143 of 144 within | sign-off `clocks`, missed |
+| Slew, capacitance | Liberty limits | 6 scan enable pins at 323.1 ps of 320 ps at FF | sign-off `electrical`, missed |
 | Received in to cancelled out | <= 24 cycles | 22 cycles | bench full_load |
 | Interval between cancelled samples at 12-cycle input | <= 12 cycles | 12 cycles | bench full_load |
 | Cycles a captured sample in the rotation array | recorded | 133 (8,458 a block) | bench full_load |
 | Diagonal read to write-back | <= 26 cycles | 25 cycles | schedule generator |
-| Cells | about 50,000 (lock: 100,000) | 97,480 synthesized | place run 7 |
-| Outline | 1.6:1, 54% starting utilization | 229.4 x 143.4 um, 1.600:1, 54.0% sized, 53.8% placed | place run 7 |
-| SLVT share | <= 28% | 0% placed, 0.1% after global route | place run 7; back-end trial |
-| Flops behind clock gates | >= 90% | 99.8% (10,758 of 10,777, synthesized netlist) | `scripts/check_gating.py` |
-| Idle power / full load | <= 15% at TT, routed | 1.5% estimate (1.77 of 120.5 mW), RTL activity on the placed netlist | `scripts/power_workloads.py` |
-| Partial-load power / full load | <= 45% at TT, routed | 21.6% estimate (26.0 of 120.5 mW), same method | `scripts/power_workloads.py` |
-| Static IR drop per rail | <= 3% | not measured yet | |
-| Testbench | every run passes | 12 of 12 runs, 6.7 s | bench |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | mutants |
-| Coverage | 90% lines and branches | 99.8% lines, 98.2% branches | coverage |
+| Cells | about 50,000 (lock: 100,000) | 97,448 synthesized, 105,991 finished | sign-off `size`, finishing |
+| Outline | 1.6:1, 54% starting utilization | 229.39 x 143.37 um, 1.600:1, 53.7% placed | `scripts/check_floorplan.py` |
+| Keep-out, 28.89 um square northeast | no cell, no shape below M5 | none | `scripts/check_floorplan.py --final` |
+| Signal layers | M1 to M7 | M2 to M7 | sign-off `routing`, own check |
+| SLVT share | <= 28% | 0.02% (18 cells) | `scripts/check_floorplan.py --final` |
+| Flops behind clock gates | >= 90% | 99.8% (10,758 of 10,777) | `scripts/check_gating.py` |
+| Static IR drop per rail | <= 3% | passed (estimate) | sign-off `ir` |
+| Idle power / full load | <= 15% at TT, routed | 2.2% estimate (2.74 of 123.2 mW) | `scripts/power_workloads.py` |
+| Partial-load power / full load | <= 45% at TT, routed | 22.2% estimate (27.4 of 123.2 mW) | `scripts/power_workloads.py` |
+| Full-load power, gate-level activity | recorded | 45.6 mW with macros (estimate) | sign-off `power` |
+| DRC, LVS | clean | clean (ASAP7 flow deck, 72 of 360 windows; metal traced to every pin) | sign-off `drc`, `lvs` |
+| Testbench, gate-level | every run passes | every run on RTL (16 items), 24 of 24 gate-level | sign-off `bench`, `gatesim` |
+| Mutants | 26 of 30, 14 of 20 | passed, five survivors listed | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.8% lines, 98.2% branches | sign-off `coverage` |
 
 ## Open
 
-- No full `signoff run` has been made, so timing with extracted parasitics, DRC, LVS, power, IR drop and gate-level simulation are all unmeasured. The back-end stages (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`) exist as a first trial.
-- The clock-pin slew after the trial route is up to 81.6 ps at TT (29 pins over 60 ps), over the 60 ps that sign-off allows on ASAP7.
-- The two stacked 256x32 SRAMs abut, and one read-data pin of the upper one is 0.048 um from the lower one's obstruction, which leaves one routing marker. The floorplan needs a one-row gap there.
-- Hold misses by 6.1 ps on an input port path after routing. The hold margin at global route has been raised from 5 to 10 ps, but not yet run through.
+- `rtl`: 51 registers of the sequencer's issue and buffer-read outputs were not matched to the RTL. The synthesized netlist has 79 flops with generated names in their place, most likely because synthesis merged the registers into the read ports of the schedule tables and registered the tables' addresses instead. Listing them as moved registers did not serve, because random cycles never reach the sequencer's issue. A synthesis change (no register merged into a memory read port) and a full rebuild are the next step.
+- `clocks`: one register (bit 0 of the sequencer's block time) lies 130 um from the rest of its leaf cluster and sees 69.9 ps of clock slew at TT, and the `out_valid` register's own clock gate hangs 67.0 ps after the mean arrival at SS, 4.5 ps over the port budget skew.
+- `electrical`: six scan enable pins of rotation cell 0 are up to 3.1 ps over the Liberty slew limit at FF. The ECO repaired to its own extraction without a margin. The ECO now keeps a 10% slew margin and buffers a register clock pin above 50 ps at SS; these changes were not yet judged by a whole `make signoff`.
+- The power ratios rest on RTL activity propagated through the routed netlist with extracted parasitics (14,681 of 105,983 drivers annotated). They are far above the sign-off command's gate-level figure for full load (about 16.5 mW of standard cells against 123.2 mW), so both ratios are estimates of the method, not of silicon.
+- The static IR drop is fed over the block's eleven M9 supply pins, as the SoC grid would reach them. No bump or pad plan of the SoC was applied.
 - The design is nearly twice the planned cell count. The exact 24-bit squares of the shared reciprocal square root unit and the six 24 x 20 multipliers of each rotation cell are the main cause.
-- The power of the three workloads is an estimate from RTL activity on the placed netlist, without a clock tree. The routed figure is not measured yet, and the full-load window leaves part of each block's rotation out, which makes both ratios pessimistic.
-- An enable that lands inside the arrival window of one sample is not tested yet. The testbench writes registers between samples.
-- Three mutants survive: two clock-gate enables that only save power and a redundant compare in the sequencer.
+- An enable that lands inside the arrival window of one sample is not tested. The testbench writes registers between samples.
+- Five mutants survive: two clock-gate enables that only save power, a redundant compare in the sequencer, a capture start condition and one write enable of rotation cell 1.
 
 ## Using the repository
 
-The tools are the installed `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, KLayout, and Debian's Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+The tools are the installed `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, and Debian's Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make check`, which CI runs through `.ci/run`. It runs the model tests and the schedule checker, compares the generated packages with their generators, runs the four unit benches, runs `signoff run signoff/pimc.toml --only lock,design,bench,mutants`, builds the flow through placement, runs `signoff run --early` on the placed database, holds the placed design to the floorplan, scan and clock-gating targets, shifts a pattern through every scan chain of the placed netlist, and runs the RTL from an all-unknown state through both resets in Icarus.
+The test command is `make check`, which CI runs through `.ci/run`. It runs the model tests and the schedule checker, compares the generated packages with their generators, runs the four unit benches, runs `signoff run signoff/pimc.toml --only lock,design,bench,mutants,coverage`, builds the flow through placement, runs `signoff run --early` on the placed database, holds the placed design to the floorplan, scan and clock-gating targets, shifts a pattern through every scan chain of the placed netlist, runs the RTL from an all-unknown state through both resets in Icarus, and estimates the workload power on the placed netlist.
 
 | Target | Does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement into `build/pimc/` |
+| `make finish` | clock tree, routing, ECO and finishing: `final.odb`, `final.def`, `final.v`, `final.gds`, `final.spef` |
+| `make views` | hand-off views in `build/pimc/views/`: GDS, LEF, scan netlist, SPEF, SS and FF Liberty, SDC of each mode |
+| `make signoff` | the whole flow, the sign-off command on the finished layout and the own scripts; fails if any of them fails |
 | `make check` | everything that CI runs |
 | `make cases` | regenerates the test vectors from the model |
 | `make picture` | the layout picture above |
+
+Each stage reruns when the content of its inputs changes. A full build to GDS takes about two hours at 4 threads (8 for detailed routing), and `make signoff` on a finished layout about 30 minutes.
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and the review findings with their tests are in `doc/design_review.rst`. `runs/` keeps the table of runs and a record of each run that decided something.
