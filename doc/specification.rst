@@ -549,6 +549,21 @@ The four clock-domain crossings and the two reset inputs are bounded by
 ``set_false_path -hold``. OpenSTA has no ``-datapath_only``, so the bound
 is written this way.
 
+The clock tree is built as follows. A BUFx24 stands inside each clock pin,
+so that the port's driving cell sees one short wire. Before the tree is
+built, every clock gate further than 20 um from the centre of its loads is
+moved there, leaf gates first and then the unit-level gates that drive
+them. The SRAM clock pins are taken off the tree while it is built, and
+each macro then gets a BUFx12 beside its clock pins, fed at the depth of
+the registers behind the same gate. After the tree, every leaf buffer
+further than 20 um from the centre of its sinks is moved there, the gated
+roots of the rotation array, the product array and the filter get buffers
+until their median register arrival meets the rest, and a clock net whose
+sinks exceed 45 ps of slew at SS gets a stronger driver. Clock wires are
+estimated with the M5 resistance, because the tree is routed on M4 to M7.
+The SDC is read again with the tree built, and timing is repaired at SS for
+setup and at FF for hold.
+
 8. Power
 ========
 
@@ -624,17 +639,30 @@ Keep-out       161 to 184  92 to 115   no cells, no routing or supply below M5
 =============  ==========  ==========  ==============================================
 
 The keep-out is a square at the northeast corner with a side of a fifth of
-the core height, rounded up to whole rows (28.9 um on the trial core). It
+the core height, rounded up to whole rows (28.89 um on the frozen core). It
 holds a placement blockage and routing obstructions on M1 to M4, and the
 supply grid has no shape below M5 inside it. Each macro has a 4 um channel
 on its pin side for hold buffers. Transmit and received inputs, ``clk`` and
 ``rst_n`` are on the west edge, the cancelled output on the east edge, and
 the register port and scan ports on the south edge.
 
-Signals and clocks use M1 to M7. The supply grid has M1 and M2 rails,
-straps on M5 to M7 over the macros, and a mesh on M8 and M9 whose M9 straps
-are the block's supply pins. Static IR drop is at most 3% per rail, with
-3 mW per 256x128, 1.5 mW per 256x32 and 2 mW per 64x64.
+Signals and clocks use M1 to M7. The supply grid is given in the following
+table. The M9 straps are the block's supply pins. Static IR drop is at most
+3% per rail, with 3 mW per 256x128, 1.5 mW per 256x32 and 2 mW per 64x64.
+M7 straps at the M9 pitch left the factor banks between two of them, at
+3.3% of drop, so M7 has a pitch of 5.4 um and crosses every macro.
+
+=====  ===========  ==========  ==========================================
+Layer  Width (um)   Pitch (um)  Role
+=====  ===========  ==========  ==========================================
+M1     0.018        row         rails
+M2     0.018        row         rails
+M5     0.12         10.8        straps, 2.16 over the macros' M4 pins
+M6     0.288        10.8        straps
+M7     0.544        5.4         straps
+M8     1.6          21.6        mesh
+M9     1.6          21.6        mesh and supply pins
+=====  ===========  ==========  ==========================================
 
 11. Cancellation
 ================

@@ -9,7 +9,8 @@ SRAMs are estimates, because the macros have a typical view only.
 
 The runs are given in the following table. Area is the standard-cell area
 after the last stage reached, without macros. DRC is the router's marker
-count; the kit's DRC deck has not been run.
+count. The sign-off DRC deck ran on runs 8 and 11 and found nothing outside
+the rules that stock blocks break.
 
 ====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
 Run   Netlist                       Stage      WNS (ps)   TNS (ps)      Hold      Overflow   Area (um²)   Record
@@ -25,6 +26,8 @@ Run   Netlist                       Stage      WNS (ps)   TNS (ps)      Hold    
 9     full RTL, 97,480 cells        routed     +5.0       0.0           +9.7 FF   0, 0 DRC   14,715       backend_second.rst
 10    full RTL, 97,480 cells        finished   +24.2      0.0           +0.5 SO   0, 0 DRC   14,728       backend_second.rst
 11    full RTL, 97,480 cells        finished   +29.2      0.0           +8.1 FF   0, 0 DRC   14,772       backend_second.rst, signoff_full.rst
+12    run 11 routed, ECO trial      stopped    n/a        n/a           n/a       n/a        n/a          backend_second.rst
+13    run 11 routed, ECO trial      finished   +29.1      0.0           -11.0 FF  0, 0 DRC   14,772       backend_second.rst
 ====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
 
 Run 9 is the first run with the fixed floorplan; its figures are those of
@@ -33,6 +36,8 @@ Runs 10 and 11 went through the ECO and finishing. Their WNS and hold are
 the flow's own extraction, except the hold of run 10 marked SO, which is
 the sign-off command's (the flow read +3.7 ps at FF). Run 11 is the
 reference layout, and ``make signoff`` judged it (``signoff_full.rst``).
+Runs 12 and 13 were ECO trials on run 11's routed database that did not
+enter the flow.
 
 Runs 1 and 2 were timed without wires. Run 8 is the first back-end trial, from an earlier placement with the same ABC script (94,709 cells), timed with the flow's own extraction, not by sign-off; its area is the figure after the clock tree. Run 6 also had 10,973 slew violations
 on the scan enable. Run 7 is the reference placement, and

@@ -124,3 +124,34 @@ routed database. With the 10 ps margin and the scan enable nets included,
 it changed 622 instances and routed 1,128 nets again, and its detailed
 route ended with no marker. The GDS holds all 554,797 instances and
 1,050,657 vias. No SLVT cell was needed at any stage.
+
+6. ECO trials after the full sign-off run
+=========================================
+
+Two ECO variants were run on run 11's routed database after its
+``make signoff`` (``signoff_full.rst``), each in a build folder of its own.
+Neither is in the committed flow, which is the one that built run 11.
+
+Run 12 added a 10% slew and capacitance margin to the electrical repair.
+It stopped after its detailed route with ``invalid command name "e]"``,
+because the ECO script was edited for run 13 while run 12 still read it.
+
+Run 13 added the margin and a buffer beside every register clock pin above
+50 ps at SS, which was one pin (bit 0 of the sequencer's block time). Its
+ECO changed 635 instances and ended with no router marker, and finishing
+read the following.
+
+.. code-block:: text
+
+   setup WNS (SS)                 29.1 ps
+   hold WNS (FF)                 -11.0 ps
+   Startpoint: u_config.delay[1]_reg
+   Endpoint: u_rotation_array.u_sequencer.block_time[0]_reg
+
+The new buffer delays that register's clock, and the ECO's hold repair ran
+on the extraction of the routed database, in which the new clock net had no
+parasitics, so it did not see the added delay. The flow's final extraction
+of run 13 still shows the same six scan enable pins at 323 ps as run 11,
+so the margin did not reach them, and why the repair leaves them was not
+found. A clock pin fix belongs in the clock tree stage, ahead of the timing
+repair. Sign-off was not run on run 13.

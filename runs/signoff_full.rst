@@ -101,10 +101,11 @@ this run, and the miss stays in ``signoff/pending``.
    fail slew/func/TT: 69.862 ps (at most 60), u_rotation_array.u_sequencer.block_time[0]_reg/CLK; 1 of 10777 pins over
 
 Bit 0 of the sequencer's block time shares a leaf net with four registers
-130 um away, so its clock pin sees the whole leaf wire. The ECO now gives
-every register clock pin above 50 ps at SS a buffer of its own beside the
-register. The ``out_valid`` register has a clock gate of its own, which
-hangs behind a latency buffer of the tree. It was left as it is.
+130 um away, so its clock pin sees the whole leaf wire. A buffer of its own
+beside the register was tried in an ECO (run 13) and broke hold, as
+``backend_second.rst`` describes. The ``out_valid`` register has a clock
+gate of its own, which hangs behind a latency buffer of the tree. It was
+left as it is.
 
 4. Electrical
 =============
@@ -113,10 +114,9 @@ hangs behind a latency buffer of the tree. It was left as it is.
 
    fail slew/func/FF: 6 pins over; worst u_rotation_array.g_cell[0].u_cell.cl[2]_reg/SE 0.3231 ns (at most 0.32)
 
-The ECO had lifted the case analysis on ``scan_en`` and repaired these nets
-to 320 ps on its own extraction, and sign-off's extraction read them up to
-3.1 ps higher. The ECO now repairs with a slew and capacitance margin of
-10%.
+The ECO had lifted the case analysis on ``scan_en`` for its electrical
+repair, and the flow's own final extraction still shows these six pins at
+323 ps. A 10% slew margin in the ECO (run 13) did not move them.
 
 5. Own scripts
 ==============

@@ -40,7 +40,7 @@ The figures come from run 11 (`runs/signoff_full.rst`): `make signoff` on the la
 
 - `rtl`: 51 registers of the sequencer's issue and buffer-read outputs were not matched to the RTL. The synthesized netlist has 79 flops with generated names in their place, most likely because synthesis merged the registers into the read ports of the schedule tables and registered the tables' addresses instead. Listing them as moved registers did not serve, because random cycles never reach the sequencer's issue. A synthesis change (no register merged into a memory read port) and a full rebuild are the next step.
 - `clocks`: one register (bit 0 of the sequencer's block time) lies 130 um from the rest of its leaf cluster and sees 69.9 ps of clock slew at TT, and the `out_valid` register's own clock gate hangs 67.0 ps after the mean arrival at SS, 4.5 ps over the port budget skew.
-- `electrical`: six scan enable pins of rotation cell 0 are up to 3.1 ps over the Liberty slew limit at FF. The ECO repaired to its own extraction without a margin. The ECO now keeps a 10% slew margin and buffers a register clock pin above 50 ps at SS; these changes were not yet judged by a whole `make signoff`.
+- `electrical`: six scan enable pins of rotation cell 0 are up to 3.1 ps over the Liberty slew limit at FF. The flow's own extraction shows them too. An ECO trial with a 10% slew margin (run 13) left them as they were, and a buffer beside the slow register clock pin in the same trial broke hold by 11 ps, so neither change is in the flow (`runs/backend_second.rst`).
 - The power ratios rest on RTL activity propagated through the routed netlist with extracted parasitics (14,681 of 105,983 drivers annotated). They are far above the sign-off command's gate-level figure for full load (about 16.5 mW of standard cells against 123.2 mW), so both ratios are estimates of the method, not of silicon.
 - The static IR drop is fed over the block's eleven M9 supply pins, as the SoC grid would reach them. No bump or pad plan of the SoC was applied.
 - The design is nearly twice the planned cell count. The exact 24-bit squares of the shared reciprocal square root unit and the six 24 x 20 multipliers of each rotation cell are the main cause.
