@@ -79,7 +79,19 @@ failed with ``FAIL 2293 of 10777 flops behind 195 clock gates, 21.3%``.
 With every clock gate renamed to an unknown cell, it failed with
 ``FAIL no flops or no clock gates found``. Both exited with 1.
 
-3. Not checked
+3. Clock report
+===============
+
+``scripts/clock_report.tcl`` reads the finished database with its SPEF at
+SS, TT and FF, and gives the latency, skew and worst tree pin slew of each
+clock in both modes. It fails on an SDC clock path slew limit that a pin
+exceeds, on a latency report that it cannot read, and on a database without
+clock tree pins. The SDC sets no clock path slew limit, so the first rule
+does not bind today. Run on the clock tree database of run 9 with a missing
+SPEF, it stopped with ``cannot read file build/clockcheck/missing.spef``,
+and with a missing database with ``ORD-0007``, both with exit 1.
+
+4. Not checked
 ==============
 
 The decoder paths for junctions, shorts, virtual wires, non-default rule
