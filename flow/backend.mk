@@ -91,8 +91,8 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds views
 	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/final.v --build $(CHECKS)/scan_final \
 	    --threads $(THREADS) || failed="$$failed scan"; \
 	$(PYTHON) scripts/four_state.py --build $(CHECKS)/four_state || failed="$$failed four_state"; \
-	$(PYTHON) scripts/power_workloads.py --odb $(BUILD)/final.odb --spef $(BUILD)/final.spef \
-	    --build $(CHECKS)/power_final || failed="$$failed power"; \
+	$(PYTHON) scripts/power_workloads.py --netlist $(BUILD)/final.v --odb $(BUILD)/final.odb \
+	    --spef $(BUILD)/final.spef --build $(CHECKS)/power_final || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

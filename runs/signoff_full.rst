@@ -132,7 +132,7 @@ Script                                      Result
 ``clock_report.tcl``                        skew and latency below, no SDC slew limit
 ``scan_shift.py`` on the final netlist      8 chains shifted, 0 bits differ
 ``four_state.py``                           no unknown control output after reset
-``power_workloads.py``, routed, SPEF        idle 2.2%, partial load 22.2% of full load
+``power_workloads.py``, routed, RTL trace   idle 2.2%, partial load 22.2% of full load
 ==========================================  =============================================
 
 The clock report on the final layout with its extraction gave the
@@ -153,10 +153,36 @@ shift  FF      317.5 ps     362.6 ps     45.1 ps
 
 The ``reg_clk`` tree has 31.0 ps of skew at SS. The power script annotated
 14,681 of 105,983 drivers from the RTL trace and propagated the rest, and
-its full-load figure (123.2 mW of standard cells) lies far above the
-sign-off command's gate-level figure, so the ratios are estimates.
+its full-load figure (123.2 mW of standard cells) lay far above the
+sign-off command's gate-level figure of 45.6 mW with 29.0 mW of macros.
 
-6. Not run
+6. Power from gate-level activity
+=================================
+
+The power script gained a mode that simulates the final netlist (cells as
+models of their Liberty functions, no delays) over the same workload
+windows and annotates every standard-cell output from that trace. It
+refuses a workload with fewer than 95% of the outputs annotated, or with a
+toggling scan input. It was run on run 11's finished layout after the
+``make signoff`` run, in 13 minutes, and ``make signoff`` now uses it. The
+results are given in the following table.
+
+==============  ==========  ===========  ===========  ==================
+Workload        Cells (mW)  Macros (mW)  Ratio        Annotated outputs
+==============  ==========  ===========  ===========  ==================
+full_load       17.698      15.640       100%         105,983 of 105,983
+partial_load    6.887       0.773        38.9%        105,983 of 105,983
+idle            1.937       9.381        10.9%        105,983 of 105,983
+==============  ==========  ===========  ===========  ==================
+
+Both ratios meet the specification's limits of 45% and 15%. The macro
+figures rest on the SRAMs' typical Liberty views and are estimates. On the
+trial layout the same mode failed on a netlist of another stage (``trace
+activity on only 94903 of 105283 drivers``), on a window that the bench
+never reached, on a missing netlist, and, through the bench, on a netlist
+with one clock gate output cut.
+
+7. Not run
 ==========
 
 The run used the flow stages that ``make finish`` had built in the same

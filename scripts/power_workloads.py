@@ -9,10 +9,15 @@ import json
 import os
 import pathlib
 import re
+import shutil
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from scan_shift import CheckError, read_netlist, write_models
+
 TOP = "pimc_power_top"
 SCOPE = "pimc_power_top.bench.dut"
 
@@ -28,19 +33,72 @@ LIMITS = {
     "partial_load": 0.45,
     "idle":         0.15,
 }
+DRIVER_SHARE = 0.95
+SCAN_PORTS = ["scan_en"] + [f"scan_in[{index}]" for index in range(8)]
 
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 
 
-def build_bench(build):
+def read_ports(text):
+    ports = {}
+    pattern = r"^\s*(input|output|inout)\s+(?:logic\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*[,;)]?\s*$"
+    for direction, msb, lsb, name in re.findall(pattern, text, re.M):
+        ports[name] = (direction, abs(int(msb) - int(lsb)) + 1 if msb else 1)
+    return ports
+
+
+def check_ports(netlist_text):
+    """The bench connects pimc by name, so the netlist must keep the RTL ports."""
     design = json.loads((ROOT / "design.json").read_text())
-    files = design["files"] + sorted(str(path.relative_to(ROOT)) for path in (ROOT / "sim").glob("*.sv"))
-    files += design["bench"]["files"] + ["tb/power/pimc_power_top.sv"]
+    source = next(path for path in design["files"] if path.endswith(f"/{design['top']}.sv"))
+    rtl = (ROOT / source).read_text()
+    start = rtl.index(f"module {design['top']}")
+    rtl_ports = read_ports(rtl[start:rtl.index(");", start)])
+    netlist_ports = read_ports(netlist_text)
+    if not rtl_ports or netlist_ports != rtl_ports:
+        missing = sorted(set(rtl_ports) ^ set(netlist_ports))
+        differ = sorted(name for name in set(rtl_ports) & set(netlist_ports)
+                        if rtl_ports[name] != netlist_ports[name])
+        raise RuntimeError(f"netlist ports differ from the RTL: {' '.join(missing + differ)[:200]}")
+
+
+def prepare_netlist(build, source):
+    netlist = build / "pimc_netlist.v"
+    shutil.copyfile(source, netlist)
+    text = netlist.read_text()
+    check_ports(text)
+    cells = {cell for cell, _ in read_netlist(netlist).values()}
+    write_models(cells, build / "cells.v")
+
+    # Cell internals repeat the nets that they connect, so only the netlist
+    # itself is traced
+    (build / "trace.vlt").write_text('`verilator_config\n'
+                                     'tracing_off -file "*/cells.v"\n'
+                                     'tracing_off -file "*/sim/*"\n')
+    models = [ROOT / "sim" / "ICGx1_ASAP7_75t_L.sv"] + sorted((ROOT / "sim").glob("fake*.sv"))
+    return [build / "trace.vlt", netlist, build / "cells.v"] + models
+
+
+def build_bench(build, netlist=None):
+    design = json.loads((ROOT / "design.json").read_text())
+    bench = design["bench"]["files"] + ["tb/power/pimc_power_top.sv"]
+    options = []
+    if netlist:
+        files = [str(path) for path in prepare_netlist(build, netlist)] + [str(ROOT / path) for path in bench]
+
+        # Most netlist nets are named _NNNNNN_, which Verilator leaves out of
+        # a trace by default. Verilator 5.046 also stops with an internal
+        # error in V3Localize on the routed netlist, set off by a group of
+        # hold buffers, unless its gate optimisation is turned off.
+        options = ["--trace-underscore", "-fno-gate", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN"]
+    else:
+        files = design["files"] + sorted(str(path.relative_to(ROOT)) for path in (ROOT / "sim").glob("*.sv"))
+        files += bench
     command = ["verilator", "--binary", "--timing", "--trace", "-j", "4",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
-               "--top-module", TOP, "--Mdir", str(build / "obj"), "-o", "V" + TOP] + files
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps"] + options
+    command += ["--top-module", TOP, "--Mdir", str(build / "obj"), "-o", "V" + TOP] + files
     with open(build / "bench_build.log", "w") as log:
         status = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
     if status != 0:
@@ -54,7 +112,7 @@ def simulate(build, name, window):
     command = [str(build / "obj" / ("V" + TOP)), f"+test={name}", f"+window_first={first}",
                f"+window_last={last}", f"+vcd={trace}"]
     with open(log, "w") as stream:
-        subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, timeout=900)
+        subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, timeout=1800)
 
 
 def read_window(name, log):
@@ -111,10 +169,11 @@ def read_activity(trace, start_ps, end_ps):
             elif words[0] == "$enddefinitions":
                 break
 
-        state = {code: ["x"] * len(aliases[0]) for code, aliases in bits.items()}
-        toggles = {code: [0] * len(aliases[0]) for code, aliases in bits.items()}
-        high = {code: [0] * len(aliases[0]) for code, aliases in bits.items()}
-        since = {code: [start_ps] * len(aliases[0]) for code, aliases in bits.items()}
+        # Value, toggles, time at 1 and time of the last change of every bit.
+        # A gate-level trace is almost all single bits, which take the short
+        # path below.
+        state = {code: [["x", 0, 0, start_ps] for _ in aliases[0]] for code, aliases in bits.items()}
+        single = {code: entries[0] for code, entries in state.items() if len(entries) == 1}
         now = start_ps
 
         for line in stream:
@@ -124,43 +183,53 @@ def read_activity(trace, start_ps, end_ps):
                 if now > end_ps:
                     break
                 continue
-            if head in "bB":
-                value, code = line[1:].split()
-            elif head in "01xzXZ":
-                value, code = head, line[1:].strip()
-            else:
+            if head in "01xzXZ":
+                value, code = head.lower(), line[1:].strip()
+                entry = single.get(code)
+                if entry is None:
+                    continue
+                old = entry[0]
+                if value == old:
+                    continue
+                if old == "1":
+                    entry[2] += now - entry[3]
+                if value in "01" and old in "01" and now > start_ps:
+                    entry[1] += 1
+                entry[3] = now
+                entry[0] = value
                 continue
-            if code not in state:
+            if head not in "bB":
                 continue
-            old = state[code]
-            width = len(old)
+            value, code = line[1:].split()
+            entries = state.get(code)
+            if entries is None:
+                continue
+            width = len(entries)
             if len(value) < width:
                 fill = "0" if value[0] in "01" else value[0]
                 value = fill * (width - len(value)) + value
             value = value.lower()
-            counts = toggles[code]
-            ones = high[code]
-            marks = since[code]
             for index in range(width):
+                entry = entries[index]
                 new = value[index]
-                if new == old[index]:
+                old = entry[0]
+                if new == old:
                     continue
-                if old[index] == "1":
-                    ones[index] += now - marks[index]
-                if new in "01" and old[index] in "01" and now > start_ps:
-                    counts[index] += 1
-                marks[index] = now
-                old[index] = new
+                if old == "1":
+                    entry[2] += now - entry[3]
+                if new in "01" and old in "01" and now > start_ps:
+                    entry[1] += 1
+                entry[3] = now
+                entry[0] = new
 
     activity = {}
     span = end_ps - start_ps
     for code, aliases in bits.items():
-        for index in range(len(state[code])):
-            ones = high[code][index]
-            if state[code][index] == "1":
-                ones += end_ps - since[code][index]
+        for index, (value, toggles, ones, since) in enumerate(state[code]):
+            if value == "1":
+                ones += end_ps - since
             for names in aliases:
-                activity[names[index]] = (toggles[code][index], ones / span)
+                activity[names[index]] = (toggles, ones / span)
     return activity
 
 
@@ -170,6 +239,20 @@ def write_activity(activity, span_ps, path):
         for name, (count, duty) in sorted(activity.items()):
             stream.write(f"{name} {count / seconds:.6g} {duty:.6f}\n")
 
+
+def convert_trace(build, name, start_ps, end_ps):
+    activity = read_activity(build / f"{name}.vcd", start_ps, end_ps)
+    write_activity(activity, end_ps - start_ps, build / f"{name}.activity")
+
+    # The RTL ignores the scan ports, so only a netlist trace would show one
+    # that is not held at 0
+    for port in SCAN_PORTS:
+        if port not in activity:
+            raise RuntimeError(f"{name}: {port} is not in the trace")
+        toggles, duty = activity[port]
+        if toggles or duty:
+            raise RuntimeError(f"{name}: {port} is not held at 0 ({toggles} toggles, duty {duty:.3f})")
+
 # ----------------------------------------------------------------------------
 # Power analysis
 # ----------------------------------------------------------------------------
@@ -177,7 +260,7 @@ def write_activity(activity, span_ps, path):
 ANALYSIS = r"""
 source flow/config.tcl
 read_db {odb}
-read_timing $libs_tt
+read_timing [concat $libs_tt [stdcell_libs TT $vt_repair]]
 read_constraints constraints/pimc_func.sdc
 set_parasitics
 {parasitics}
@@ -189,10 +272,10 @@ set_parasitics
 set block [ord::get_db_block]
 
 proc set_pin_activity {{iterm density duty}} {{
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    foreach pin [get_pins -quiet $name] {{
-        sta::set_power_pin_activity $pin $density $duty
-    }}
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {{$pin eq "NULL"}} return
+    sta::set_power_pin_activity $pin $density $duty
+    set ::annotated($iterm) 1
 }}
 
 set activity [dict create]
@@ -203,73 +286,82 @@ while {{[gets $stream line] >= 0}} {{
 }}
 close $stream
 
-set counts [dict create nets 0 ports 0 drivers 0 flops 0 gates 0]
-
 # Nets by name, with the escapes of the database removed
 foreach net [$block getNets] {{
     set name [string map {{\\[ [ \\] ]}} [$net getName]]
     if {{![dict exists $activity $name]}} continue
     lassign [dict get $activity $name] density duty
-    dict incr counts nets
 
     foreach bterm [$net getBTerms] {{
         if {{[$bterm getIoType] ne "INPUT"}} continue
         set port [get_ports -quiet [$bterm getName]]
         if {{[llength $port] && ![sta::is_clock_src [sta::get_port_pin $port]]}} {{
             sta::set_power_input_port_activity $port $density $duty
-            dict incr counts ports
         }}
     }}
 
     foreach iterm [$net getITerms] {{
-        if {{![$iterm isOutputSignal]}} continue
-        set_pin_activity $iterm $density $duty
-        dict incr counts drivers
-        if {{[string match ICG* [[[$iterm getInst] getMaster] getName]]}} {{
-            dict incr counts gates
+        if {{[$iterm isOutputSignal]}} {{
+            set_pin_activity $iterm $density $duty
         }}
     }}
 }}
 
-# Flops keep the RTL bit name with a _reg suffix. The scan flops have QN
-# only, so the trace duty is inverted.
-foreach inst [$block getInsts] {{
-    if {{![string match SDFH* [[$inst getMaster] getName]]}} continue
-    set name [string map {{\\[ [ \\] ]}} [$inst getName]]
-    if {{![regsub {{_reg$}} $name {{}} name] || ![dict exists $activity $name]}} continue
-    lassign [dict get $activity $name] density duty
-    set_pin_activity [$inst findITerm QN] $density [expr {{1.0 - $duty}}]
-    dict incr counts flops
+# An RTL trace names few gate outputs. Flops keep the RTL bit name with a
+# _reg suffix, and the scan flops have QN only, so the trace duty is inverted.
+if {{{by_instance}}} {{
+    foreach inst [$block getInsts] {{
+        if {{![string match SDFH* [[$inst getMaster] getName]]}} continue
+        set name [string map {{\\[ [ \\] ]}} [$inst getName]]
+        if {{![regsub {{_reg$}} $name {{}} name] || ![dict exists $activity $name]}} continue
+        lassign [dict get $activity $name] density duty
+        set_pin_activity [$inst findITerm QN] $density [expr {{1.0 - $duty}}]
+    }}
 }}
-puts "ANNOTATION $counts"
+
+# ------------------------------------------------------------------------------
+# Annotated share
+# ------------------------------------------------------------------------------
+
+# Every connected output of a standard cell counts, clock tree and clock
+# gates included
+set counts [dict create]
+foreach kind {{drivers flops gates clock}} {{
+    dict set counts $kind 0
+    dict set counts all_$kind 0
+}}
+foreach inst [$block getInsts] {{
+    set master [$inst getMaster]
+    if {{[$master isBlock] || ![$master isCore]}} continue
+    set kinds drivers
+    if {{[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]}} {{ lappend kinds flops }}
+    if {{[string match ICG* [$master getName]]}} {{ lappend kinds gates }}
+    foreach iterm [$inst getITerms] {{
+        if {{![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"}} continue
+        set pin_kinds $kinds
+        if {{[[$iterm getNet] getSigType] eq "CLOCK"}} {{ lappend pin_kinds clock }}
+        foreach kind $pin_kinds {{
+            dict incr counts all_$kind
+            if {{[info exists annotated($iterm)]}} {{ dict incr counts $kind }}
+        }}
+    }}
+}}
+puts "COUNTS $counts"
 
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
-
-set flops 0
-set gates 0
-set drivers 0
-foreach inst [$block getInsts] {{
-    set master [[$inst getMaster] getName]
-    if {{[string match SDFH* $master] || [string match DFF* $master]}} {{ incr flops }}
-    if {{[string match ICG* $master]}} {{ incr gates }}
-    if {{[[$inst getMaster] isBlock] || [[$inst getMaster] isCore] == 0}} continue
-    foreach iterm [$inst getITerms] {{
-        if {{[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"}} {{ incr drivers }}
-    }}
-}}
-puts "DESIGN all_flops $flops all_gates $gates all_drivers $drivers"
 
 report_activity_annotation
 report_power -digits 6
 """
 
 
-def analyse(build, name, odb, spef, threads):
+def analyse(build, name, odb, spef, gate_level, threads):
     script = build / f"{name}.power.tcl"
     parasitics = f"read_spef {spef}" if spef else "estimate_parasitics -placement"
-    script.write_text(ANALYSIS.format(odb=odb, parasitics=parasitics, activity=build / f"{name}.activity"))
+    script.write_text(ANALYSIS.format(odb=odb, parasitics=parasitics, activity=build / f"{name}.activity",
+                                      by_instance=0 if gate_level else 1))
     log = build / f"{name}.power.log"
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), str(script)]
     environment = dict(os.environ, BUILD=str(build))
@@ -285,20 +377,19 @@ def analyse(build, name, odb, spef, threads):
         if not match:
             raise RuntimeError(f"{name}: no {group} row in {log}")
         rows[group] = float(match.group(4))
-    annotation = re.search(r"^ANNOTATION (.*)$", text, re.M)
-    design = re.search(r"^DESIGN (.*)$", text, re.M)
-    if not annotation or not design:
+    match = re.search(r"^COUNTS (.*)$", text, re.M)
+    if not match:
         raise RuntimeError(f"{name}: no annotation counts in {log}")
-    annotation = annotation.group(1).split()
-    design = design.group(1).split()
-    counts = {key: int(value) for key, value in zip(annotation[0::2], annotation[1::2])}
-    counts.update({key: int(value) for key, value in zip(design[0::2], design[1::2])})
+    words = match.group(1).split()
+    counts = {key: int(value) for key, value in zip(words[0::2], words[1::2])}
     standard = rows["Total"] - rows["Macro"]
 
     # The ratios rest on the gated clocks and the flops, so a trace that misses
-    # them is refused
-    for kind in ("gates", "flops"):
-        if counts[kind] < 0.9 * counts["all_" + kind]:
+    # them is refused. A gate-level trace must also cover the logic between.
+    floors = {"drivers": DRIVER_SHARE} if gate_level else {}
+    floors.update(gates=0.9, flops=0.9)
+    for kind, floor in floors.items():
+        if counts[kind] < floor * counts["all_" + kind]:
             raise RuntimeError(f"{name}: trace activity on only {counts[kind]} of "
                                f"{counts['all_' + kind]} {kind}, see {log}")
     return {"standard_mw": standard * 1e3, "macro_mw": rows["Macro"] * 1e3, "counts": counts}
@@ -313,10 +404,13 @@ def main():
     parser.add_argument("--build", default="build/power")
     parser.add_argument("--odb", default="build/pimc/place.odb")
     parser.add_argument("--spef", help="extracted parasitics of a routed database; without it, placement estimates")
+    parser.add_argument("--netlist", help="simulate this netlist of the database instead of the RTL")
     parser.add_argument("--window", action="append", default=[], metavar="NAME=FIRST:LAST",
                         help="replace the received-sample window of one workload")
     parser.add_argument("--reuse", action="store_true", help="use the traces already in the build folder")
     parser.add_argument("--threads", type=int, default=1, help="openroad threads for each workload")
+    parser.add_argument("--jobs", type=int, default=2,
+                        help="workloads analysed at once, each openroad holding about 2.6 GB on a routed database")
     arguments = parser.parse_args()
 
     build = (ROOT / arguments.build).resolve()
@@ -329,48 +423,55 @@ def main():
             sys.exit(f"FAIL unknown workload {name}")
         windows[name] = (int(first), int(last))
 
-    # Copy the database so that the analysis never opens the flow's own copy
     source = (ROOT / arguments.odb).resolve()
     if not source.exists():
         sys.exit(f"FAIL no database {source}")
-    odb = build / "design.odb"
-    odb.write_bytes(source.read_bytes())
     spef = None
     if arguments.spef:
         spef = (ROOT / arguments.spef).resolve()
         if not spef.exists():
             sys.exit(f"FAIL no parasitics {spef}")
+    netlist = None
+    if arguments.netlist:
+        netlist = (ROOT / arguments.netlist).resolve()
+        if not netlist.exists():
+            sys.exit(f"FAIL no netlist {netlist}")
+
+    # Copy the database so that the analysis never opens the flow's own copy
+    odb = build / "design.odb"
+    odb.write_bytes(source.read_bytes())
 
     try:
         if not arguments.reuse:
-            build_bench(build)
+            build_bench(build, netlist)
             with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
                 jobs = [pool.submit(simulate, build, name, window) for name, window in windows.items()]
                 for job in jobs:
                     job.result()
 
-        spans = {}
-        for name in windows:
-            start_ps, end_ps, cycles = read_window(name, build / f"{name}.sim.log")
-            activity = read_activity(build / f"{name}.vcd", start_ps, end_ps)
-            write_activity(activity, end_ps - start_ps, build / f"{name}.activity")
-            spans[name] = cycles
+        spans = {name: read_window(name, build / f"{name}.sim.log") for name in windows}
+        with concurrent.futures.ProcessPoolExecutor(max_workers=3) as pool:
+            jobs = [pool.submit(convert_trace, build, name, start_ps, end_ps)
+                    for name, (start_ps, end_ps, _) in spans.items()]
+            for job in jobs:
+                job.result()
 
-        with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-            jobs = {name: pool.submit(analyse, build, name, odb, spef, arguments.threads) for name in windows}
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            jobs = {name: pool.submit(analyse, build, name, odb, spef, netlist is not None, arguments.threads)
+                    for name in windows}
             results = {name: job.result() for name, job in jobs.items()}
-    except (RuntimeError, subprocess.TimeoutExpired, OSError) as error:
+    except (RuntimeError, CheckError, subprocess.TimeoutExpired, OSError) as error:
         print(f"FAIL {error}")
         return 1
 
     # Results
     print(f"{'workload':<14}{'samples':>11}{'cycles':>8}{'cells mW':>10}{'macros mW':>11}"
-          f"{'drivers':>15}{'flops':>14}{'gates':>10}")
+          f"{'drivers':>16}{'flops':>14}{'gates':>10}")
     for name, result in results.items():
         counts = result["counts"]
         first, last = windows[name]
-        print(f"{name:<14}{f'{first}..{last}':>11}{spans[name]:>8}{result['standard_mw']:>10.3f}"
-              f"{result['macro_mw']:>11.3f}{counts['drivers']:>8}/{counts['all_drivers']:<6}"
+        print(f"{name:<14}{f'{first}..{last}':>11}{spans[name][2]:>8}{result['standard_mw']:>10.3f}"
+              f"{result['macro_mw']:>11.3f}{counts['drivers']:>9}/{counts['all_drivers']:<6}"
               f"{counts['flops']:>7}/{counts['all_flops']:<6}{counts['gates']:>4}/{counts['all_gates']:<5}")
 
     full = results["full_load"]["standard_mw"]

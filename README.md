@@ -28,8 +28,8 @@ The figures come from run 11 (`runs/signoff_full.rst`): `make signoff` on the la
 | SLVT share | <= 28% | 0.02% (18 cells) | `scripts/check_floorplan.py --final` |
 | Flops behind clock gates | >= 90% | 99.8% (10,758 of 10,777) | `scripts/check_gating.py` |
 | Static IR drop per rail | <= 3% | passed (estimate) | sign-off `ir` |
-| Idle power / full load | <= 15% at TT, routed | 2.2% estimate (2.74 of 123.2 mW) | `scripts/power_workloads.py` |
-| Partial-load power / full load | <= 45% at TT, routed | 22.2% estimate (27.4 of 123.2 mW) | `scripts/power_workloads.py` |
+| Idle power / full load | <= 15% at TT, routed | 10.9% (1.94 of 17.70 mW), gate-level activity | `scripts/power_workloads.py --netlist` |
+| Partial-load power / full load | <= 45% at TT, routed | 38.9% (6.89 of 17.70 mW), gate-level activity | `scripts/power_workloads.py --netlist` |
 | Full-load power, gate-level activity | recorded | 45.6 mW with macros (estimate) | sign-off `power` |
 | DRC, LVS | clean | clean (ASAP7 flow deck, 72 of 360 windows; metal traced to every pin) | sign-off `drc`, `lvs` |
 | Testbench, gate-level | every run passes | every run on RTL (16 items), 24 of 24 gate-level | sign-off `bench`, `gatesim` |
@@ -41,7 +41,7 @@ The figures come from run 11 (`runs/signoff_full.rst`): `make signoff` on the la
 - `rtl`: 51 registers of the sequencer's issue and buffer-read outputs were not matched to the RTL. The synthesized netlist has 79 flops with generated names in their place, most likely because synthesis merged the registers into the read ports of the schedule tables and registered the tables' addresses instead. Listing them as moved registers did not serve, because random cycles never reach the sequencer's issue. A synthesis change (no register merged into a memory read port) and a full rebuild are the next step.
 - `clocks`: one register (bit 0 of the sequencer's block time) lies 130 um from the rest of its leaf cluster and sees 69.9 ps of clock slew at TT, and the `out_valid` register's own clock gate hangs 67.0 ps after the mean arrival at SS, 4.5 ps over the port budget skew.
 - `electrical`: six scan enable pins of rotation cell 0 are up to 3.1 ps over the Liberty slew limit at FF. The flow's own extraction shows them too. An ECO trial with a 10% slew margin (run 13) left them as they were, and a buffer beside the slow register clock pin in the same trial broke hold by 11 ps, so neither change is in the flow (`runs/backend_second.rst`).
-- The power ratios rest on RTL activity propagated through the routed netlist with extracted parasitics (14,681 of 105,983 drivers annotated). They are far above the sign-off command's gate-level figure for full load (about 16.5 mW of standard cells against 123.2 mW), so both ratios are estimates of the method, not of silicon.
+- The power ratios come from a simulation of the final netlist without delays, so glitch power is not counted, and the margins are 6.1 points on partial load and 4.1 on idle. In idle more than half of the standard-cell power is the clock trunk of the capture and filter units, which keeps running. `make signoff` of run 11 still used the RTL-activity estimate (22.2% and 2.2%), which propagated most activity and read 123.2 mW at full load; the gate-level mode was run on the same layout afterwards and is the one that `make signoff` now runs.
 - The static IR drop is fed over the block's eleven M9 supply pins, as the SoC grid would reach them. No bump or pad plan of the SoC was applied.
 - The design is nearly twice the planned cell count. The exact 24-bit squares of the shared reciprocal square root unit and the six 24 x 20 multipliers of each rotation cell are the main cause.
 - An enable that lands inside the arrival window of one sample is not tested. The testbench writes registers between samples.
