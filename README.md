@@ -4,7 +4,7 @@ Nisida-PIMC is the passive-intermodulation canceller of one antenna path of an F
 
 ![Placed pimc of run 11, macros in blue, the northeast keep-out hatched](runs/pimc_place.png)
 
-**Status: not signed off.** The full design has been taken to GDS and judged by one complete `make signoff` (run 11, scripts of commit `b8c6d54`). Sign-off gave SIGNOFF FAIL with 25 checks passed and three failed: `rtl`, `clocks` and `electrical`. Timing met in both modes at every corner, and routing, DRC, LVS, static IR drop, power, gate-level simulation, equivalence, crossings, coverage and mutants passed. Every own script passed. The misses are listed under "Open" and in `signoff/pending`. The RTL is frozen at commit `12d28c6`.
+**Status: not signed off.** The full design has been taken to GDS and judged by one complete `make signoff` (run 11, scripts of commit `b8c6d54`). Sign-off gave SIGNOFF FAIL with 25 checks passed and three failed: `rtl`, `clocks` and `electrical`. Timing met in both modes at every corner, and routing, DRC, LVS, static IR drop, power, gate-level simulation, equivalence, crossings, coverage and mutants passed. Every own script passed. The misses are listed under "Open" and in `signoff/pending`, with which a re-run of the three checks on the same layout gives SIGNOFF OPEN for each. The power ratios below come from the gate-level mode of the power script, run on the same layout after `make signoff`. The RTL is frozen at commit `12d28c6`.
 
 ## Targets and results
 
