@@ -62,11 +62,11 @@ The cases of the second review are given in the following table.
 =====  ========  ==============================================  ===========================================  ==================================
 Id     Severity  Failing case                                    Fix                                          Covered by
 =====  ========  ==============================================  ===========================================  ==================================
-S1     high      Counting each stream from its own first valid   A transmit sample arrives between 9 cycles   bench run alignment (enables
-                 after the enable paired transmit samples of     before and 1 cycle after its received        written between samples); an
-                 different numbers when the enable fell between  sample. All three counts start together at   enable that lands inside an
-                 two arrivals.                                   a start point 2 cycles after a received      arrival window is not tested yet
-                                                                 valid, outside every arrival window.
+S1     high      Counting each stream from its own first valid   A transmit sample arrives between 9 cycles   bench run alignment, case
+                 after the enable paired transmit samples of     before and 1 cycle after its received        enable_window (20 CONTROL writes
+                 different numbers when the enable fell between  sample. All three counts start together at   inside the arrival window of one
+                 two arrivals.                                   a start point 2 cycles after a received      sample, every output compared);
+                                                                 valid, outside every arrival window.         passes
 S2     high      Idle gating stopped the capture unit while its  The capture control stays clocked while any  bench run mute
                  buffers were in use, so releases were lost.     buffer is filling, full or in rotation. A
                                                                  started block continues with zero terms.
@@ -77,3 +77,18 @@ S4     medium    A dropped received sample left the numbering    Every received 
                  and the tap history undefined.                  history is cleared, and no capture starts
                                                                  until four accepted samples refill it.
 =====  ========  ==============================================  ===========================================  ==================================
+
+Case S1 is tested with writes made while the streams run. The bench times
+each request from the register port clock, because a write takes effect on
+the fourth or fifth ``clk`` edge after the front end accepts it. The
+transmit valids of the sample are placed before or after that edge, and the
+received valid 2 to 8 cycles after it. Eighteen writes set CANCEL_EN, 12
+of them ahead of a transmit valid of the same sample. One write sets it
+again while it is set, and one clears it. The sample whose window holds the
+write arms the numbering, and neither of its transmit samples is numbered,
+on whichever side of the write it arrives.
+
+The specification does not fix which sample arms the numbering when the
+write reaches the input stage in the cycle in which the received valid is
+at the port, or in the cycle after it. The case keeps its writes out of
+those two cycles.

@@ -377,7 +377,9 @@ the core's access (levels and the RESTART and DELAY strobes alike). The
 host cannot place that cycle on a given slot, so the slot at which a
 write takes effect is free within a few cycles. A test that compares
 outputs sample by sample with the model makes its register writes while
-the streams are paused.
+the streams are paused, or times them from the register port clock,
+because a write takes effect on the fourth or fifth ``clk`` edge after the
+front end accepts it.
 
 The outcomes where a register access and the datapath meet on one
 resource are given in the following sections, each from the
