@@ -2,8 +2,10 @@
 # check_floorplan.py  Floorplan and scan rules on placed or finished layouts
 # ==============================================================================
 #
-# Run as: openroad -no_init -exit -python scripts/check_floorplan.py DATABASE.odb [--final]
+# Run as: openroad -no_init -exit -python scripts/check_floorplan.py DATABASE.odb [--final [--lef ABSTRACT.lef]]
 
+import argparse
+import decimal
 import math
 import os
 import re
@@ -19,7 +21,6 @@ import odb
 # floorplan sizes for, so the placed figure may lie a few points above it.
 UTILIZATION_RANGE = (52.0, 58.0)
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01
 KEEPOUT_FRACTION = 0.2
 ROW_HEIGHT = 0.27
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
@@ -53,15 +54,20 @@ def report(name, good, detail):
 # Database
 # ------------------------------------------------------------------------------
 
-if len(sys.argv) not in (2, 3) or sys.argv[2:] not in ([], ["--final"]):
-    sys.exit("usage: check_floorplan.py DATABASE.odb [--final]")
-final = sys.argv[2:] == ["--final"]
+parser = argparse.ArgumentParser(prog="check_floorplan.py")
+parser.add_argument("database")
+parser.add_argument("--final", action="store_true", help="finished layout with its hand-off views")
+parser.add_argument("--lef", help="hand-off abstract, by default views/DESIGN.lef beside the database")
+arguments = parser.parse_args()
+final = arguments.final
+if arguments.lef and not final:
+    sys.exit("check_floorplan.py: --lef needs --final")
 
-if not os.path.isfile(sys.argv[1]):
-    sys.exit(f"no database {sys.argv[1]}")
+if not os.path.isfile(arguments.database):
+    sys.exit(f"no database {arguments.database}")
 db = odb.dbDatabase.create()
-if odb.read_db(db, sys.argv[1]) is None or db.getChip() is None:
-    sys.exit(f"cannot read {sys.argv[1]}")
+if odb.read_db(db, arguments.database) is None or db.getChip() is None:
+    sys.exit(f"cannot read {arguments.database}")
 block = db.getChip().getBlock()
 tech = db.getTech()
 dbu = block.getDbUnitsPerMicron()
@@ -122,9 +128,19 @@ if final:
 else:
     report("utilization", UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1], detail)
 
-aspect = core_width / core_height
-report("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
-       f"{core_width:.2f} x {core_height:.2f} um, {aspect:.3f}:1")
+# The die is the outline that the SoC sees. The floorplan snaps the core to
+# whole rows and sites and derives the width from the height, so the width
+# may miss 1.6 times the height by less than one site.
+die_width = die[2] - die[0]
+die_height = die[3] - die[1]
+rows = list(block.getRows())
+site_width = um(rows[0].getSite().getWidth()) if rows else None
+excess = round(die_width - ASPECT * die_height, 3) + 0.0
+report("die aspect", site_width is not None and abs(excess) < site_width,
+       f"{die_width:.3f} x {die_height:.3f} um, {die_width / die_height:.4f}:1, width {excess:+.3f} um "
+       f"off {ASPECT} x height" + (f", allowed under one site ({site_width:.3f} um)" if rows else ", no rows"))
+print(f"INFO  {'core aspect':<22} {core_width:.3f} x {core_height:.3f} um, "
+      f"{core_width / core_height:.4f}:1, not judged")
 
 slvt_share = 100.0 * slvt_cells / max(1, cells)
 slvt_allowed = math.floor(SLVT_LIMIT * cells / 100)
@@ -304,6 +320,199 @@ if final:
         detail = (f"{len(offenders)} shapes below {LOWEST_LAYER_IN_KEEPOUT} in {routed} routed nets" +
                   (f", first {offenders[0]}" if offenders else ""))
     report("keep-out wires", routed and not unreadable and not offenders, detail)
+
+# ------------------------------------------------------------------------------
+# Hand-off abstract
+# ------------------------------------------------------------------------------
+
+class LefError(Exception):
+    pass
+
+
+LEF_NUMBER = r"-?\d+(?:\.\d+)?"
+LEF_HEADER = re.compile(r"^(VERSION \S+|BUSBITCHARS \S+|DIVIDERCHAR \S+|NAMESCASESENSITIVE \w+) ;$")
+LEF_MACRO_STATEMENT = re.compile(r"^(CLASS|FOREIGN|SYMMETRY|SITE|PROPERTY) .* ;$")
+LEF_PIN_STATEMENT = re.compile(r"^(DIRECTION|SHAPE|ANTENNA\w*|PROPERTY) .* ;$")
+LEF_LAYER = re.compile(r"^LAYER (\S+)( EXCEPTPGNET)?( (SPACING|DESIGNRULEWIDTH) \S+)? ;$")
+LEF_RECT = re.compile(rf"^RECT( MASK \d+)? ({LEF_NUMBER}) ({LEF_NUMBER}) ({LEF_NUMBER}) ({LEF_NUMBER}) ;$")
+LEF_POLYGON = re.compile(rf"^POLYGON( MASK \d+)?((?: {LEF_NUMBER} {LEF_NUMBER}){{3,}}) ;$")
+
+
+def lef_dbu(value):
+    return int((decimal.Decimal(value) * dbu).to_integral_value())
+
+
+def read_abstract(path):
+    """Macro name, size, pins and obstructions of a one-macro LEF, in database units."""
+    macro = None
+    size = None
+    origin = (0, 0)
+    pins = {}
+    obstructions = []
+    context = ["top"]
+    pin = None
+    shapes = None
+    layer = None
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    for number, raw in enumerate(lines, 1):
+        line = " ".join(raw.split("#", 1)[0].split())
+        if not line:
+            continue
+        words = line.split()
+        where = context[-1]
+        if where == "top":
+            if LEF_HEADER.match(line):
+                continue
+            if line == "UNITS":
+                context.append("units")
+                continue
+            if words[0] == "MACRO" and len(words) == 2 and macro is None:
+                macro = words[1]
+                context.append("macro")
+                continue
+            if line == "END LIBRARY":
+                context.append("end")
+                continue
+        elif where == "units":
+            if re.fullmatch(r"DATABASE MICRONS \d+ ;", line):
+                continue
+            if line == "END UNITS":
+                context.pop()
+                continue
+        elif where == "macro":
+            if LEF_MACRO_STATEMENT.match(line):
+                continue
+            match = re.fullmatch(rf"SIZE ({LEF_NUMBER}) BY ({LEF_NUMBER}) ;", line)
+            if match:
+                size = tuple(lef_dbu(value) for value in match.groups())
+                continue
+            match = re.fullmatch(rf"ORIGIN ({LEF_NUMBER}) ({LEF_NUMBER}) ;", line)
+            if match:
+                origin = tuple(lef_dbu(value) for value in match.groups())
+                continue
+            if words[0] == "PIN" and len(words) == 2:
+                pin = words[1]
+                pins[pin] = {"use": None, "shapes": []}
+                context.append("pin")
+                continue
+            if line == "OBS":
+                shapes = obstructions
+                layer = None
+                context.append("shapes")
+                continue
+            if line == f"END {macro}":
+                context.pop()
+                continue
+        elif where == "pin":
+            match = re.fullmatch(r"USE (\w+) ;", line)
+            if match:
+                pins[pin]["use"] = match.group(1)
+                continue
+            if LEF_PIN_STATEMENT.match(line):
+                continue
+            if line == "PORT":
+                shapes = pins[pin]["shapes"]
+                layer = None
+                context.append("shapes")
+                continue
+            if line == f"END {pin}":
+                context.pop()
+                continue
+        elif where == "shapes":
+            match = LEF_LAYER.match(line)
+            if match:
+                layer = tech.findLayer(match.group(1))
+                if layer is None:
+                    raise LefError(f"line {number}: no layer {match.group(1)} in the technology")
+                continue
+            if line == "END":
+                context.pop()
+                continue
+            match = LEF_RECT.match(line)
+            points = None
+            if match:
+                points = [lef_dbu(value) for value in match.groups()[1:]]
+            match = LEF_POLYGON.match(line)
+            if match:
+                points = [lef_dbu(value) for value in match.group(2).split()]
+            if points is not None and layer is not None:
+                xs, ys = points[0::2], points[1::2]
+                box = (min(xs) + origin[0] + die_dbu[0], min(ys) + origin[1] + die_dbu[1],
+                       max(xs) + origin[0] + die_dbu[0], max(ys) + origin[1] + die_dbu[1])
+                shapes.append((layer, box))
+                continue
+        raise LefError(f"line {number}: unparsed '{line}'")
+    if context != ["top", "end"]:
+        raise LefError(f"the file ends inside {context[-1]}")
+    if macro is None or size is None:
+        raise LefError("no macro with a size")
+    return macro, size, pins, obstructions
+
+
+die_box = block.getDieArea()
+die_dbu = (die_box.xMin(), die_box.yMin(), die_box.xMax(), die_box.yMax())
+
+# The monitor of the SoC sits in the square and reaches the die edge, so the
+# abstract is held free up to the die's northeast corner.
+abstract_keepout = (keepout_dbu[0], keepout_dbu[1], die_dbu[2], die_dbu[3])
+
+
+def abstract_rules(path):
+    macro, size, pins, obstructions = read_abstract(path)
+
+    width, height = die_dbu[2] - die_dbu[0], die_dbu[3] - die_dbu[1]
+    report("abstract outline", macro == block.getName() and size == (width, height),
+           f"{os.path.basename(path)}: macro {macro}, {um(size[0]):.3f} x {um(size[1]):.3f} um, "
+           f"die {block.getName()} {um(width):.3f} x {um(height):.3f} um")
+
+    # Every layer before M5 in the technology counts, implants and wells too,
+    # because the monitor brings cells of its own.
+    limit = tech.findLayer(LOWEST_LAYER_IN_KEEPOUT).getNumber()
+    low = [(f"pin {name}", layer, box) for name, pin in pins.items() for layer, box in pin["shapes"]]
+    low += [("obstruction", layer, box) for layer, box in obstructions]
+    low = [shape for shape in low if shape[1].getNumber() < limit]
+    inside = [f"{kind} {layer.getName()} ({', '.join(f'{um(value):.3f}' for value in box)})"
+              for kind, layer, box in low if overlaps(box, abstract_keepout)]
+    report("abstract keep-out", not inside,
+           f"{len(inside)} of {len(low)} shapes below {LOWEST_LAYER_IN_KEEPOUT} in "
+           f"({', '.join(f'{um(value):.3f}' for value in abstract_keepout)})" +
+           (f", first {inside[0]}" if inside else ""))
+
+    wrong = []
+    found = []
+    for bterm in block.getBTerms():
+        use = bterm.getSigType()
+        if use not in ("POWER", "GROUND"):
+            continue
+        expected = sorted((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                          for pin in bterm.getBPins() for box in pin.getBoxes())
+        pin = pins.get(bterm.getName())
+        if pin is None:
+            wrong.append(f"no pin {bterm.getName()}")
+            continue
+        written = sorted((layer.getName(), box) for layer, box in pin["shapes"])
+        if pin["use"] != use:
+            wrong.append(f"{bterm.getName()} has USE {pin['use']}, not {use}")
+        elif written != expected:
+            wrong.append(f"{bterm.getName()} has {len(written)} shapes, the database {len(expected)}")
+        else:
+            layers = sorted({layer for layer, _ in expected})
+            found.append(f"{bterm.getName()} {use} {len(expected)} on {' '.join(layers)}")
+    uses = {bterm.getSigType() for bterm in block.getBTerms()}
+    if not {"POWER", "GROUND"} <= uses:
+        wrong.append("the database has no POWER or no GROUND port")
+    report("abstract supply", not wrong, ", ".join(wrong) if wrong else ", ".join(found) + ", as the database")
+
+
+if final:
+    lef_path = arguments.lef or os.path.join(os.path.dirname(arguments.database), "views", block.getName() + ".lef")
+    try:
+        if not os.path.isfile(lef_path):
+            raise LefError("no such file")
+        abstract_rules(lef_path)
+    except (LefError, OSError, UnicodeDecodeError) as error:
+        report("abstract", False, f"{lef_path}: {error}")
 
 # ------------------------------------------------------------------------------
 # Signal layers
