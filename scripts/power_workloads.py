@@ -5,6 +5,7 @@
 
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import os
 import pathlib
@@ -16,6 +17,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
+import power_report
 from scan_shift import CheckError, read_netlist, write_models
 
 TOP = "pimc_power_top"
@@ -354,14 +356,93 @@ puts "COUNTS $counts"
 
 report_activity_annotation
 report_power -digits 6
+
+# ------------------------------------------------------------------------------
+# Instance power
+# ------------------------------------------------------------------------------
+
+# Each cell goes to the group that report_power gives it: macros first, then
+# cells whose every output lies in the clock network, then registers.
+if {{{report}}} {{
+    set registers [dict create]
+    foreach cell [all_registers -cells] {{
+        dict set registers [get_full_name $cell] 1
+    }}
+    set scene [sta::cmd_scene]
+    set table [open {instances} w]
+    set macro_pins [open {macro_pins} w]
+    foreach inst [get_cells *] {{
+        set name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        set cell [$inst liberty_cell]
+        if {{$cell eq "NULL"}} {{
+            puts $table "$name\t$master\tnone\t0\t0\t0"
+            continue
+        }}
+        set clock_outputs 0
+        set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+        foreach pin $outputs {{
+            if {{[llength [get_property $pin clocks]]}} {{ incr clock_outputs }}
+        }}
+        if {{[get_property $cell is_memory]}} {{
+            set kind macro
+            foreach pin [get_pins -of_objects $inst -filter "direction == input"] {{
+                lassign [get_property $pin activity] density duty origin
+                puts $macro_pins "$name\t$master\t[get_property $pin lib_pin_name]\t$density\t$duty\t$origin"
+            }}
+        }} elseif {{[llength $outputs] && $clock_outputs == [llength $outputs]}} {{
+            set kind clock
+        }} elseif {{[dict exists $registers $name]}} {{
+            set kind register
+        }} else {{
+            set kind combinational
+        }}
+        lassign [sta::instance_power $inst $scene] internal switching leakage
+        puts $table "$name\t$master\t$kind\t$internal\t$switching\t$leakage"
+    }}
+    close $table
+    close $macro_pins
+    foreach library $macro_libs {{
+        puts "MACRO_LIB $library"
+    }}
+}}
+
+# Drivers and loads of every signal net, written by one workload only
+if {{"{nets}" ne ""}} {{
+    set stream [open {nets} w]
+    foreach net [$block getNets] {{
+        if {{[$net getSigType] in {{POWER GROUND}}}} continue
+        set drivers {{}}
+        set loads {{}}
+        foreach iterm [$net getITerms] {{
+            set name [string map {{\\ {{}}}} [[$iterm getInst] getName]]
+            if {{[$iterm isOutputSignal]}} {{
+                lappend drivers $name
+            }} elseif {{[$iterm isInputSignal]}} {{
+                lappend loads $name
+            }}
+        }}
+        puts $stream "[join $drivers " "]\t[join $loads " "]\t[llength [$net getBTerms]]"
+    }}
+    close $stream
+}}
 """
 
 
-def analyse(build, name, odb, spef, gate_level, threads):
+def analyse(build, name, odb, spef, gate_level, threads, report=False, nets=False):
     script = build / f"{name}.power.tcl"
     parasitics = f"read_spef {spef}" if spef else "estimate_parasitics -placement"
+    files = {"instances": f"{name}.instances.tsv", "macro_pins": f"{name}.macro_pins.tsv"}
+    for file in files.values():
+        (build / file).unlink(missing_ok=True)
+    if nets:
+        files["nets"] = "nets.tsv"
+        (build / "nets.tsv").unlink(missing_ok=True)
     script.write_text(ANALYSIS.format(odb=odb, parasitics=parasitics, activity=build / f"{name}.activity",
-                                      by_instance=0 if gate_level else 1))
+                                      by_instance=0 if gate_level else 1, report=int(report),
+                                      instances=build / files["instances"],
+                                      macro_pins=build / files["macro_pins"],
+                                      nets=build / files["nets"] if nets else ""))
     log = build / f"{name}.power.log"
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), str(script)]
     environment = dict(os.environ, BUILD=str(build))
@@ -371,18 +452,18 @@ def analyse(build, name, odb, spef, gate_level, threads):
     text = log.read_text()
     if status != 0:
         raise RuntimeError(f"{name}: openroad failed, see {log}")
-    rows = {}
+    groups = {}
     for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
         match = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
         if not match:
             raise RuntimeError(f"{name}: no {group} row in {log}")
-        rows[group] = float(match.group(4))
+        groups[group] = [float(value) for value in match.groups()]
     match = re.search(r"^COUNTS (.*)$", text, re.M)
     if not match:
         raise RuntimeError(f"{name}: no annotation counts in {log}")
     words = match.group(1).split()
     counts = {key: int(value) for key, value in zip(words[0::2], words[1::2])}
-    standard = rows["Total"] - rows["Macro"]
+    standard = groups["Total"][3] - groups["Macro"][3]
 
     # The ratios rest on the gated clocks and the flops, so a trace that misses
     # them is refused. A gate-level trace must also cover the logic between.
@@ -392,7 +473,18 @@ def analyse(build, name, odb, spef, gate_level, threads):
         if counts[kind] < floor * counts["all_" + kind]:
             raise RuntimeError(f"{name}: trace activity on only {counts[kind]} of "
                                f"{counts['all_' + kind]} {kind}, see {log}")
-    return {"standard_mw": standard * 1e3, "macro_mw": rows["Macro"] * 1e3, "counts": counts}
+
+    result = {"standard_mw": standard * 1e3, "macro_mw": groups["Macro"][3] * 1e3, "counts": counts,
+              "groups": groups}
+    if report:
+        for file in files.values():
+            if not (build / file).exists():
+                raise RuntimeError(f"{name}: openroad wrote no {file}, see {log}")
+        result.update(files)
+        result["macro_libs"] = re.findall(r"^MACRO_LIB (\S+)$", text, re.M)
+        if not result["macro_libs"]:
+            raise RuntimeError(f"{name}: no macro Liberty named in {log}")
+    return result
 
 # ----------------------------------------------------------------------------
 # Main
@@ -411,7 +503,15 @@ def main():
     parser.add_argument("--threads", type=int, default=1, help="openroad threads for each workload")
     parser.add_argument("--jobs", type=int, default=2,
                         help="workloads analysed at once, each openroad holding about 2.6 GB on a routed database")
+    parser.add_argument("--report", metavar="FOLDER",
+                        help="write the power report into this folder (gate level on a routed database only)")
+    parser.add_argument("--label", help="name of the layout in the report; default: the database path")
+    parser.add_argument("--signoff", metavar="REPORT_JSON",
+                        help="sign-off report whose full-load macro figure the power report explains")
     arguments = parser.parse_args()
+
+    if arguments.report and not (arguments.netlist and arguments.spef):
+        sys.exit("FAIL the power report needs --netlist and --spef of a routed database")
 
     build = (ROOT / arguments.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
@@ -441,6 +541,7 @@ def main():
     odb = build / "design.odb"
     odb.write_bytes(source.read_bytes())
 
+    report = arguments.report is not None
     try:
         if not arguments.reuse:
             build_bench(build, netlist)
@@ -457,7 +558,8 @@ def main():
                 job.result()
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            jobs = {name: pool.submit(analyse, build, name, odb, spef, netlist is not None, arguments.threads)
+            jobs = {name: pool.submit(analyse, build, name, odb, spef, netlist is not None, arguments.threads,
+                                      report, report and name == "full_load")
                     for name in windows}
             results = {name: job.result() for name, job in jobs.items()}
     except (RuntimeError, CheckError, subprocess.TimeoutExpired, OSError) as error:
@@ -476,11 +578,35 @@ def main():
 
     full = results["full_load"]["standard_mw"]
     failed = False
+    ratios = {}
     for name, limit in LIMITS.items():
         ratio = results[name]["standard_mw"] / full if full > 0 else float("inf")
         verdict = "PASS" if ratio <= limit else "FAIL"
         failed |= verdict == "FAIL"
+        ratios[name] = {"ratio": ratio, "limit": limit, "verdict": verdict}
         print(f"{name:<14} / full_load {100 * ratio:6.1f} %   limit {100 * limit:4.0f} %   {verdict}")
+
+    if report:
+        for name, result in results.items():
+            result.update(samples=list(windows[name]), cycles=spans[name][2], activity=f"{name}.activity")
+        summary = {
+            "database": arguments.odb,
+            "sha256": hashlib.sha256(odb.read_bytes()).hexdigest(),
+            "netlist": arguments.netlist,
+            "spef": arguments.spef,
+            "label": arguments.label or arguments.odb,
+            "workloads": results,
+            "ratios": ratios,
+            "nets": "nets.tsv",
+        }
+        (build / "results.json").write_text(json.dumps(summary, indent=1))
+        signoff = ROOT / arguments.signoff if arguments.signoff else None
+        try:
+            path = power_report.write_report(build, (ROOT / arguments.report).resolve(), signoff)
+        except (power_report.ReportError, OSError, ValueError, KeyError) as error:
+            print(f"FAIL {error}")
+            return 1
+        print(f"report {path}")
     return 1 if failed else 0
 
 
