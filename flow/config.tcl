@@ -73,7 +73,7 @@ set abc_load_ff 3.898
 
 set site                asap7sc7p5t
 set target_utilization  0.54
-set core_aspect         1.6
+set die_aspect          1.6
 set core_margin         2.16
 set keepout_fraction    0.2
 

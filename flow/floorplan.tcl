@@ -43,13 +43,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The die, which is the outline that integration sees, has the 1.6:1 ratio.
+# Its height solves (aspect * h - 2 m) (h - 2 m) = core area for the core
+# margin m, and the core is then snapped down to whole rows and sites.
 set site_width 0.054
 set row_height 0.27
 set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $row_height]
-set core_width  [snap [expr {$core_height * $core_aspect}] $site_width]
-set die_width   [expr {$core_width + 2 * $core_margin}]
+set margin_sum  [expr {2 * $core_margin * ($die_aspect + 1)}]
+set constant    [expr {4 * $core_margin * $core_margin - $core_area}]
+set die_estimate [expr {($margin_sum + sqrt($margin_sum * $margin_sum - 4 * $die_aspect * $constant)) / (2 * $die_aspect)}]
+set core_height [snap [expr {$die_estimate - 2 * $core_margin}] $row_height]
 set die_height  [expr {$core_height + 2 * $core_margin}]
+set core_width  [snap [expr {$die_aspect * $die_height - 2 * $core_margin}] $site_width]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um (%.4f:1)" \
+    $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan \
     -die_area [list 0 0 $die_width $die_height] \

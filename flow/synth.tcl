@@ -32,7 +32,10 @@ hierarchy -check -top $design
 
 # Units stay separate modules until after mapping, so that each one's cell
 # count can be read. No adder map: FAx1 and HAxp5 were slow at this clock.
-synth -top $design -run :fine
+# The schedule tables' output registers stay registers (-nordff), since
+# merged into the tables' read ports they lose their names and equivalence
+# and the register check cannot match them.
+synth -top $design -nordff -run :fine
 synth -top $design -run fine:check -noabc
 opt_clean -purge
 

@@ -115,13 +115,14 @@ reason = "cl = u + floor((128 - u) / 256) lies between -522,240 and 522,239 for 
 # Frozen outline
 # ------------------------------------------------------------------------------
 
-# Core of the frozen netlist at 54% utilization, 229.392 x 143.37 um
+# Core of the frozen netlist at 54% utilization inside a 1.6:1 die of
+# 234.576 x 146.61 um (the die's area is a goal of the limits file)
 [[goal]]
 figure = "core_width_um"
-min    = 229.38
-max    = 229.40
+min    = 230.25
+max    = 230.27
 
 [[goal]]
 figure = "core_height_um"
-min    = 143.36
-max    = 143.38
+min    = 142.28
+max    = 142.30
