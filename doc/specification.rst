@@ -549,20 +549,112 @@ The four clock-domain crossings and the two reset inputs are bounded by
 ``set_false_path -hold``. OpenSTA has no ``-datapath_only``, so the bound
 is written this way.
 
-The clock tree is built as follows. A BUFx24 stands inside each clock pin,
-so that the port's driving cell sees one short wire. Before the tree is
-built, every clock gate further than 20 um from the centre of its loads is
-moved there, leaf gates first and then the unit-level gates that drive
-them. The SRAM clock pins are taken off the tree while it is built, and
-each macro then gets a BUFx12 beside its clock pins, fed at the depth of
-the registers behind the same gate. After the tree, every leaf buffer
-further than 20 um from the centre of its sinks is moved there, the gated
-roots of the rotation array, the product array and the filter get buffers
-until their median register arrival meets the rest, and a clock net whose
-sinks exceed 45 ps of slew at SS gets a stronger driver. Clock wires are
-estimated with the M5 resistance, because the tree is routed on M4 to M7.
-The SDC is read again with the tree built, and timing is repaired at SS for
-setup and at FF for hold.
+7.1 Clock tree
+--------------
+
+Each clock enters through a BUFx24 just inside its pin, so that the port's
+driving cell sees one short wire. Below it, unit-level clock gates near the
+root stop the product array, the filter datapath, the capture datapath and
+the rotation array. The tree builder gives each gated unit clock and the
+ungated registers an H-tree of BUFx12 with sink clustering, and each of the
+195 leaf clock gates is a sink of its unit's tree with a tree of its own
+below it. The SRAM clock pins hang on register leaves. The tree has no
+non-default rule, because timing repair after a tree with one stopped with
+ODB-0445. It is routed on M4 to M7, and its wires are estimated with the M5
+resistance.
+
+The tree is built and corrected in the following order.
+
+1. The scan enable tree is built (section 7.3).
+2. Every clock gate further than 20 um from the centre of its loads is
+   moved there, leaf gates first and then the unit gates that drive them.
+3. The SRAM clock pins are taken off, the tree is built, a BUFx24 is put
+   inside each clock pin, and each macro gets a BUFx12 beside its clock
+   pins, fed at the depth of the registers behind the same gate.
+4. A sink further than 20 um from the median of its leaf gets a BUFx12 of
+   its own beside it, fed from the leaf buffer's input, so that it stays at
+   the leaf's depth. A sparse tree otherwise joins a far register to the
+   nearest leaf (run 11: one register 60 um from the other four sinks of
+   its leaf, 69.9 ps of slew at TT).
+5. Every leaf buffer further than 20 um from the centre of its sinks is
+   moved there.
+6. The gated roots of the rotation array, the product array and the filter
+   get buffers until their median register arrival meets the rest.
+7. Every port register further than 30 ps at SS from the mean arrival of
+   the port registers is moved up its branch, by its own clock pin or, if
+   its gate clocks port registers alone, by the gate's clock pin, one
+   buffer level for each 24 ps of its excess. No move crosses a clock gate.
+   An early port register gets a 24 ps delay buffer for each 24 ps that it
+   lacks.
+8. Every clock net whose sinks exceed 38 ps of slew at SS gets a stronger
+   driver, a buffer behind its gate, or a second BUFx24 for the far half of
+   its sinks, in two passes.
+9. The SDC is read again with the tree built, and timing is repaired at SS
+   for setup and at FF for hold, on estimates that include every wire of
+   the finished tree.
+
+7.2 Clock tree targets
+----------------------
+
+The targets of the routed tree are given in the following table. They are
+judged by the clock report of ``make signoff`` on the extracted layout, in
+both modes, and a missed target fails it.
+
+=============================  ========  ========  ========  ==================
+Figure                         SS        TT        FF        Sign-off limit
+=============================  ========  ========  ========  ==================
+Slew at every tree pin         65 ps     60 ps               60 ps at TT
+Port registers from the mean   40 ps     40 ps     40 ps     62.5 ps
+Skew of each clock             250 ps    190 ps
+Largest latency                700 ps    540 ps
+=============================  ========  ========  ========  ==================
+
+Sign-off limits the slew at register clock pins to 60 ps at TT. The target
+holds every pin of the tree, gates and buffers included, to the same
+figure, and the slew at SS is about 5% above TT. Placement estimates read a
+third below the extracted slew (run 11 was built to 45 ps at SS and read up
+to 59.6 ps at TT), so the margin is taken in the build: the tree is built
+to 38 ps at SS on placement parasitics.
+
+The port budgets count from the mean clock arrival at the port registers,
+and sign-off allows each of them 5% of the period (62.5 ps) from it. The
+tree is built to 30 ps at SS on placement parasitics, and the target of
+40 ps on the routed layout leaves 22 ps below the limit.
+
+The skew bounds the setup of the gated enables and the delay that hold
+repair must add. An enable is launched by a register and captured at its
+gate's clock pin, which leads the gate's own registers by about 60 ps at
+SS, so it has 1,250 - 40 (uncertainty) - 70 (clock to output) - 25 (gate
+setup) - 60 - S ps for a skew S. At 250 ps that leaves 855 ps for the
+enable logic. At FF the skew is about 0.6 of that at SS, and hold repair
+covers it with delay on the short paths between branches, at a margin of
+10 ps. The latency bounds the depth that the trims and the port register
+moves may add to run 11's largest latency of 647 ps at SS, and TT scales
+with the buffer delay.
+
+7.3 Scan enable
+---------------
+
+``scan_en`` reaches every scan flop and clock gate, about 10,900 pins.
+Both modes hold it constant, so it has no timing, but its slew is bound by
+the cells' 320 ps limit at every corner. A net of many scan enable pins is
+mostly wire resistance, and the FF corner, whose pins are the heaviest, is
+the worst. Left to the resizer, a leaf with 70 loads over 22 x 15 um read
+120 ps on placement estimates and 323 ps at FF after extraction (run 11),
+and the resizer judges slew at one corner only. The tree is therefore
+built from clusters, as the following table gives, and the resizer only
+buffers the net from the port buffer to the top level.
+
+=====  ==========  ==========  ================  =============================
+Level  Buffer      Most loads  Half-perimeter    Buffers (netlist of run 14)
+=====  ==========  ==========  ================  =============================
+1      BUFx4       24          16 um             705
+2      BUFx8       12          50 um             72
+3      BUFx12f     8           150 um            16
+=====  ==========  ==========  ================  =============================
+
+A leaf of 24 loads within 16 um is about 40 fF, and its slew is expected
+well below half of the limit at FF.
 
 8. Power
 ========
@@ -596,28 +688,34 @@ The chains invert, because ``SDFHx*`` has only QN. In shift mode
 10. Floorplan
 =============
 
-The core is a 1.6:1 rectangle sized for 54% utilization, which is the
-synthesized cell area with scan flops plus the macro area, over the core
-area. The floorplan script derives the size from the synthesized netlist.
-That is 1.85 times the cell area of the plan's estimate, because the exact
-24-bit squares of the shared unit and the six 24 x 20 multipliers of each
-rotation cell take more cells than estimated.
+The die, which is the outline that integration sees, is a 1.6:1 rectangle.
+The core lies inside it with a margin of 2.16 um and is sized for 54%
+utilization, which is the synthesized cell area with scan flops plus the
+macro area, over the core area. The floorplan script derives both from the
+synthesized netlist and snaps the core to whole rows and sites, so the core
+itself is about 1.62:1. The cell area is 1.85 times the plan's estimate,
+because the exact 24-bit squares of the shared unit and the six 24 x 20
+multipliers of each rotation cell take more cells than estimated.
 
 The RTL is frozen at commit 12d28c6, the last commit that changed ``rtl/``.
-The frozen outline is given in the following table. A later RTL change
-needs a reason from a report, a review finding or a failing test, and is
-recorded in the run records with that reason.
+Synthesis was changed once after the freeze, so that the schedule tables'
+output registers are no longer merged into the tables' read ports, and the
+outline was redrawn with the die at 1.6:1. The frozen outline is given in
+the following table. A later RTL change needs a reason from a report, a
+review finding or a failing test, and is recorded in the run records with
+that reason.
 
 ==========================================  ====================
 Figure                                      Value
 ==========================================  ====================
-Synthesized cells                           97,480
-Cell area with scan flops                   13,785.0 um2
+Synthesized cells                           97,207
+Cell area with scan flops                   13,737.1 um2
 Macro area                                  3,979.4 um2
-Core                                        229.39 x 143.37 um
-Core area                                   32,887.6 um2
-Die                                         233.71 x 147.69 um
-Utilization as sized                        54.0%
+Core                                        230.26 x 142.29 um
+Core area                                   32,763.1 um2
+Die                                         234.58 x 146.61 um
+Die area                                    34,391.2 um2
+Utilization as sized                        54.1%
 ==========================================  ====================
 
 The regions follow the data flow from west to east, as the following table
@@ -639,8 +737,10 @@ Keep-out       161 to 184  92 to 115   no cells, no routing or supply below M5
 =============  ==========  ==========  ==============================================
 
 The keep-out is a square at the northeast corner with a side of a fifth of
-the core height, rounded up to whole rows (28.89 um on the frozen core). It
-holds a placement blockage and routing obstructions on M1 to M4, and the
+the core height, rounded up to whole rows (28.62 um on the frozen core), and
+it reaches the north and east die edges, so it is 30.78 um square at the
+die's corner, more than a fifth of the die's height. It holds a placement
+blockage and routing obstructions on M1 to M4, and the
 supply grid has no shape below M5 inside it. Each macro has a 4 um channel
 on its pin side for hold buffers. Transmit and received inputs, ``clk`` and
 ``rst_n`` are on the west edge, the cancelled output on the east edge, and

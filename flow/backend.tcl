@@ -48,15 +48,32 @@ proc set_backend_parasitics {} {
 
 set clock_buffer        BUFx12_ASAP7_75t_L
 set clock_buffer_delay_ff 14.0
+set clock_buffer_delay_ss 24.0
 set strong_clock_buffer BUFx24_ASAP7_75t_L
 
-# Sign-off allows 60 ps of clock pin slew at TT. Placement estimates read
-# about a fifth below the extracted slew, and SS about a sixth above TT, so
-# the tree is held to 45 ps at SS on placement parasitics.
-set clock_slew_limit_ss 45.0
+# The tree is built to 38 ps at SS on placement parasitics. Run 11, built to
+# 45 ps so, read up to 59.6 ps at TT after extraction on clock gate inputs,
+# so the estimate is about a third optimistic, and 38 ps leaves margin under
+# the 60 ps limit at TT after routing.
+set clock_slew_limit_ss 38.0
 
-# A leaf buffer further than this from the centre of its sinks is moved there
+# A leaf buffer further than this from the centre of its sinks is moved there,
+# and a sink further than this from the median of its leaf gets a buffer
 set clock_leaf_reach    20.0
+
+# Largest distance of a port register's clock arrival from the mean of all
+# port registers at SS on placement parasitics (sign-off limit 62.5 ps)
+set port_register_target 30.0
+
+# Targets of the routed tree, judged by scripts/clock_report.tcl in both
+# modes: slew at every tree pin, skew and largest latency of each clock, by
+# corner, and the window of the port registers around their mean at every
+# corner. The specification derives them.
+set clock_targets {
+    ss {slew 65.0 skew 250.0 latency 700.0}
+    tt {slew 60.0 skew 190.0 latency 540.0}
+}
+set port_register_window 40.0
 
 # Gated unit roots that are trimmed after the tree, with their units
 set clock_trim_roots {
@@ -65,6 +82,53 @@ set clock_trim_roots {
     filter_clk                  u_filter
 }
 set sram_clock_pins     {clk wclk rclk}
+
+# ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# Buffer, most loads and largest half-perimeter in um of each level, from the
+# scan pins up. A leaf of 24 loads within 16 um is about 40 fF.
+set scan_enable_levels {
+    BUFx4_ASAP7_75t_L    24  16
+    BUFx8_ASAP7_75t_L    12  50
+    BUFx12f_ASAP7_75t_L   8 150
+}
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Port registers of a clock: those that a path from a budgeted input port
+# reaches, and those that start a path to an output port. The scan enable
+# and the resets are left out, as their pins are constant or unbudgeted.
+proc clock_registers {clock} {
+    set names {}
+    foreach cell [all_registers -clock $clock -cells] {
+        dict set names [get_full_name $cell] 1
+    }
+    return $names
+}
+
+proc port_registers {clock} {
+    set registers [clock_registers $clock]
+    set cells {}
+    foreach path [find_timing_paths -from [get_ports {tx* rx* scan_in*}] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        lappend cells [get_cells -of_objects [get_property $path endpoint]]
+    }
+    foreach path [find_timing_paths -to [get_ports {out* scan_out*}] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        lappend cells [get_cells -of_objects [get_property $path startpoint]]
+    }
+    set found {}
+    foreach cell $cells {
+        if {[dict exists $registers [get_full_name $cell]]} {
+            dict set found [[sta::sta_to_db_inst $cell] getName] 1
+        }
+    }
+    return [lsort [dict keys $found]]
+}
 
 # ------------------------------------------------------------------------------
 # Timing repair

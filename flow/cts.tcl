@@ -12,14 +12,121 @@ read_constraints constraints/pimc_func.sdc
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set start [clock seconds]
 
 # ------------------------------------------------------------------------------
 # Scan enable tree
 # ------------------------------------------------------------------------------
 
-# Both modes hold scan_en by case analysis, so placement left its 10,000
-# loads on one buffer. The case is lifted for this repair only.
+# The scan enable reaches every scan flop and clock gate. Left to the
+# resizer, its leaf nets had up to 70 loads over 22 x 15 um, which the
+# placement estimate read at 120 ps and the extraction at 323 ps at FF,
+# because such a net is mostly wire resistance and the FF pins are the
+# heaviest. The resizer judges slew at one corner only, so it never saw
+# them. The tree is therefore built here from compact clusters, and the
+# resizer only buffers the net from the port to the cluster buffers.
+proc pin_xy {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_buffer {inst} {
+    return [string match BUFx* [[$inst getMaster] getName]]
+}
+
+set scan_port_net [$block findNet scan_en]
+if {[llength [$scan_port_net getITerms]] != 1} {
+    error "scan_en drives [llength [$scan_port_net getITerms]] pins, expected its port buffer alone"
+}
+set scan_port_buffer [[lindex [$scan_port_net getITerms] 0] getInst]
+set scan_root [[$scan_port_buffer findITerm Y] getNet]
+
+set scan_sinks {}
+set old_buffers {}
+set pending [list $scan_root]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend old_buffers $inst
+            lappend pending [[$inst findITerm Y] getNet]
+        } else {
+            lappend scan_sinks [concat [pin_xy $iterm] [list $iterm]]
+        }
+    }
+}
+foreach inst $old_buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+foreach item $scan_sinks {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $scan_root
+}
+
+# Items are split at the median of their longer side until a group has at
+# most the given count and half-perimeter.
+proc split_groups {items count span} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $count && $width + $height <= $span} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+                   [split_groups [lrange $sorted $half end] $count $span]]
+}
+
+set scan_levels {}
+set items $scan_sinks
+set level 0
+foreach {master count span} $scan_enable_levels {
+    set buffer_master [[ord::get_db] findMaster $master]
+    set span_dbu [expr {$span * $dbu}]
+    set next {}
+    set index 0
+    foreach group [split_groups $items $count $span_dbu] {
+        set name scan_enable_${level}_$index
+        set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $scan_root
+        [$buffer findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x [lindex $item 0]
+            incr sum_y [lindex $item 1]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend next [list $x $y [$buffer findITerm A]]
+        incr index
+    }
+    lappend scan_levels "$master [llength $next]"
+    set items $next
+    incr level
+}
+puts "scan enable: [llength $scan_sinks] pins, [llength $old_buffers] buffers removed, levels: [join $scan_levels {, }]"
+global_connect
+detailed_placement
+
+# Both modes hold scan_en by case analysis, so the resizer would leave it
+# alone. The case is lifted for this repair only.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
@@ -126,7 +233,6 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # out, because the builder finds no physical master for them (CTS-0118).
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
-set tree_time [expr {[clock seconds] - $start}]
 
 # ------------------------------------------------------------------------------
 # Root buffers at the clock ports
@@ -136,7 +242,6 @@ set tree_time [expr {[clock seconds] - $start}]
 # the clk pin, and a latency buffer on the same port net, so the port's
 # driving cell would see that whole wire. A strong buffer just inside each
 # clock pin takes the wire instead.
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 foreach port {clk reg_clk} {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -195,11 +300,6 @@ proc buffered_nets {net} {
         }
     }
     return $nets
-}
-
-proc pin_xy {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc net_driver_xy {net} {
@@ -280,6 +380,97 @@ foreach name [lsort [array names sram_loads]] {
 global_connect
 
 # ------------------------------------------------------------------------------
+# Outlying sinks
+# ------------------------------------------------------------------------------
+
+# A sparse tree, such as the rotation array's few ungated registers, has
+# large leaf regions, and a register placed far from its unit joins the
+# nearest leaf anyway (run 11: the sequencer's block_time[0] 60 um from the
+# other four sinks of its leaf, 69.9 ps of slew at TT). A sink further than
+# the leaf reach from the median of its leaf is moved to a buffer of its own
+# beside it, fed from the leaf buffer's input so that it sits at the same
+# depth.
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set leaf_reach [expr {$clock_leaf_reach * $dbu}]
+set clock_master [[ord::get_db] findMaster $clock_buffer]
+set outlier_groups 0
+set outlier_sinks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUFx* [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} {
+            set leaf 0
+            break
+        }
+        lappend sinks [concat [pin_xy $iterm] [list $iterm]]
+    }
+    if {!$leaf || [llength $sinks] < 2} continue
+    set centre_x [median [lmap item $sinks {lindex $item 0}]]
+    set centre_y [median [lmap item $sinks {lindex $item 1}]]
+    set far {}
+    foreach item $sinks {
+        lassign $item x y
+        if {abs($x - $centre_x) + abs($y - $centre_y) > $leaf_reach} {
+            lappend far $item
+        }
+    }
+    if {![llength $far]} continue
+
+    set feed $net
+    set driver_inst [$driver getInst]
+    if {[string match BUFx* [[$driver_inst getMaster] getName]]} {
+        set feed [[$driver_inst findITerm A] getNet]
+    }
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed_x seed_y
+        set group {}
+        set rest {}
+        foreach item $far {
+            lassign $item x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_reach} {
+                lappend group $item
+            } else {
+                lappend rest $item
+            }
+        }
+        set far $rest
+        set name clock_outlier_$outlier_groups
+        set buffer [odb::dbInst_create $block $clock_master ${name}_buffer]
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $output
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $output
+            incr sum_x [lindex $item 0]
+            incr sum_y [lindex $item 1]
+        }
+        set x [expr {$sum_x / [llength $group] - [$clock_master getWidth] / 2}]
+        set y [expr {$sum_y / [llength $group] - [$clock_master getHeight] / 2}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr outlier_groups
+        incr outlier_sinks [llength $group]
+    }
+}
+puts "outlying clock sinks: $outlier_sinks on $outlier_groups buffers of their own"
+
+
+# ------------------------------------------------------------------------------
 # Leaf buffers with their loads
 # ------------------------------------------------------------------------------
 
@@ -288,7 +479,6 @@ global_connect
 # buffer), and that leaf wire then sets the clock slew at the registers.
 # Such a buffer is moved to the centre of its sinks, so that the long wire
 # moves up to the buffer's own input, which a stronger buffer drives.
-set leaf_reach [expr {$clock_leaf_reach * $dbu}]
 set moved 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -324,161 +514,10 @@ foreach net [$block getNets] {
 puts "leaf buffers moved to their sinks: $moved"
 
 # ------------------------------------------------------------------------------
-# Propagated clocks
+# Checkpoint
 # ------------------------------------------------------------------------------
 
-# The port budgets count from the mean register arrival, so the SDC is read
-# again once the tree exists.
-set ::clock_tree_built 1
-read_constraints constraints/pimc_func.sdc
-estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
-# Unit clock roots
-# ------------------------------------------------------------------------------
-
-# The tree builder takes the cascaded gates of the rotation array, the product
-# array and the filter for deeper than they are and pads every other branch
-# to match, which leaves those units up to 60 ps early at FF. Each unit's gated
-# root gets buffers until its median register arrival meets the rest.
-proc median {values} {
-    set sorted [lsort -real $values]
-    return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
-foreach pin [all_registers -clock clk -clock_pins] {
-    set unit [lindex [split [get_full_name $pin] .] 0]
-    lappend unit_arrivals($unit) [get_property $pin arrival_min_rise]
-}
-set others {}
-foreach unit [array names unit_arrivals] {
-    if {$unit ni [dict values $clock_trim_roots]} {
-        lappend others {*}$unit_arrivals($unit)
-    }
-}
-set target [median $others]
-
-set trim_report [open $report_dir/cts_trim.txt w]
-puts $trim_report [format "%-28s %10s %10s %8s" root "median ps" "target ps" buffers]
-dict for {root unit} $clock_trim_roots {
-    set arrival [median $unit_arrivals($unit)]
-    set count [expr {max(0, round(($target - $arrival) / $clock_buffer_delay_ff))}]
-    set driver [[$block findNet $root] getFirstOutput]
-    set box [[$driver getInst] getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    for {set index 0} {$index < $count} {incr index} {
-        set name [string map {. _} $root]_trim_$index
-        insert_buffer -net $root -buffer_cell $clock_buffer -location $location \
-            -buffer_name ${name}_buffer -net_name $name
-    }
-    puts $trim_report [format "%-28s %10.1f %10.1f %8d" $root $arrival $target $count]
-}
-close $trim_report
-
-# ------------------------------------------------------------------------------
-# Clock slew
-# ------------------------------------------------------------------------------
-
-# Clock gates drive long wires to their leaf buffers and to further gates,
-# and a few leaves have wide spreads. Where a clock net's sinks exceed the
-# slew limit at SS, a tree buffer is upsized and a gate output gets a strong
-# buffer of its own.
-estimate_parasitics -placement
-set strong_master [[ord::get_db] findMaster $strong_clock_buffer]
-set upsized 0
-set buffered 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne "NULL" && $pin ne ""} {
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-    }
-    if {$worst <= $clock_slew_limit_ss} continue
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {$master eq $clock_buffer} {
-        $inst swapMaster $strong_master
-        incr upsized
-    } elseif {[string match ICG* $master]} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        set buffer [odb::dbInst_create $block $strong_master clock_slew_buffer_$buffered]
-        set output [odb::dbNet_create $block clock_slew_$buffered]
-        $output setSigType CLOCK
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $output
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
-        $buffer setPlacementStatus PLACED
-        incr buffered
-    }
-}
-puts "clock slew: $upsized buffers upsized, $buffered gate outputs buffered"
-
-global_connect
-detailed_placement
-write_db $build_dir/cts_tree.odb
-estimate_parasitics -placement
-
-foreach corner {ss ff} {
-    report_clock_skew -corner $corner > $report_dir/cts_skew_$corner.txt
-}
-report_checks -path_delay max -corner ss -group_path_count 5 > $report_dir/cts_setup_before_repair.txt
-report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/cts_hold_before_repair.txt
-set before_repair [list \
-    "setup WNS before repair" [format %.1f [worst_slack -max -corner ss]] \
-    "hold WNS before repair"  [format %.1f [worst_slack -min -corner ff]]]
-puts "before repair: $before_repair"
-
-# ------------------------------------------------------------------------------
-# Setup repair at SS
-# ------------------------------------------------------------------------------
-
-read_repair_corners
-repair_timing -setup -setup_margin $setup_margin
-detailed_placement
-estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
-# Hold repair at FF
-# ------------------------------------------------------------------------------
-
-# Delay is wanted here, so hold buffers stay LVT. The scan inputs keep their
-# hold check in the functional mode, and the shift mode cannot be used for
-# it, because OpenSTA passes no clock edge through a gate whose SE is held
-# at 1. The shift paths are therefore repaired here with the same tree.
-set_dont_use {*_ASAP7_75t_SL}
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
-
-estimate_parasitics -placement
-
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $report_dir/cts_setup.txt
-report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/cts_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.txt
-foreach corner {ss ff} {
-    report_clock_skew -corner $corner >> $report_dir/cts_skew_$corner.txt
-}
-
-write_summary cts $start [concat $before_repair [list "clock tree" "$tree_time s"]]
-
-write_db $build_dir/cts.odb
+# Timing repair runs in a session of its own on this checkpoint. In one
+# session, the estimate after the edits above stopped with EST-0104.
+puts "clock tree built in [expr {[clock seconds] - $start}] s"
+write_db $build_dir/cts_built.odb

@@ -86,11 +86,21 @@ set slew_file [open $report_dir/clock_slew.txt w]
 puts $slew_file [format "%-6s %-6s %10s %-s" mode corner "slew ps" pin]
 
 set failures {}
+set port_rows {}
 foreach mode {func shift} {
     set ::clock_tree_built 1
     read_constraints constraints/pimc_$mode.sdc
     if {$spef eq ""} {
         estimate_parasitics -placement
+    }
+    # The port register window is judged in the functional mode, whose SDC
+    # budgets every data port. The shift mode budgets only the scan ports.
+    set port_names {}
+    if {$mode eq "func"} {
+        set port_names [port_registers clk]
+        if {![llength $port_names]} {
+            error "no port register of clk found in $mode"
+        }
     }
 
     foreach corner $corners {
@@ -114,6 +124,9 @@ foreach mode {func shift} {
             if {$clock_path_limit ne "" && $slew > $clock_path_limit} {
                 lappend failures "$mode $corner [get_full_name $pin] slew $slew ps above $clock_path_limit ps"
             }
+            if {[dict exists $clock_targets $corner] && $slew > [dict get $clock_targets $corner slew]} {
+                lappend failures "$mode $corner [get_full_name $pin] slew $slew ps above the target of [dict get $clock_targets $corner slew] ps"
+            }
         }
 
         foreach clock [get_clocks *] {
@@ -125,9 +138,47 @@ foreach mode {func shift} {
             set skew [number_after $text skew]
             if {[llength $rise] < 2 || ![string is double -strict $skew]} {
                 lappend failures "$mode $corner $name: latency report not read"
+                continue
             }
             puts $summary [format "%-6s %-6s %-8s %10s %10s %10s" $mode $corner $name \
                 [lindex $rise 0] [lindex $rise 1] $skew]
+            if {[dict exists $clock_targets $corner]} {
+                set target [dict get $clock_targets $corner]
+                if {$skew > [dict get $target skew]} {
+                    lappend failures "$mode $corner $name: skew $skew ps above the target of [dict get $target skew] ps"
+                }
+                if {[lindex $rise 1] > [dict get $target latency]} {
+                    lappend failures "$mode $corner $name: latency [lindex $rise 1] ps above the target of [dict get $target latency] ps"
+                }
+            }
+        }
+
+        # Port registers of clk around their mean rising arrival
+        set arrivals {}
+        foreach name $port_names {
+            sta::redirect_string_begin
+            sta::report_arrival [sta::find_pin "$name/CLK"] -scene $corner
+            set text [sta::redirect_string_end]
+            if {![regexp {\(clk \^\) r [0-9.-]+:([0-9.]+)} $text match arrival]} {
+                lappend failures "$mode $corner $name/CLK: arrival not read"
+                continue
+            }
+            lappend arrivals $arrival
+        }
+        if {[llength $port_names] && [llength $arrivals] == [llength $port_names]} {
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            set worst 0.0
+            set worst_name ""
+            foreach name $port_names arrival $arrivals {
+                if {abs($arrival - $mean) > abs($worst)} {
+                    set worst [expr {$arrival - $mean}]
+                    set worst_name $name
+                }
+            }
+            lappend port_rows [format "%-6s %-6s %10.2f %10.2f %-s" $mode $corner $mean $worst $worst_name]
+            if {abs($worst) > $port_register_window} {
+                lappend failures "$mode $corner $worst_name: [format %.1f $worst] ps from the mean of the port registers, window $port_register_window ps"
+            }
         }
         lappend slew_rows [format "%-6s %-6s %10.2f %-s" $mode $corner $worst_slew $worst_pin]
         report_clock_latency -scenes $corner > $report_dir/clock_latency_${mode}_$corner.txt
@@ -143,10 +194,20 @@ foreach row $slew_rows {
 }
 
 puts $summary ""
+puts $summary [format "%-6s %-6s %10s %10s %-s" mode corner "mean ps" "worst ps" "port register of clk furthest from the mean"]
+foreach row $port_rows {
+    puts $summary $row
+}
+
+puts $summary ""
+puts $summary "Targets: [join [lmap {corner target} $clock_targets {string cat $corner { } $target}] {, }] (ps), port register window $port_register_window ps."
+puts $summary "[llength $failures] targets missed."
+
+puts $summary ""
 if {$clock_path_limit eq ""} {
     puts $summary "The SDC sets no clock path slew limit."
 } else {
-    puts $summary "Clock path slew limit $clock_path_limit ps, [llength $failures] pins above it."
+    puts $summary "Clock path slew limit $clock_path_limit ps."
 }
 close $summary
 

@@ -1,0 +1,343 @@
+# ==============================================================================
+# cts_repair.tcl  Clock tree corrections and timing repair at SS and FF
+# ==============================================================================
+
+source flow/config.tcl
+source flow/backend.tcl
+
+read_db $build_dir/cts_built.odb
+read_corners
+set_backend_parasitics
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set start [clock seconds]
+
+proc pin_xy {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ------------------------------------------------------------------------------
+# Propagated clocks
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the mean register arrival, so the SDC is read
+# again once the tree exists. The wires are estimated before the SDC is read
+# and again after every group of edits, because reading it on stale
+# estimates stopped the next estimate with EST-0104.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/pimc_func.sdc
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Unit clock roots
+# ------------------------------------------------------------------------------
+
+# The tree builder takes the cascaded gates of the rotation array, the product
+# array and the filter for deeper than they are and pads every other branch
+# to match, which leaves those units up to 60 ps early at FF. Each unit's gated
+# root gets buffers until its median register arrival meets the rest.
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+foreach pin [all_registers -clock clk -clock_pins] {
+    set unit [lindex [split [get_full_name $pin] .] 0]
+    lappend unit_arrivals($unit) [get_property $pin arrival_min_rise]
+}
+set others {}
+foreach unit [array names unit_arrivals] {
+    if {$unit ni [dict values $clock_trim_roots]} {
+        lappend others {*}$unit_arrivals($unit)
+    }
+}
+set target [median $others]
+
+set trim_report [open $report_dir/cts_trim.txt w]
+puts $trim_report [format "%-28s %10s %10s %8s" root "median ps" "target ps" buffers]
+dict for {root unit} $clock_trim_roots {
+    set arrival [median $unit_arrivals($unit)]
+    set count [expr {max(0, round(($target - $arrival) / $clock_buffer_delay_ff))}]
+    set driver [[$block findNet $root] getFirstOutput]
+    set box [[$driver getInst] getBBox]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    for {set index 0} {$index < $count} {incr index} {
+        set name [string map {. _} $root]_trim_$index
+        insert_buffer -net $root -buffer_cell $clock_buffer -location $location \
+            -buffer_name ${name}_buffer -net_name $name
+    }
+    puts $trim_report [format "%-28s %10.1f %10.1f %8d" $root $arrival $target $count]
+}
+close $trim_report
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the port registers, and
+# sign-off allows each of them 5% of the period from it. The tree builder
+# balances a gate that clocks one port register against whole subtrees
+# (run 11: the out_valid gate behind five delay buffers, 67 ps after the mean
+# at SS). A late port register is moved up its branch, by its own clock pin
+# or, where its gate clocks port registers alone, by the gate's clock pin,
+# one buffer level for each buffer delay of its excess. No move crosses a
+# clock gate. An early one gets delay buffers on its clock pin. Arrivals are
+# read only before the edits, and the edits are made in the database, since
+# reading arrivals or inserting buffers through the resizer after the trims
+# stopped with EST-0104.
+estimate_parasitics -placement
+
+proc pin_arrival {inst pin} {
+    return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+set port_names [port_registers clk]
+set arrivals {}
+foreach name $port_names {
+    lappend arrivals [pin_arrival [$block findInst $name] CLK]
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set port_report [open $report_dir/cts_port_registers.txt w]
+puts $port_report [format "%d port registers of clk, mean arrival %.1f ps at SS, target %.1f ps" \
+    [llength $port_names] $mean $port_register_target]
+puts $port_report [format "%-48s %10s %-s" register "ps" action]
+set port_edits {}
+foreach name $port_names arrival $arrivals {
+    set excess [expr {$arrival - $mean}]
+    if {abs($excess) <= $port_register_target} continue
+    set inst [$block findInst $name]
+    set anchor [$inst findITerm CLK]
+    set driver [[[$anchor getNet] getFirstOutput] getInst]
+
+    if {$excess < 0} {
+        set count [expr {max(1, round(-$excess / $clock_buffer_delay_ss))}]
+        lappend port_edits delay $name $anchor $count
+        puts $port_report [format "%-48s %10.1f %d delay buffers" $name $excess $count]
+        continue
+    }
+
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+        set gate_sinks [lmap iterm [[[$driver findITerm GCLK] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+        }]
+        set alone 1
+        foreach sink $gate_sinks {
+            if {$sink ni $port_names} {
+                set alone 0
+            }
+        }
+        if {!$alone} {
+            puts $port_report [format "%-48s %10.1f left, its gate also clocks other registers" $name $excess]
+            continue
+        }
+        set anchor [$driver findITerm CLK]
+        set driver [[[$anchor getNet] getFirstOutput] getInst]
+    }
+
+    set levels [expr {round($excess / $clock_buffer_delay_ss)}]
+    set best_net ""
+    set current $driver
+    while {$levels > 0 && [string match BUFx* [[$current getMaster] getName]]} {
+        set input_net [[$current findITerm A] getNet]
+        set upper [$input_net getFirstOutput]
+        if {$upper eq "NULL"} break
+        set best_net $input_net
+        set current [$upper getInst]
+        incr levels -1
+    }
+    if {$best_net eq ""} {
+        puts $port_report [format "%-48s %10.1f left, no earlier net on its branch" $name $excess]
+        continue
+    }
+    lappend port_edits move $name $anchor $best_net
+    puts $port_report [format "%-48s %10.1f %s moved to %s" $name $excess \
+        [[$anchor getInst] getName] [$best_net getName]]
+}
+close $port_report
+
+# The edits follow once every arrival has been read
+set clock_master [[ord::get_db] findMaster $clock_buffer]
+set port_moves 0
+foreach {kind name anchor target} $port_edits {
+    if {$kind eq "move"} {
+        $anchor disconnect
+        $anchor connect $target
+    } else {
+        lassign [pin_xy $anchor] x y
+        for {set index 0} {$index < $target} {incr index} {
+            set label port_delay_${port_moves}_$index
+            set buffer [odb::dbInst_create $block $clock_master ${label}_buffer]
+            set output [odb::dbNet_create $block $label]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect [$anchor getNet]
+            $anchor disconnect
+            $anchor connect $output
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+    }
+    incr port_moves
+}
+puts "port registers: $port_moves of [llength $port_names] moved or delayed"
+
+# ------------------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------------------
+
+# Clock gates drive long wires to their leaf buffers and to further gates,
+# and a few leaves have wide spreads. A gate's output net is a signal net in
+# the database, so gate outputs are found by their driver. Where a clock net's sinks exceed the
+# slew limit at SS, a tree buffer is upsized, a gate output gets a strong
+# buffer of its own, and a strong buffer gets a repeater halfway to its
+# sinks beyond the leaf reach (the factor banks' clock buffers and the far
+# sinks given buffers of their own above). A second pass catches the nets
+# that the first one made heavier. Splitting a strong buffer's sinks over a
+# second one fed from its input was tried and overloaded the gates above it.
+set strong_master [[ord::get_db] findMaster $strong_clock_buffer]
+set leaf_reach [expr {$clock_leaf_reach * $dbu}]
+set upsized 0
+set buffered 0
+set repeated 0
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    set heavy {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set gate [string match ICG* [[[$driver getInst] getMaster] getName]]
+        if {[$net getSigType] ne "CLOCK" && !$gate} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne "NULL" && $pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst > $clock_slew_limit_ss} {
+            lappend heavy $net
+        }
+    }
+
+    # The edits follow once every slew has been read
+    foreach net $heavy {
+        set driver [$net getFirstOutput]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [concat [pin_xy $iterm] [list $iterm]]
+            }
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $clock_buffer} {
+            $inst swapMaster $strong_master
+            incr upsized
+            continue
+        }
+        set location [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+        if {[string match ICG* $master]} {
+            set moved $loads
+            set name clock_slew_$buffered
+            incr buffered
+        } elseif {$master eq $strong_clock_buffer} {
+            lassign [pin_xy $driver] driver_x driver_y
+            set moved {}
+            foreach item $loads {
+                lassign $item x y
+                if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+                    lappend moved $item
+                }
+            }
+            if {![llength $moved]} continue
+            set far_x [expr {[tcl::mathop::+ {*}[lmap item $moved {lindex $item 0}]] / [llength $moved]}]
+            set far_y [expr {[tcl::mathop::+ {*}[lmap item $moved {lindex $item 1}]] / [llength $moved]}]
+            set location [list [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]]
+            set name clock_repeater_$repeated
+            incr repeated
+        } else {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $strong_master ${name}_buffer]
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach item $moved {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $output
+            incr sum_x [lindex $item 0]
+            incr sum_y [lindex $item 1]
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "clock slew: $upsized buffers upsized, $buffered gate outputs buffered, $repeated repeaters"
+
+global_connect
+detailed_placement
+write_db $build_dir/cts_tree.odb
+
+# Repair sees the finished tree with its own wires, and the SDC's reference
+# pins follow the final mean arrival.
+estimate_parasitics -placement
+read_constraints constraints/pimc_func.sdc
+estimate_parasitics -placement
+
+foreach corner {ss ff} {
+    report_clock_skew -corner $corner > $report_dir/cts_skew_$corner.txt
+}
+report_checks -path_delay max -corner ss -group_path_count 5 > $report_dir/cts_setup_before_repair.txt
+report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/cts_hold_before_repair.txt
+set before_repair [list \
+    "setup WNS before repair" [format %.1f [worst_slack -max -corner ss]] \
+    "hold WNS before repair"  [format %.1f [worst_slack -min -corner ff]]]
+puts "before repair: $before_repair"
+
+# ------------------------------------------------------------------------------
+# Setup repair at SS
+# ------------------------------------------------------------------------------
+
+read_repair_corners
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Hold repair at FF
+# ------------------------------------------------------------------------------
+
+# Delay is wanted here, so hold buffers stay LVT. The scan inputs keep their
+# hold check in the functional mode, and the shift mode cannot be used for
+# it, because OpenSTA passes no clock edge through a gate whose SE is held
+# at 1. The shift paths are therefore repaired here with the same tree.
+set_dont_use {*_ASAP7_75t_SL}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $report_dir/cts_setup.txt
+report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.txt
+foreach corner {ss ff} {
+    report_clock_skew -corner $corner >> $report_dir/cts_skew_$corner.txt
+}
+
+write_summary cts $start $before_repair
+
+write_db $build_dir/cts.odb
