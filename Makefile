@@ -65,8 +65,12 @@ $(BUILD)/place.odb: $(BUILD)/pdn.odb $(BUILD)/sums/place.sum
 # Checks
 # ------------------------------------------------------------------------------
 
-# The test command of the repository, run by CI
-check: check-model check-generated check-units check-function check-flow check-dft check-power
+# The test command of the repository, run by CI. Its parts write to folders
+# of their own, so they run side by side while placement takes its time.
+CHECKS_ALL := check-model check-generated check-units check-function check-flow check-dft check-power
+
+check:
+	$(MAKE) -j4 $(CHECKS_ALL)
 
 check-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -146,8 +150,8 @@ check-units:
 # Pictures and test vectors
 # ------------------------------------------------------------------------------
 
-picture: $(BUILD)/place.odb
-	klayout -b -r scripts/place_picture.py -rd def=$(BUILD)/place.def -rd png=runs/pimc_place.png
+picture: $(BUILD)/final.odb
+	klayout -b -r scripts/layout_picture.py -rd def=$(BUILD)/final.def -rd png=runs/pimc_layout.png
 
 cases:
 	$(PYTHON) model/gen_cases.py

@@ -13,11 +13,12 @@ export ROUTE_THREADS
 # Stage inputs
 # ------------------------------------------------------------------------------
 
-INPUTS_cts    := flow/cts.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
+INPUTS_cts    := flow/cts.tcl flow/cts_repair.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
 INPUTS_route  := flow/route.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
 INPUTS_eco    := flow/extract.tcl flow/eco.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
 INPUTS_finish := flow/finish.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
-INPUTS_views  := flow/views.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC) constraints/pimc_shift.sdc
+INPUTS_views  := flow/views.tcl scripts/shape_lef.py scripts/scan_chains.py scripts/scan_shift.py \
+                 $(BACKEND) $(CONFIG) $(SDC_FUNC) constraints/pimc_shift.sdc
 
 # ------------------------------------------------------------------------------
 # Flow stages
@@ -28,9 +29,11 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 
+# The tree is built in one session and corrected and repaired in another.
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/sums/cts.sum
 	@mkdir -p $(BUILD)/logs
 	$(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl
+	$(OPENROAD) -log $(BUILD)/logs/cts_repair.log flow/cts_repair.tcl
 
 # Detailed routing raises its own thread count to ROUTE_THREADS.
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/sums/route.sum
@@ -52,13 +55,14 @@ $(BUILD)/final.odb $(BUILD)/final.gds &: $(BUILD)/eco.odb $(BUILD)/sums/finish.s
 # GDS, LEF, the scan netlist and SPEF come from one session, and each Liberty
 # corner and SDC mode from a session of its own.
 VIEWS      := $(BUILD)/views
-VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef \
-              $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN)_scan_chains.txt \
+              $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
+              $(DESIGN)_power.rst
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
-$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: \
-        $(BUILD)/final.odb $(BUILD)/sums/views.sum
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+        $(VIEWS)/$(DESIGN)_scan_chains.txt &: $(BUILD)/final.odb $(BUILD)/sums/views.sum
 	VIEW=layout $(OPENROAD) -log $(BUILD)/logs/views_layout.log flow/views.tcl
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/sums/views.sum
@@ -66,6 +70,23 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/sums/views.sum
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(BUILD)/sums/views.sum
 	VIEW=sdc_$* $(OPENROAD) -log $(BUILD)/logs/views_sdc_$*.log flow/views.tcl
+
+# The power report simulates the final netlist in the three bench workloads,
+# about 13 minutes at 4 threads. It is written beside the analysis and copied
+# into the views only when every step passed and both ratios are met. A
+# sign-off report is read only if it judged the same database.
+POWER_BUILD  := $(BUILD)/power
+INPUTS_power := scripts/power_workloads.py scripts/power_report.py scripts/scan_shift.py \
+                tb/pimc_tb.sv tb/power/pimc_power_top.sv design.json $(wildcard sim/*.sv) \
+                $(wildcard tests/cases/full_load/* tests/cases/partial_load/* tests/cases/idle/*) \
+                $(CONFIG) $(SDC_FUNC) signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml
+
+$(VIEWS)/$(DESIGN)_power.rst: $(BUILD)/final.v $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/sums/power.sum
+	$(PYTHON) scripts/power_workloads.py --netlist $(BUILD)/final.v --odb $(BUILD)/final.odb \
+	    --spef $(BUILD)/final.spef --build $(POWER_BUILD) --report $(POWER_BUILD) --jobs 2 --threads 2 \
+	    $(if $(wildcard $(SIGNOFF_OUT)/report.json),--signoff $(SIGNOFF_OUT)/report.json)
+	@mkdir -p $(VIEWS)
+	cp $(POWER_BUILD)/$(DESIGN)_power.rst $@
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -79,20 +100,19 @@ SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 CHECKS        := build/checks
 
-signoff: $(BUILD)/final.odb $(BUILD)/final.gds views
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(addprefix $(VIEWS)/,$(filter-out $(DESIGN)_power.rst,$(VIEW_FILES)))
 	@mkdir -p $(CHECKS)
 	@failed=""; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb || failed="$$failed floorplan"; \
-	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/final.odb --final || failed="$$failed layout"; \
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/final.odb --final --lef $(VIEWS)/$(DESIGN).lef || failed="$$failed layout"; \
 	$(PYTHON) scripts/check_gating.py $(BUILD)/synth.v || failed="$$failed gating"; \
 	CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef \
 	    $(OPENROAD) -log $(BUILD)/logs/clock_report.log scripts/clock_report.tcl || failed="$$failed clocks"; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/final.v --build $(CHECKS)/scan_final \
 	    --threads $(THREADS) || failed="$$failed scan"; \
 	$(PYTHON) scripts/four_state.py --build $(CHECKS)/four_state || failed="$$failed four_state"; \
-	$(PYTHON) scripts/power_workloads.py --netlist $(BUILD)/final.v --odb $(BUILD)/final.odb \
-	    --spef $(BUILD)/final.spef --build $(CHECKS)/power_final || failed="$$failed power"; \
+	$(MAKE) $(VIEWS)/$(DESIGN)_power.rst || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
