@@ -99,10 +99,37 @@ if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
     puts "eco: $changed instances new, resized or moved, [array size nets] nets to route again"
     global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
+    # The router can stop on a pin of an untouched net that has lost its
+    # access point to a moved neighbour (DRT-1231, run 15). The nets of that
+    # pin's instance then lose their wires, get new guides, and the route
+    # runs again. The pin is read from this stage's log.
     set drc_report $report_dir/eco_drc.rpt
-    file delete -force $drc_report
+    set log_file $build_dir/logs/eco.log
     set_thread_count $route_threads
-    detailed_route -output_drc $drc_report -verbose 1
+    for {set attempt 1} {1} {incr attempt} {
+        file delete -force $drc_report
+        if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} break
+        set stream [open $log_file]
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+        close $stream
+        if {$attempt >= 4 || ![llength $pins]} {
+            error $message
+        }
+        set pin [lindex $pins end]
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "$message: no instance for $pin"
+        }
+        puts "eco: $pin has no access point, attempt $attempt, its instance's nets are routed again"
+        global_route -start_incremental
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+    }
     set_thread_count 4
     set violations 0
     if {[file exists $drc_report]} {
