@@ -102,16 +102,16 @@ if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
     # The router can stop on a pin of an untouched net that has lost its
     # access point to a moved neighbour (DRT-1231, run 15). The nets of that
     # pin's instance then lose their wires, get new guides, and the route
-    # runs again. The pin is read from this stage's log.
+    # runs again. The pin is read from the router's messages.
     set drc_report $report_dir/eco_drc.rpt
-    set log_file $build_dir/logs/eco.log
     set_thread_count $route_threads
     for {set attempt 1} {1} {incr attempt} {
         file delete -force $drc_report
-        if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} break
-        set stream [open $log_file]
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-        close $stream
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
         if {$attempt >= 4 || ![llength $pins]} {
             error $message
         }
