@@ -58,6 +58,25 @@ foreach inst [$block getInsts] {
     set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Loads are split at the median of their longer side until a group has at
+# most the given count and half-perimeter, as for the scan enable.
+set eco_cluster_loads 24
+set eco_cluster_span  16.0
+proc eco_split_groups {items count span} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $count && $width + $height <= $span} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [eco_split_groups [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+                   [eco_split_groups [lrange $sorted $half end] $count $span]]
+}
+
 # Sign-off read the worst hold path about 5 ps tighter than this session's
 # extraction did on run 10, so the margin is 10 ps.
 set eco_hold_margin 10
@@ -67,6 +86,60 @@ if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental
+
+    # A net of many loads spread over some 20 um is mostly wire resistance,
+    # and its slew is worst at FF, where the pins are heaviest. The resizer
+    # judges one corner and leaves such a net (run 15: 85 loads over 25 x
+    # 16 um at 376 ps, limit 320 ps at FF). The loads of every net over a
+    # slew limit at FF are split into clusters as the scan enable's are, each
+    # behind a BUFx4 fed from the net.
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes ff
+    set slew_text [sta::redirect_string_end]
+    set slow_nets {}
+    foreach {match pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_text] {
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "slew report names $pin_name, which is not found"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        dict set slow_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    set cluster_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set cluster_count 0
+    dict for {name net} $slow_nets {
+        if {[$net getSigType] eq "CLOCK"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [$iterm getBBox]
+                lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+            }
+        }
+        if {[llength $loads] < $eco_cluster_loads} continue
+        foreach group [eco_split_groups $loads $eco_cluster_loads [expr {$eco_cluster_span * [$block getDbUnitsPerMicron]}]] {
+            set label eco_cluster_$cluster_count
+            set buffer [odb::dbInst_create $block $cluster_master ${label}_buffer]
+            set output [odb::dbNet_create $block $label]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $output
+                incr sum_x [lindex $item 0]
+                incr sum_y [lindex $item 1]
+            }
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            incr cluster_count
+        }
+    }
+    puts "eco: [dict size $slow_nets] nets over a slew limit at FF, $cluster_count cluster buffers"
+    global_connect
 
     # Both modes hold scan_en by case analysis, and the resizer leaves a
     # constant net alone, so the case is lifted for the electrical repair.
