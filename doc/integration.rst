@@ -476,7 +476,7 @@ File                      Content
 ``pimc_func.sdc``         constraints of the functional mode
 ``pimc_shift.sdc``        constraints of the scan shift mode
 ``pimc_scan_chains.txt``  scan chains for pattern generation, from the netlist
-power report              power of the finished layout at TT
+``pimc_power.rst``        power of the three workloads at TT, by unit and class
 ========================  ===================================================================
 
 The views are rebuilt with the targets in the following table. Each stage

@@ -28,6 +28,8 @@ Run   Netlist                       Stage      WNS (ps)   TNS (ps)      Hold    
 11    full RTL, 97,480 cells        finished   +29.2      0.0           +8.1 FF   0, 0 DRC   14,772       backend_second.rst, signoff_full.rst
 12    run 11 routed, ECO trial      stopped    n/a        n/a           n/a       n/a        n/a          backend_second.rst
 13    run 11 routed, ECO trial      finished   +29.1      0.0           -11.0 FF  0, 0 DRC   14,772       backend_second.rst
+14    no merged registers, 97,207   clock tree +5.2       0.0           +9.9 FF   n/a        14,741       closure.rst
+15    as 14, clean clone            finished   +3.4 SO    0.0           -0.3 SO   0, 0 DRC   14,849       closure.rst
 ====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
 
 Run 9 is the first run with the fixed floorplan; its figures are those of
@@ -37,10 +39,13 @@ the flow's own extraction, except the hold of run 10 marked SO, which is
 the sign-off command's (the flow read +3.7 ps at FF). Run 11 is the
 reference layout, and ``make signoff`` judged it (``signoff_full.rst``).
 Runs 12 and 13 were ECO trials on run 11's routed database that did not
-enter the flow.
+enter the flow. Run 14 rebuilt the block from synthesis with the fixes of
+``closure.rst`` and was judged at the clock tree, and run 15 is ``make
+signoff`` of the same scripts from a clean clone with an empty build
+folder; its WNS and hold are the sign-off command's (SO). ``pimc_layout.png`` shows run 15's routed layout (``make
+picture``, with ``scripts/layout_picture.py`` in KLayout batch mode), with
+the standard cells coloured by unit, the SRAMs dark and the keep-out
+hatched.
 
 Runs 1 and 2 were timed without wires. Run 8 is the first back-end trial, from an earlier placement with the same ABC script (94,709 cells), timed with the flow's own extraction, not by sign-off; its area is the figure after the clock tree. Run 6 also had 10,973 slew violations
-on the scan enable. Run 7 is the reference placement, and
-``pimc_place.png`` shows it (``make picture``, with
-``scripts/place_picture.py`` in KLayout batch mode). Cells are drawn as grey
-outlines, the macros in blue and the keep-out hatched in red.
+on the scan enable. Run 7 is the reference placement of the first netlist.

@@ -91,7 +91,52 @@ does not bind today. Run on the clock tree database of run 9 with a missing
 SPEF, it stopped with ``cannot read file build/clockcheck/missing.spef``,
 and with a missing database with ``ORD-0007``, both with exit 1.
 
-4. Not checked
+4. Clock tree targets
+=====================
+
+The clock report now also judges the targets of the specification's clock
+tree section: slew at every tree pin (65 ps at SS, 60 ps at TT), skew (250
+and 190 ps) and largest latency (700 and 540 ps) of each clock, and every
+port register of ``clk`` within 40 ps of their mean arrival at SS, TT and
+FF in the functional mode. Run on run 11's finished layout with its SPEF,
+with the first targets of 60 and 55 ps of slew, it failed with 27 misses
+and exit 1, among them:
+
+.. code-block:: text
+
+   func ss u_rotation_array.u_sequencer.block_time[0]_reg/CLK slew 73.18 ps above the target of 60.0 ps
+   func ss u_filter.out_valid_reg: 74.0 ps from the mean of the port registers, window 40.0 ps
+   func ff u_filter.out_valid_reg: 42.2 ps from the mean of the port registers, window 40.0 ps
+
+On run 14's tree with placement parasitics it failed with 76 misses before
+the slew step was corrected, and passed after it (``closure.rst``).
+
+5. Outline, abstract and scan chains
+====================================
+
+``scripts/check_floorplan.py`` holds the die, not the core, at 1.6:1 within
+one site. On run 11's die (233.712 x 147.69 um) it failed with the width
+2.592 um short of 1.6 times the height, and it passed on run 14's placed
+database. With ``--final`` it reads the hand-off LEF. Run 11's LEF from
+the bloated abstract failed with 10 of 78 shapes in the keep-out, as did
+copies with an M4 obstruction or an M3 port of ``out_valid`` added there, a
+copy without the VSS pin, a copy with a changed SIZE, a copy with an
+unparsed VIA line and a missing file. The reshaped LEF of run 11 passed.
+
+``scripts/scan_chains.py`` writes the chain description from the scan
+netlist. It stopped with exit 1 and no file on a netlist with a scan input
+cut, with a scan enable on ``rst_n``, with a clock pin on ``reg_clk`` in a
+``clk`` chain, with a scan flop on no chain and on a missing netlist. Its
+order and lengths equal those that ``scripts/scan_shift.py`` traced and
+shifted on run 11. The inversion bits of each flop were not simulated, and
+no ATPG tool has read the file.
+
+``scripts/power_report.py`` stopped with exit 1 on a missing SPEF, without
+a SPEF, on an analysis with every register port cell renamed, on one
+register's power raised by 1 mW, which broke the sum against
+``report_power``, and on a truncated line.
+
+6. Not checked
 ==============
 
 The decoder paths for junctions, shorts, virtual wires, non-default rule

@@ -2,67 +2,71 @@
 
 Nisida-PIMC is the passive-intermodulation canceller of one antenna path of an FDD radio SoC. Two downlink carriers leave third- and fifth-order intermodulation in the uplink band, and the block subtracts an estimate of it from every received sample. Twelve complex basis terms are formed from the two transmit streams, weighted by an estimate filter with a 22-cycle latency, and the weights are learned in the background by QR-decomposition RLS with Givens rotations on captured blocks of 64 samples. The block is `pimc`, one flat ASAP7 macro at 800 MHz with six SRAMs, built from SystemVerilog by our own Yosys and OpenROAD Tcl flow.
 
-![Placed pimc of run 11, macros in blue, the northeast keep-out hatched](runs/pimc_place.png)
+![Routed pimc of run 15, standard cells coloured by unit, SRAMs dark, the northeast keep-out hatched](runs/pimc_layout.png)
 
-**Status: not signed off.** The full design has been taken to GDS and judged by one complete `make signoff` (run 11, scripts of commit `b8c6d54`). Sign-off gave SIGNOFF FAIL with 25 checks passed and three failed: `rtl`, `clocks` and `electrical`. Timing met in both modes at every corner, and routing, DRC, LVS, static IR drop, power, gate-level simulation, equivalence, crossings, coverage and mutants passed. Every own script passed. The misses are listed under "Open" and in `signoff/pending`, with which a re-run of the three checks on the same layout gives SIGNOFF OPEN for each. The power ratios below come from the gate-level mode of the power script, run on the same layout after `make signoff`. The RTL is frozen at commit `12d28c6`.
+**Release 1.0. Status: not signed off.** Release 1.0 is the RTL, scripts and configuration of commit `9f97857`. Every figure below comes from run 15, `make signoff` from a clean clone with an empty build folder, started at commit `ca55914` and continued at `9f97857` from the ECO stage, whose script alone had changed (`runs/closure.rst`). The sign-off command gave SIGNOFF FAIL with 25 checks passed and three failed: `slack` (one hold path 0.3 ps short at FF), `electrical` (one net of 85 loads over the slew limit) and `record` (the setup slack moved from run 11's recorded figure; renewed since). `rtl` and `clocks`, which run 11 missed, now pass, and every own script passed. The open rows are in `signoff/pending`. Commit `43f47e0`, after the release, adds an ECO step for the slew miss that has not yet been judged. The RTL is frozen at commit `12d28c6`.
 
 ## Targets and results
 
-The figures come from run 11 (`runs/signoff_full.rst`): `make signoff` on the layout that `make finish` built with the scripts of commit `b8c6d54`, which judged it with the sign-off command (`runs/signoff.csv`) and the project's own scripts. Figures on paths through the SRAMs, and power and IR drop, are estimates, because the macros have a typical view and an abstract only.
+Figures on paths through the SRAMs, and power and IR drop, are estimates, because the macros have a typical view and an abstract only.
 
-| Target (specification) | Limit | Measured (run 11) | Source |
+| Target (specification) | Limit | Measured (run 15) | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, WNS >= 0 | setup +29.2 ps, both modes | sign-off `slack` |
-| Hold at SS, TT and FF | >= 0 | +8.7 ps worst | sign-off `slack` |
-| Clock pin slew at TT | <= 60 ps | 69.9 ps at one register, 10,776 of 10,777 pins within | sign-off `clocks`, missed |
-| Port registers near the mean clock arrival | <= 62.5 ps at SS | 67.0 ps at `out_valid`, 143 of 144 within | sign-off `clocks`, missed |
-| Slew, capacitance | Liberty limits | 6 scan enable pins at 323.1 ps of 320 ps at FF | sign-off `electrical`, missed |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, WNS >= 0 | setup +3.4 ps, both modes | sign-off `slack` |
+| Hold at SS, TT and FF | >= 0 | -0.3 ps at FF on `tx1_valid`, 1 of 21,990 endpoints; +2.9 ps at SS | sign-off `slack`, missed |
+| Clock pin slew at TT | <= 60 ps | 30.1 ps worst register clock pin | sign-off `clocks` |
+| Port registers near the mean clock arrival | <= 62.5 ps | 39.4 ps at SS, 0 of 143 over | sign-off `clocks` |
+| Clock tree targets (specification, section 7.2) | slew 65/60 ps, skew 250/190 ps, latency 700/540 ps at SS/TT, port window 40 ps | slew 59.5/55.5 ps, skew 201.1/154.9 ps, latency 650.1/495.0 ps, window 34.3 ps | `scripts/clock_report.tcl` |
+| Slew, capacitance | Liberty limits | one net of 85 loads in rotation cell 0 at up to 376.0 ps of 320 ps at FF (36 pins); scan enable pins within | sign-off `electrical`, missed |
 | Received in to cancelled out | <= 24 cycles | 22 cycles | bench full_load |
 | Interval between cancelled samples at 12-cycle input | <= 12 cycles | 12 cycles | bench full_load |
 | Cycles a captured sample in the rotation array | recorded | 133 (8,458 a block) | bench full_load |
 | Diagonal read to write-back | <= 26 cycles | 25 cycles | schedule generator |
-| Cells | about 50,000 (lock: 100,000) | 97,448 synthesized, 105,991 finished | sign-off `size`, finishing |
-| Outline | 1.6:1, 54% starting utilization | 229.39 x 143.37 um, 1.600:1, 53.7% placed | `scripts/check_floorplan.py` |
-| Keep-out, 28.89 um square northeast | no cell, no shape below M5 | none | `scripts/check_floorplan.py --final` |
+| Cells | about 50,000 (lock: 100,000) | 97,201 synthesized, 107,676 finished | sign-off `size`, finishing |
+| Outline | 1.6:1 die, 54% starting utilization | die 234.576 x 146.61 um (34,391 um2), 1.6000:1, 53.8% placed | `scripts/check_floorplan.py`, sign-off `goals` |
+| Keep-out, northeast, a fifth of the short side | no cell, no shape below M5 | 30.78 um square at the die corner, none inside, none in the LEF | `scripts/check_floorplan.py --final` |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off `routing`, own check |
-| SLVT share | <= 28% | 0.02% (18 cells) | `scripts/check_floorplan.py --final` |
-| Flops behind clock gates | >= 90% | 99.8% (10,758 of 10,777) | `scripts/check_gating.py` |
-| Static IR drop per rail | <= 3% | passed (estimate) | sign-off `ir` |
-| Idle power / full load | <= 15% at TT, routed | 10.9% (1.94 of 17.70 mW), gate-level activity | `scripts/power_workloads.py --netlist` |
-| Partial-load power / full load | <= 45% at TT, routed | 38.9% (6.89 of 17.70 mW), gate-level activity | `scripts/power_workloads.py --netlist` |
-| Full-load power, gate-level activity | recorded | 45.6 mW with macros (estimate) | sign-off `power` |
-| DRC, LVS | clean | clean (ASAP7 flow deck, 72 of 360 windows; metal traced to every pin) | sign-off `drc`, `lvs` |
-| Testbench, gate-level | every run passes | every run on RTL (16 items), 24 of 24 gate-level | sign-off `bench`, `gatesim` |
-| Mutants | 26 of 30, 14 of 20 | passed, five survivors listed | sign-off `mutants` |
+| SLVT share | <= 28% | 0% | `scripts/check_floorplan.py --final` |
+| Flops behind clock gates | >= 90% | 99.8% (10,678 of 10,697) | `scripts/check_gating.py` |
+| Static IR drop per rail | <= 3% | VDD 1.69%, VSS 1.59% (estimate) | sign-off `ir` |
+| Idle power / full load | <= 15% at TT, routed | 11.3% (2.00 of 17.77 mW) | power report, gate-level activity |
+| Partial-load power / full load | <= 45% at TT, routed | 39.3% (6.98 of 17.77 mW) | power report, gate-level activity |
+| Full-load power | recorded | 45.7 mW with macros (estimate) | sign-off `power` |
+| DRC, LVS | clean | clean (ASAP7 flow deck) | sign-off `drc`, `lvs` |
+| Testbench, RTL and gate-level | every run passes | 16 of 16 on RTL, 24 of 24 gate-level | sign-off `bench`, `gatesim` |
+| Registers matched to the RTL | all | all | sign-off `rtl` |
+| Mutants | 85% all, 70% control | 27 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.8% lines, 98.2% branches | sign-off `coverage` |
+| Scan chains | every chain shifts | 8 of 8 on the final netlist | `scripts/scan_shift.py` |
 
 ## Open
 
-- `rtl`: 51 registers of the sequencer's issue and buffer-read outputs were not matched to the RTL. The synthesized netlist has 79 flops with generated names in their place, most likely because synthesis merged the registers into the read ports of the schedule tables and registered the tables' addresses instead. Listing them as moved registers did not serve, because random cycles never reach the sequencer's issue. A synthesis change (no register merged into a memory read port) and a full rebuild are the next step.
-- `clocks`: one register (bit 0 of the sequencer's block time) lies 130 um from the rest of its leaf cluster and sees 69.9 ps of clock slew at TT, and the `out_valid` register's own clock gate hangs 67.0 ps after the mean arrival at SS, 4.5 ps over the port budget skew.
-- `electrical`: six scan enable pins of rotation cell 0 are up to 3.1 ps over the Liberty slew limit at FF. The flow's own extraction shows them too. An ECO trial with a 10% slew margin (run 13) left them as they were, and a buffer beside the slow register clock pin in the same trial broke hold by 11 ps, so neither change is in the flow (`runs/backend_second.rst`).
-- The power ratios come from a simulation of the final netlist without delays, so glitch power is not counted, and the margins are 6.1 points on partial load and 4.1 on idle. In idle more than half of the standard-cell power is the clock trunk of the capture and filter units, which keeps running. `make signoff` of run 11 still used the RTL-activity estimate (22.2% and 2.2%), which propagated most activity and read 123.2 mW at full load; the gate-level mode was run on the same layout afterwards and is the one that `make signoff` now runs.
+- `slack`: hold at FF misses by 0.3 ps on the port path from `tx1_valid`. The ECO repaired hold to a 10 ps margin, but its detailed route stopped on a pin without access point (DRT-1231), and the retry that `flow/eco.tcl` now makes routed the whole design again, after which no hold repair runs.
+- `electrical`: one data net of rotation cell 0 (85 loads over 25 x 16 um, driven by a placement buffer) reads up to 376.0 ps at FF against 320 ps. Such a net is mostly wire resistance and is worst at FF, and the resizer judges one corner. The scan enable had the same fault in run 11 and is now built as a clustered tree, which closed it. The ECO step that splits such nets (commit `43f47e0`) has not been judged.
+- The setup slack is +3.4 ps at SS, against +29.2 ps in run 11.
+- Five mutants survive. Two are equivalent (a compare bit that cannot change the outcome in `pimc_sequencer`, and a write of `c` in rotation cell 1 that the next step overwrites before any read). Three change only clock enables, and so only power (`slot_live` in the filter, cell 0's control enable, the capture write slot in idle), which a testbench that sees only the ports cannot detect.
+- The macros draw an estimated 9.4 mW in idle, because the capture unit clock, and with it the four capture SRAM clocks, keeps running while no block can start. Gating each macro's clock by its enable would save an estimated 8.6 mW in idle (`pimc_power.rst`). The standard-cell power ratios leave out glitch power.
+- The specification does not say which sample arms the sample numbering when an enable write reaches the input stage in the cycle in which a received valid is at the port, or in the cycle after. The enable-window test keeps its writes out of those cycles.
 - The static IR drop is fed over the block's eleven M9 supply pins, as the SoC grid would reach them. No bump or pad plan of the SoC was applied.
-- The design is nearly twice the planned cell count. The exact 24-bit squares of the shared reciprocal square root unit and the six 24 x 20 multipliers of each rotation cell are the main cause.
-- An enable that lands inside the arrival window of one sample is not tested. The testbench writes registers between samples.
-- Five mutants survive: two clock-gate enables that only save power, a redundant compare in the sequencer, a capture start condition and one write enable of rotation cell 1.
+- The design is nearly twice the planned cell count, mainly because of the exact 24-bit squares of the shared reciprocal square root unit and the six 24 x 20 multipliers of each rotation cell.
+- No ATPG tool has read the scan chain description, and only OpenROAD has read the hand-off LEF.
 
 ## Using the repository
 
 The tools are the installed `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, and Debian's Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make check`, which CI runs through `.ci/run`. It runs the model tests and the schedule checker, compares the generated packages with their generators, runs the four unit benches, runs `signoff run signoff/pimc.toml --only lock,design,bench,mutants,coverage`, builds the flow through placement, runs `signoff run --early` on the placed database, holds the placed design to the floorplan, scan and clock-gating targets, shifts a pattern through every scan chain of the placed netlist, runs the RTL from an all-unknown state through both resets in Icarus, and estimates the workload power on the placed netlist.
+The test command is `make check`, which CI runs through `.ci/run` with 8 threads, in about 21 minutes. It runs the model tests and the schedule checker, compares the generated packages with their generators, runs the four unit benches, runs `signoff run signoff/pimc.toml --only lock,design,bench,mutants,coverage`, builds the flow through placement, runs `signoff run --early` on the placed database, holds the placed design to the floorplan, scan and clock-gating targets, shifts a pattern through every scan chain of the placed netlist, runs the RTL from an all-unknown state through both resets in Icarus, and estimates the workload power on the placed netlist. Its parts run four at a time.
 
 | Target | Does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement into `build/pimc/` |
 | `make finish` | clock tree, routing, ECO and finishing: `final.odb`, `final.def`, `final.v`, `final.gds`, `final.spef` |
-| `make views` | hand-off views in `build/pimc/views/`: GDS, LEF, scan netlist, SPEF, SS and FF Liberty, SDC of each mode |
+| `make views` | hand-off views in `build/pimc/views/`: GDS, LEF, scan netlist, scan chain description, SPEF, SS and FF Liberty, SDC of each mode, power report |
 | `make signoff` | the whole flow, the sign-off command on the finished layout and the own scripts; fails if any of them fails |
 | `make check` | everything that CI runs |
 | `make cases` | regenerates the test vectors from the model |
 | `make picture` | the layout picture above |
 
-Each stage reruns when the content of its inputs changes. A full build to GDS takes about two hours at 4 threads (8 for detailed routing), and `make signoff` on a finished layout about 30 minutes.
+Each stage reruns when the content of its inputs changes. A full `make signoff` from an empty build folder takes about three hours at 4 threads (8 for detailed routing).
 
-The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and the review findings with their tests are in `doc/design_review.rst`. `runs/` keeps the table of runs and a record of each run that decided something.
+The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the review findings with their tests in `doc/design_review.rst`. `runs/` keeps the table of runs and a record of each run that decided something.
