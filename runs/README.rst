@@ -30,6 +30,7 @@ Run   Netlist                       Stage      WNS (ps)   TNS (ps)      Hold    
 13    run 11 routed, ECO trial      finished   +29.1      0.0           -11.0 FF  0, 0 DRC   14,772       backend_second.rst
 14    no merged registers, 97,207   clock tree +5.2       0.0           +9.9 FF   n/a        14,741       closure.rst
 15    as 14, clean clone            finished   +3.4 SO    0.0           -0.3 SO   0, 0 DRC   14,849       closure.rst
+16    15 routed, ECO cluster split  finished   +19.7 SO   0.0           -0.5 SO   0, 0 DRC   14,850       closure.rst
 ====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
 
 Run 9 is the first run with the fixed floorplan; its figures are those of

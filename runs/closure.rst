@@ -184,14 +184,25 @@ the ECO met 10 ps before its second route and the flow read +1.2 ps after.
 6. Not closed
 =============
 
-* ``electrical``: the net that fails is a data net, not a scan enable net.
-  It is the third attempt's target: ``flow/eco.tcl`` (commit ``43f47e0``)
-  splits every net over the FF limit into clusters of 24 loads within
-  16 um. It was started on a copy of run 15's routed database (run 16) and
-  had split the net into 8 clusters when this record was written; its
-  result is not in this record.
-* ``slack``: the hold miss of 0.3 ps came with the ECO's second route of
-  the whole design. The retry reroutes everything, not only the touched
+* ``electrical``: the net that fails in run 15 is a data net, not a scan
+  enable net. ``flow/eco.tcl`` (commit ``43f47e0``) now splits every net
+  over the FF limit into clusters of 24 loads within 16 um. Run 16 is
+  ``make signoff`` of that commit in a clone whose build folder was a copy
+  of run 15's through routing, so it ran from the ECO on. The ECO split the
+  net into 8 clusters, hit the same DRT-1231 and routed the whole design
+  again, and sign-off gave the following, with ``electrical`` closed:
+
+  .. code-block:: text
+
+     SIGNOFF FAIL pimc (not signed off): 27 passed; failed: slack;
+     not applicable: lock, frozen, antenna, rebuilt, levels, faults
+     fail hold/func/FF: -0.000529 ns (at least 0), tx1_valid to u_input.tx1_valid_reg_reg/D; 2 of 21990 endpoints miss
+     figures: setup_slack_ns=0.019743 hold_slack_ns=-0.000529 cell_area_um2=14850 power_mw=45.655
+
+  Run 16's own scripts and power report had not finished when this record
+  was written.
+* ``slack``: the hold miss of 0.3 ps (run 15) and 0.5 ps (run 16) came
+  with the ECO's second route of the whole design. The retry reroutes everything, not only the touched
   nets, and hold is not repaired again after it.
 * ``record``: the slack figures of ``runs/signoff.csv`` were renewed from
   run 15 with ``signoff run --only slack --record``. Its other figures are

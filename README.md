@@ -4,25 +4,25 @@ Nisida-PIMC is the passive-intermodulation canceller of one antenna path of an F
 
 ![Routed pimc of run 15, standard cells coloured by unit, SRAMs dark, the northeast keep-out hatched](runs/pimc_layout.png)
 
-**Release 1.0. Status: not signed off.** Release 1.0 is the RTL, scripts and configuration of commit `9f97857`. Every figure below comes from run 15, `make signoff` from a clean clone with an empty build folder, started at commit `ca55914` and continued at `9f97857` from the ECO stage, whose script alone had changed (`runs/closure.rst`). The sign-off command gave SIGNOFF FAIL with 25 checks passed and three failed: `slack` (one hold path 0.3 ps short at FF), `electrical` (one net of 85 loads over the slew limit) and `record` (the setup slack moved from run 11's recorded figure; renewed since). `rtl` and `clocks`, which run 11 missed, now pass, and every own script passed. The open rows are in `signoff/pending`. Commit `43f47e0`, after the release, adds an ECO step for the slew miss that has not yet been judged. The RTL is frozen at commit `12d28c6`.
+**Release 1.0. Status: not signed off.** Release 1.0 is the RTL, scripts and configuration of commit `43f47e0`. Run 15 was `make signoff` from a clean clone with an empty build folder (started at `ca55914`, continued at `9f97857` from the ECO stage, whose script alone had changed). It gave SIGNOFF FAIL with 25 checks passed and `slack`, `electrical` and `record` failed, and every own script passed. Run 16 is `make signoff` of the release commit, whose only change is an ECO step that splits wire-dominated nets; its build folder was a copy of run 15's through routing, whose inputs are unchanged, so it ran from the ECO on. It gave SIGNOFF FAIL with 27 checks passed and one failed: `slack`, two hold paths at FF 0.5 ps short. `rtl`, `clocks` and `electrical`, which run 11 missed, pass. The open rows are in `signoff/pending`. The sign-off figures below come from run 16 and the own scripts' figures from run 15, because run 16's own scripts had not finished when this was written (`runs/closure.rst`). The RTL is frozen at commit `12d28c6`.
 
 ## Targets and results
 
 Figures on paths through the SRAMs, and power and IR drop, are estimates, because the macros have a typical view and an abstract only.
 
-| Target (specification) | Limit | Measured (run 15) | Source |
+| Target (specification) | Limit | Measured (run 16, own scripts run 15) | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, WNS >= 0 | setup +3.4 ps, both modes | sign-off `slack` |
-| Hold at SS, TT and FF | >= 0 | -0.3 ps at FF on `tx1_valid`, 1 of 21,990 endpoints; +2.9 ps at SS | sign-off `slack`, missed |
-| Clock pin slew at TT | <= 60 ps | 30.1 ps worst register clock pin | sign-off `clocks` |
-| Port registers near the mean clock arrival | <= 62.5 ps | 39.4 ps at SS, 0 of 143 over | sign-off `clocks` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, WNS >= 0 | setup +19.7 ps, both modes | sign-off `slack` |
+| Hold at SS, TT and FF | >= 0 | -0.5 ps at FF on `tx1_valid`, 2 of 21,990 endpoints; +1.4 ps at SS | sign-off `slack`, missed |
+| Clock pin slew at TT | <= 60 ps | 30.0 ps worst register clock pin | sign-off `clocks` |
+| Port registers near the mean clock arrival | <= 62.5 ps | 40.3 ps at SS, 0 of 143 over | sign-off `clocks` |
 | Clock tree targets (specification, section 7.2) | slew 65/60 ps, skew 250/190 ps, latency 700/540 ps at SS/TT, port window 40 ps | slew 59.5/55.5 ps, skew 201.1/154.9 ps, latency 650.1/495.0 ps, window 34.3 ps | `scripts/clock_report.tcl` |
-| Slew, capacitance | Liberty limits | one net of 85 loads in rotation cell 0 at up to 376.0 ps of 320 ps at FF (36 pins); scan enable pins within | sign-off `electrical`, missed |
+| Slew, capacitance | Liberty limits | within at every corner (run 15: one net of 85 loads at 376.0 ps at FF) | sign-off `electrical` |
 | Received in to cancelled out | <= 24 cycles | 22 cycles | bench full_load |
 | Interval between cancelled samples at 12-cycle input | <= 12 cycles | 12 cycles | bench full_load |
 | Cycles a captured sample in the rotation array | recorded | 133 (8,458 a block) | bench full_load |
 | Diagonal read to write-back | <= 26 cycles | 25 cycles | schedule generator |
-| Cells | about 50,000 (lock: 100,000) | 97,201 synthesized, 107,676 finished | sign-off `size`, finishing |
+| Cells | about 50,000 (lock: 100,000) | 97,201 synthesized, 107,676 finished (run 15) | sign-off `size`, finishing |
 | Outline | 1.6:1 die, 54% starting utilization | die 234.576 x 146.61 um (34,391 um2), 1.6000:1, 53.8% placed | `scripts/check_floorplan.py`, sign-off `goals` |
 | Keep-out, northeast, a fifth of the short side | no cell, no shape below M5 | 30.78 um square at the die corner, none inside, none in the LEF | `scripts/check_floorplan.py --final` |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off `routing`, own check |
@@ -41,15 +41,14 @@ Figures on paths through the SRAMs, and power and IR drop, are estimates, becaus
 
 ## Open
 
-- `slack`: hold at FF misses by 0.3 ps on the port path from `tx1_valid`. The ECO repaired hold to a 10 ps margin, but its detailed route stopped on a pin without access point (DRT-1231), and the retry that `flow/eco.tcl` now makes routed the whole design again, after which no hold repair runs.
-- `electrical`: one data net of rotation cell 0 (85 loads over 25 x 16 um, driven by a placement buffer) reads up to 376.0 ps at FF against 320 ps. Such a net is mostly wire resistance and is worst at FF, and the resizer judges one corner. The scan enable had the same fault in run 11 and is now built as a clustered tree, which closed it. The ECO step that splits such nets (commit `43f47e0`) has not been judged.
-- The setup slack is +3.4 ps at SS, against +29.2 ps in run 11.
-- Five mutants survive. Two are equivalent (a compare bit that cannot change the outcome in `pimc_sequencer`, and a write of `c` in rotation cell 1 that the next step overwrites before any read). Three change only clock enables, and so only power (`slot_live` in the filter, cell 0's control enable, the capture write slot in idle), which a testbench that sees only the ports cannot detect.
+- `slack`: hold at FF misses by 0.5 ps on two port paths from `tx1_valid` (run 15: 0.3 ps on one). The ECO repairs hold to a 10 ps margin, but its detailed route stops on a pin without access point (DRT-1231), and the retry that `flow/eco.tcl` makes routes the whole design again, after which no hold repair runs.
+- Run 16's own scripts and power report had not finished when the release was recorded; their figures in the table are run 15's. Run 15's electrical miss (one data net of 85 loads at 376.0 ps at FF, which the resizer, judging one corner, left) is closed by the ECO's cluster split in run 16.
+- Five mutants survive. Two are equivalent (a compare bit that cannot change the outcome in `pimc_sequencer`, and a write of `c` in rotation cell 1 that the next step overwrites before any read). Three change only clock enables, and so only power (`slot_live` in the filter, cell 0's control enable, the capture write slot in idle). The testbench sees only the ports, so it cannot detect them, and no better test was found.
 - The macros draw an estimated 9.4 mW in idle, because the capture unit clock, and with it the four capture SRAM clocks, keeps running while no block can start. Gating each macro's clock by its enable would save an estimated 8.6 mW in idle (`pimc_power.rst`). The standard-cell power ratios leave out glitch power.
 - The specification does not say which sample arms the sample numbering when an enable write reaches the input stage in the cycle in which a received valid is at the port, or in the cycle after. The enable-window test keeps its writes out of those cycles.
 - The static IR drop is fed over the block's eleven M9 supply pins, as the SoC grid would reach them. No bump or pad plan of the SoC was applied.
 - The design is nearly twice the planned cell count, mainly because of the exact 24-bit squares of the shared reciprocal square root unit and the six 24 x 20 multipliers of each rotation cell.
-- No ATPG tool has read the scan chain description, and only OpenROAD has read the hand-off LEF.
+- No ATPG tool has read the scan chain description, and only OpenROAD has read the hand-off LEF. The timing, power and IR figures of `doc/integration.rst` are still run 11's.
 
 ## Using the repository
 
