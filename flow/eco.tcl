@@ -10,11 +10,6 @@ read_corners
 read_repair_corners
 set_backend_parasitics
 set ::clock_tree_built 1
-read_constraints constraints/pimc_func.sdc
-set_dont_use $dont_use
-
-set block [ord::get_db_block]
-set start [clock seconds]
 
 # ------------------------------------------------------------------------------
 # Extracted parasitics
@@ -27,6 +22,16 @@ set start [clock seconds]
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/route.spef
 }
+
+# The SDC picks its port reference register from the clock arrivals that it
+# sees, so it is read after the extraction. Read on wireless arrivals, it
+# took a register 24 ps later than sign-off's at FF, and the input port
+# paths passed here by up to 24 ps more than sign-off (run 16).
+read_constraints constraints/pimc_func.sdc
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set start [clock seconds]
 
 proc electrical_violations {} {
     sta::redirect_string_begin

@@ -153,6 +153,9 @@ foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/final.spef
 }
 
+# The port reference register is picked again on the extracted arrivals.
+read_constraints constraints/pimc_func.sdc
+
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $report_dir/final_setup.txt
 report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt

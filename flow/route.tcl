@@ -30,6 +30,11 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_congestion.rpt -verbose
 set global_time [expr {[clock seconds] - $start}]
 
+# The SDC is read again on the routed estimates, so that its port reference
+# register is the one nearest the mean arrival with wires. Read on the
+# database alone, it took a register 24 ps away at FF (run 16).
+estimate_parasitics -global_routing
+read_constraints constraints/pimc_func.sdc
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner ss -group_path_count 5 > $report_dir/groute_setup_before_repair.txt
 set before_repair [list \

@@ -104,6 +104,14 @@ foreach lib [concat [set libs_$corner] [set libs_${corner}_repair]] {
 set_backend_parasitics
 read_spef $build_dir/final.spef
 set ::clock_tree_built 1
+
+# The ports' driving cells belong to the integrating level. Kept in the
+# model, the clock port's driver adds its delay to every arc, and set_drive 0
+# does not take it away, so the timing sessions read the SDC without it.
+if {$kind eq "liberty"} {
+    rename ::set_driving_cell ::sdc_set_driving_cell
+    proc ::set_driving_cell {args} {}
+}
 read_constraints constraints/pimc_$mode.sdc
 
 # The SDC is written with the values that it resolved for this layout, so
@@ -113,7 +121,4 @@ if {$kind eq "sdc"} {
     exit
 }
 
-# The ports' driving cells belong to the integrating level. Kept in the
-# model, the clock port's driver would add its delay to every arc.
-set_drive 0 [all_inputs]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
