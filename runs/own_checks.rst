@@ -136,7 +136,94 @@ a SPEF, on an analysis with every register port cell renamed, on one
 register's power raised by 1 mW, which broke the sum against
 ``report_power``, and on a truncated line.
 
-6. Not checked
+6. Power-only mutants
+=====================
+
+Three mutants of the sign-off command's mutant check (numbers 20, 22 and
+94 of run 16's list) survive because they raise only a clock or memory
+enable. Each one was read against the RTL, and none changes a port output
+in any cycle, as the following table gives.
+
+======  ===============================================  ==================================================================
+Mutant  Change                                           Effect
+======  ===============================================  ==================================================================
+20      ``slot_cancel`` stuck at 1 in the filter's       The accumulator gate opens in slot cycle 6 of the (at most
+        ``slot_live``                                    three) slots after CANCEL_EN is cleared whose older taps are
+                                                         still live. Such a slot issues no term and ``product_valid``
+                                                         is low in cycle 6, so the accumulator loads zero and the
+                                                         output is still the received sample.
+22      ``rst | cancel | issue_valid`` stuck at 1 in     Cell 0's issue pipeline, operand select and cl registers are
+        cell 0's ``control_enable``                      clocked in every cycle of the array clock, which runs during
+                                                         a block and an initialization. With no step in flight every
+                                                         valid bit in them stays low, and each data register is
+                                                         loaded in the same cycle as its valid bit, so no bank,
+                                                         hand-off, weight or reciprocal request changes.
+94      ``|tap_live`` stuck at 1 in the capture unit's   A slot that could start a block but has zero terms and no
+        ``write_slot``                                   live pair writes words 0 to 3 of the empty 256x128 and word
+                                                         0 of its 256x32. The buffer stays empty, and the slot that
+                                                         later starts a block in it writes the same words first, so
+                                                         the rotation array never reads them.
+======  ===============================================  ==================================================================
+
+The unit benches, which can look inside the design, now judge these
+enables with the rules in the following table. The block specification
+states the filter rule for idle slots (section 3.5) but not the others.
+They follow from its power section (section 8), because the registers
+behind these enables serve no purpose in those cycles. A slot with
+CANCEL_EN 0 issues no term (section 3.3), a slot whose twelve terms are all
+zero cannot start a block (section 4.2), and a cell without a step in
+flight has nothing in its pipeline.
+
+===========================  ======================================================================
+Bench                        Rule
+===========================  ======================================================================
+``pimc_datapath_tb``         The filter's accumulator gate is low in slot cycle 6 of every slot
+                             with CANCEL_EN 0 and of every idle slot without a live pair.
+``pimc_datapath_tb``         An idle slot without a live pair that does not continue a block being
+                             filled writes neither capture memory.
+``pimc_rotation_array_tb``   While the array clock runs, each cell's control clock is stopped in
+                             every cycle more than six cycles after the cell's last step, restart
+                             or reset (PARAM_A holds the pipeline for six).
+===========================  ======================================================================
+
+The idle flag of a slot is taken from the vectors. A slot with a live pair
+is left out of the idle rules, because its newest terms are known only in
+slot cycle 13. By the RTL, a pair of nonzero samples whose terms round to
+zero therefore still clocks the filter and writes the capture memory, but
+the vectors contain no such pair.
+
+Each mutant was applied by a text edit of its line in a copy of the RTL
+(for 22 in cell 0 only, by a condition on the ``CELL`` parameter), and the
+bench was built from the copy with the Verilator command of ``make
+check-units``. The real RTL was judged by ``make check-units THREADS=3``.
+The results are given in the following table.
+
+======  ===========================================================================  ====  =====================================
+Mutant  Output on the mutated copy                                                   Exit  Real RTL
+======  ===========================================================================  ====  =====================================
+20      ``FAIL: filter accumulator clocked in the slot of sample 330 with            1     PASS, 20 slots with CANCEL_EN 0
+        CANCEL_EN 0``, and samples 331 and 332 (main case)                                 judged
+22      ``FAIL cell 0 control clock running at cycle 30, quiet for 7 cycles``        1     PASS, cell 0 stopped in 1,492
+        (assertion, in the initialization after reset)                                     quiet cycles, cell 1 in 2,348
+94      ``FAIL: capture memory written in the idle slot of sample 68, outside a      1     PASS, 32 (main) and 17 (late) idle
+        block``, 10 slots in the main case and 12 in the late case                         slots outside a block judged
+======  ===========================================================================  ====  =====================================
+
+The late case has no slot with CANCEL_EN 0, so it passed on the copy of
+20. Every other check of the benches passed on the three copies, and with
+the new assertion removed the copy of 22 gave the same weights, factor
+words and BLOCK_CYCLES as the RTL. The guards against a silent skip were
+seen to fail as well. With the gating records after cycle 3,000 dropped,
+the datapath bench failed with ``FAIL: no gating record for output 160
+(sample 160)`` and exit 1. With the step window set to 100,000 cycles, the
+rotation array bench printed ``FAIL cell 0 was never quiet while the array
+clock ran``, which fails ``make check-units``, although that bench exits
+with 0 on every FAIL line.
+
+The sign-off command's mutant check still counts the three as survivors,
+because its benches see only the ports. It was not run again.
+
+7. Not checked
 ==============
 
 The decoder paths for junctions, shorts, virtual wires, non-default rule

@@ -274,7 +274,7 @@ module pimc_datapath_tb;
   end
 
   // ==========================================================================
-  // Cycle count and output check
+  // Cycle count
   // ==========================================================================
 
   int now;
@@ -282,6 +282,105 @@ module pimc_datapath_tb;
   always @(posedge clk) begin
     now <= now + 1;
   end
+
+  // ==========================================================================
+  // Clock gating
+  // ==========================================================================
+
+  // The filter accumulator gate in slot cycle 6 and the capture memory
+  // writes of slot cycles 10 to 13 are recorded for each slot and judged
+  // with its output, when the vectors give its idle flag.
+  typedef struct packed {
+    bit opened;
+    bit cancel_en;
+    bit pair;
+    bit continued;
+    bit written;
+  } gating_t;
+
+  gating_t gating_slot;
+  gating_t gating_records [$];
+  int      disabled_slots;
+  int      idle_slots;
+  int      idle_outside;
+  logic    capture_write;
+
+  initial begin
+    gating_slot    = '0;
+    disabled_slots = 0;
+    idle_slots     = 0;
+    idle_outside   = 0;
+  end
+
+  assign capture_write = (u_capture.g_buffer[0].basis_enable & u_capture.g_buffer[0].basis_we) |
+                         (u_capture.g_buffer[0].sample_enable & u_capture.g_buffer[0].sample_we) |
+                         (u_capture.g_buffer[1].basis_enable & u_capture.g_buffer[1].basis_we) |
+                         (u_capture.g_buffer[1].sample_enable & u_capture.g_buffer[1].sample_we);
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (slot_stage[2]) begin
+        gating_slot.continued = u_capture.filling;
+        gating_slot.written   = 1'b0;
+      end
+      if (slot_stage[6]) begin
+        gating_slot.opened    = u_filter.u_accumulator_gate.enable;
+        gating_slot.cancel_en = cancel_en;
+        gating_slot.pair      = pair_live;
+      end
+      if (capture_write) begin
+        gating_slot.written = 1'b1;
+      end
+      if (slot_stage[13]) begin
+        gating_records.push_back(gating_slot);
+      end
+    end
+  end
+
+  // A slot with CANCEL_EN 0 issues no term, so its accumulator must stay
+  // stopped. An idle slot (four taps all zero) stops the filter datapath
+  // too, and unless it continues a block being filled it cannot start one
+  // and must write neither capture memory. A slot with a live pair is left
+  // out of the idle rules, because its newest terms are known only in slot
+  // cycle 13, after the filter and the capture unit have started on them.
+  task automatic check_gating(int index, int sample);
+    gating_t record;
+    bit      idle_slot;
+    if (gating_records.size() == 0) begin
+      $display("FAIL: no gating record for output %0d (sample %0d)", index, sample);
+      failures++;
+      return;
+    end
+    record    = gating_records.pop_front();
+    idle_slot = out_words[index][32];
+    if (!record.cancel_en) begin
+      disabled_slots++;
+      if (record.opened) begin
+        $display("FAIL: filter accumulator clocked in the slot of sample %0d with CANCEL_EN 0",
+                 sample);
+        failures++;
+      end
+    end
+    if (idle_slot && !record.pair) begin
+      idle_slots++;
+      if (record.opened) begin
+        $display("FAIL: filter accumulator clocked in the idle slot of sample %0d", sample);
+        failures++;
+      end
+      if (!record.continued) begin
+        idle_outside++;
+        if (record.written) begin
+          $display("FAIL: capture memory written in the idle slot of sample %0d, outside a block",
+                   sample);
+          failures++;
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Output check
+  // ==========================================================================
 
   // Received valids at the port, by the negedge at which they were driven.
   int rx_driven [MAX_SAMPLES];
@@ -328,6 +427,7 @@ module pimc_datapath_tb;
                    sample, {out_i, out_q}, idle, out_words[outputs][31:0], out_words[outputs][32]);
           failures++;
         end
+        check_gating(outputs, sample);
         outputs++;
       end
     end
@@ -695,6 +795,8 @@ module pimc_datapath_tb;
     end
     $display("%s: %0d outputs, %0d alignment errors, %0d overruns, %0d blocks read back",
              directory, outputs, errors, overruns, blocks);
+    $display("%s: gating judged in %0d slots with CANCEL_EN 0 and %0d idle slots, %0d outside a block",
+             directory, disabled_slots, idle_slots, idle_outside);
     if (failures != 0) begin
       $fatal(1, "FAIL: %0d failures", failures);
     end

@@ -397,6 +397,45 @@ module pimc_rotation_array_tb;
     end
   end
 
+  // ==========================================================================
+  // Cell control clocks
+  // ==========================================================================
+
+  // A step holds a cell's control registers for at most six cycles after its
+  // issue (PARAM_A, whose cl write-back follows its lanes by two cycles). In
+  // any later cycle without an issue, restart or reset the cell's control
+  // clock must be stopped, even though the array clock runs for a block or
+  // an initialization.
+  localparam int STEP_CYCLES = 6;
+
+  int quiet_cycles [ROT_CELLS] = '{default: 0};
+
+  for (genvar k = 0; k < ROT_CELLS; k++) begin : g_quiet
+    int unsigned since_step = 0;
+
+    always @(posedge clk) begin
+      if (rst || dut.cancel || dut.issue_valid[k])
+        since_step = 0;
+      else
+        since_step++;
+      if (dut.array_enable && since_step > STEP_CYCLES) begin
+        quiet_cycles[k]++;
+        assert (!dut.g_cell[k].u_cell.control_enable)
+          else $error("FAIL cell %0d control clock running at cycle %0d, quiet for %0d cycles",
+                      k, cycle, since_step);
+      end
+    end
+  end
+
+  final begin
+    for (int k = 0; k < ROT_CELLS; k++) begin
+      $display("cell %0d: control clock stopped in %0d quiet cycles of the array clock", k,
+               quiet_cycles[k]);
+      if (quiet_cycles[k] == 0)
+        $display("FAIL cell %0d was never quiet while the array clock ran", k);
+    end
+  end
+
   initial begin
     #(WATCHDOG * 1.25 * 1.0);
     $display("FAIL watchdog");

@@ -43,7 +43,7 @@ Figures on paths through the SRAMs, and power and IR drop, are estimates, becaus
 
 - `slack`: hold at FF misses by 0.5 ps on two port paths from `tx1_valid` (run 15: 0.3 ps on one). The ECO repairs hold to a 10 ps margin, but its detailed route stops on a pin without access point (DRT-1231), and the retry that `flow/eco.tcl` makes routes the whole design again, after which no hold repair runs.
 - Run 16's own scripts and power report had not finished when the release was recorded; their figures in the table are run 15's. Run 15's electrical miss (one data net of 85 loads at 376.0 ps at FF, which the resizer, judging one corner, left) is closed by the ECO's cluster split in run 16.
-- Five mutants survive. Two are equivalent (a compare bit that cannot change the outcome in `pimc_sequencer`, and a write of `c` in rotation cell 1 that the next step overwrites before any read). Three change only clock enables, and so only power (`slot_live` in the filter, cell 0's control enable, the capture write slot in idle). The testbench sees only the ports, so it cannot detect them, and no better test was found.
+- Five mutants survive. Two are equivalent (a compare bit that cannot change the outcome in `pimc_sequencer`, and a write of `c` in rotation cell 1 that the next step overwrites before any read). Three change only clock and memory enables, and so only power. The top-level testbench sees only the ports and cannot detect them, but the unit benches catch each one: `slot_live` in the filter by the datapath bench's accumulator check in slots with CANCEL_EN 0, cell 0's control enable by the rotation array bench's check that a cell's control clock stops with no step in flight, and the capture write slot by the datapath bench's check that an idle slot outside a block writes no capture memory ("Own checks on the finished layout", section 6).
 - The macros draw an estimated 9.4 mW in idle, because the capture unit clock, and with it the four capture SRAM clocks, keeps running while no block can start. Gating each macro's clock by its enable would save an estimated 8.6 mW in idle (`pimc_power.rst`). The standard-cell power ratios leave out glitch power.
 - The specification does not say which sample arms the sample numbering when an enable write reaches the input stage in the cycle in which a received valid is at the port, or in the cycle after. The enable-window test keeps its writes out of those cycles.
 - The static IR drop is fed over the block's eleven M9 supply pins, as the SoC grid would reach them. No bump or pad plan of the SoC was applied.
