@@ -264,6 +264,11 @@ picoseconds at the clock pin. The SoC's tree should balance it by reaching
 each copy's clock pins earlier than the SoC registers that launch and
 capture the copy's ports.
 
+The Liberty views are written with no driving cell on any input, so their
+arcs hold no port driver delay, and the SoC times each copy's inputs with
+its own drivers. The SDC views keep the block's assumed driver (section
+6.3).
+
 6.2 Resets
 ----------
 

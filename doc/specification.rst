@@ -544,6 +544,14 @@ on ``rx*`` inputs, 500 ps on ``out*`` outputs and 4 ns each way on the
 register port, counted from the mean clock arrival at the registers. Scan
 ports have 40% of the period.
 
+The SDC counts the budgets from the register clock pin nearest that mean,
+which it picks from the arrivals that it sees when it is read. Every stage
+after the clock tree therefore reads it once the wires are known, from
+estimates in the tree and global routing stages and from the extraction in
+the ECO and finishing. Read on a database without wires, it picked a
+register 24 ps later than sign-off's at FF, which hid a hold miss on an
+input port.
+
 The four clock-domain crossings and the two reset inputs are bounded by
 ``set_max_delay -ignore_clock_latency`` of 1.25 ns with
 ``set_false_path -hold``. OpenSTA has no ``-datapath_only``, so the bound
