@@ -25,21 +25,21 @@ rotation cells and is 2. The first synthesis gave 97,480 cells with two
 cells and about 115,000 with three, so two comes nearest the planned
 50,000. A block then finishes in 8,458 cycles, well within its 734 slots.
 
-========================  ======================  ==============================================
-Unit                      Module                  Function
-========================  ======================  ==============================================
-Input stage               ``pimc_input``          port registers, transmit histories, alignment,
-                                                  slot timing, overrun and idle detection
-Product array             ``pimc_product``        13 multipliers in three ranks, basis history
-Estimate filter           ``pimc_filter``         complex multiply-accumulate, weights, subtract
-Capture unit              ``pimc_capture``        ping-pong buffers and their control
-Rotation array            ``pimc_rotation_array`` sequencer, shared unit and rotation cells
-Rotation cell             ``pimc_rotation_cell``  six 24 x 20 multipliers, factor bank, hand-off
-Reciprocal square root    ``pimc_rsqrt``          shared, pipelined
-Adaptation sequencer      ``pimc_sequencer``      modulo schedule, block events, back-substitution
-Register port             ``pimc_regport``        four-phase handshake on ``reg_clk``
-Configuration             ``pimc_config``         registers and status on ``clk``
-========================  ======================  ==============================================
+========================  =======================  ==============================================
+Unit                      Module                   Function
+========================  =======================  ==============================================
+Input stage               ``pimc_input``           port registers, transmit histories, alignment,
+                                                   slot timing, overrun and idle detection
+Product array             ``pimc_product``         13 multipliers in three ranks, basis history
+Estimate filter           ``pimc_filter``          complex multiply-accumulate, weights, subtract
+Capture unit              ``pimc_capture``         ping-pong buffers and their control
+Rotation array            ``pimc_rotation_array``  sequencer, shared unit and rotation cells
+Rotation cell             ``pimc_rotation_cell``   six 24 x 20 multipliers, factor bank, hand-off
+Reciprocal square root    ``pimc_rsqrt``           shared, pipelined
+Adaptation sequencer      ``pimc_sequencer``       modulo schedule, block events, back-substitution
+Register port             ``pimc_regport``         four-phase handshake on ``reg_clk``
+Configuration             ``pimc_config``          registers and status on ``clk``
+========================  =======================  ==============================================
 
 2. Notation and number formats
 ==============================
@@ -383,13 +383,13 @@ one cycle.
 ==========  =========================================================  ======
 Step        Work                                                       Passes
 ==========  =========================================================  ======
-DIAG        reads r_ii and x_i and presents them to the shared unit   0
-PARAM_A     u = r q and s = x q, writes r' and q                      1
-PARAM_B     c = u SQRTL and sl = s SQRTL, cl beside it                1
-ELEMENT     reads r_ij and x_j, forms x' and then r'                  2
-ZLOAD       back-substitution, ACC = z_i 2^16                         1
-MAC         back-substitution, ACC = ACC - r_ij w_j                   1
-WEIGHT      back-substitution, w_i = q_i a, to the filter             1
+DIAG        reads r_ii and x_i and presents them to the shared unit    0
+PARAM_A     u = r q and s = x q, writes r' and q                       1
+PARAM_B     c = u SQRTL and sl = s SQRTL, cl beside it                 1
+ELEMENT     reads r_ij and x_j, forms x' and then r'                   2
+ZLOAD       back-substitution, ACC = z_i 2^16                          1
+MAC         back-substitution, ACC = ACC - r_ij w_j                    1
+WEIGHT      back-substitution, w_i = q_i a, to the filter              1
 ==========  =========================================================  ======
 
 The period follows from the busiest cell, as the following table gives.
@@ -781,16 +781,16 @@ fifth-order intermodulation from fixed coefficients, and noise at
 -60 dBFS in the received signal. The results are given in the following
 table. They are figures of the bit-exact model, not of silicon.
 
-=====================================================  ==============
-Figure                                                 Value
-=====================================================  ==============
-PIM before cancellation                                -40.7 dBFS
-PIM after cancellation, INIT = 0x004000                -66.9 dBFS
-Cancellation, three weight sets (first, second, third) 24.4, 27.9, 33.6 dB
-Same, double-precision RLS on the same blocks          24.4, 28.0, 34.5 dB
-Cancellation with INIT at its reset value 0x010000     15.2 dB
-Weights against a double-precision solve of R and z    at most 10.2 LSB
-=====================================================  ==============
+======================================================  ==============
+Figure                                                  Value
+======================================================  ==============
+PIM before cancellation                                 -40.7 dBFS
+PIM after cancellation, INIT = 0x004000                 -66.9 dBFS
+Cancellation, three weight sets (first, second, third)  24.4, 27.9, 33.6 dB
+Same, double-precision RLS on the same blocks           24.4, 28.0, 34.5 dB
+Cancellation with INIT at its reset value 0x010000      15.2 dB
+Weights against a double-precision solve of R and z     at most 10.2 LSB
+======================================================  ==============
 
 The reset value of INIT holds back the weakly excited fifth-order terms
 for several blocks, so a host should write INIT = 0x004000 and restart

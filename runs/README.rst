@@ -12,26 +12,26 @@ after the last stage reached, without macros. DRC is the router's marker
 count. The sign-off DRC deck ran on runs 8 and 11 and found nothing outside
 the rules that stock blocks break.
 
-====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
-Run   Netlist                       Stage      WNS (ps)   TNS (ps)      Hold      Overflow   Area (um²)   Record
-====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
-1     product array alone, map      synthesis  -167.6     -819.3        n/a       n/a        2,920        synth_adder_map.rst
-2     product array alone, no map   synthesis  +43.2      0.0           n/a       n/a        2,440        synth_adder_map.rst
-3     full RTL, 97,817 cells        placement  -560.1     -17,350.5     +20.0     n/a        13,872       place_timing_driven.rst
-4     as 3, routability only        placement  -633.6     -44,006.2     +20.0     n/a        13,734       place_timing_driven.rst
-5     full RTL, 97,327 cells        placement  -510.6     -17,197.2     +19.7     n/a        13,779
-6     full RTL, 96,905 cells        placement  -522.5     -17,008.5     +19.9     n/a        13,771       place_scan_enable.rst, synth_abc_script.rst
-7     full RTL, 97,480 cells        placement  +47.5      0.0           +20.0     n/a        13,699       place_full.rst, synth_full.rst, synth_abc_script.rst
-8     earlier placement, 94,709     routed     +22.4      0.0           -6.1 FF   0, 1 DRC   14,717       backend_first.rst, signoff_trial.rst
-9     full RTL, 97,480 cells        routed     +5.0       0.0           +9.7 FF   0, 0 DRC   14,715       backend_second.rst
-10    full RTL, 97,480 cells        finished   +24.2      0.0           +0.5 SO   0, 0 DRC   14,728       backend_second.rst
-11    full RTL, 97,480 cells        finished   +29.2      0.0           +8.1 FF   0, 0 DRC   14,772       backend_second.rst, signoff_full.rst
-12    run 11 routed, ECO trial      stopped    n/a        n/a           n/a       n/a        n/a          backend_second.rst
-13    run 11 routed, ECO trial      finished   +29.1      0.0           -11.0 FF  0, 0 DRC   14,772       backend_second.rst
-14    no merged registers, 97,207   clock tree +5.2       0.0           +9.9 FF   n/a        14,741       closure.rst
-15    as 14, clean clone            finished   +3.4 SO    0.0           -0.3 SO   0, 0 DRC   14,849       closure.rst
-16    15 routed, ECO cluster split  finished   +19.7 SO   0.0           -0.5 SO   0, 0 DRC   14,850       closure.rst
-====  ============================  =========  =========  ============  ========  =========  ===========  ===============================
+====  ============================  ==========  =========  ============  ========  =========  ===========  ===============================
+Run   Netlist                       Stage       WNS (ps)   TNS (ps)      Hold      Overflow   Area (um²)   Record
+====  ============================  ==========  =========  ============  ========  =========  ===========  ===============================
+1     product array alone, map      synthesis   -167.6     -819.3        n/a       n/a        2,920        synth_adder_map.rst
+2     product array alone, no map   synthesis   +43.2      0.0           n/a       n/a        2,440        synth_adder_map.rst
+3     full RTL, 97,817 cells        placement   -560.1     -17,350.5     +20.0     n/a        13,872       place_timing_driven.rst
+4     as 3, routability only        placement   -633.6     -44,006.2     +20.0     n/a        13,734       place_timing_driven.rst
+5     full RTL, 97,327 cells        placement   -510.6     -17,197.2     +19.7     n/a        13,779
+6     full RTL, 96,905 cells        placement   -522.5     -17,008.5     +19.9     n/a        13,771       place_scan_enable.rst, synth_abc_script.rst
+7     full RTL, 97,480 cells        placement   +47.5      0.0           +20.0     n/a        13,699       place_full.rst, synth_full.rst, synth_abc_script.rst
+8     earlier placement, 94,709     routed      +22.4      0.0           -6.1 FF   0, 1 DRC   14,717       backend_first.rst, signoff_trial.rst
+9     full RTL, 97,480 cells        routed      +5.0       0.0           +9.7 FF   0, 0 DRC   14,715       backend_second.rst
+10    full RTL, 97,480 cells        finished    +24.2      0.0           +0.5 SO   0, 0 DRC   14,728       backend_second.rst
+11    full RTL, 97,480 cells        finished    +29.2      0.0           +8.1 FF   0, 0 DRC   14,772       backend_second.rst, signoff_full.rst
+12    run 11 routed, ECO trial      stopped     n/a        n/a           n/a       n/a        n/a          backend_second.rst
+13    run 11 routed, ECO trial      finished    +29.1      0.0           -11.0 FF  0, 0 DRC   14,772       backend_second.rst
+14    no merged registers, 97,207   clock tree  +5.2       0.0           +9.9 FF   n/a        14,741       closure.rst
+15    as 14, clean clone            finished    +3.4 SO    0.0           -0.3 SO   0, 0 DRC   14,849       closure.rst
+16    15 routed, ECO cluster split  finished    +19.7 SO   0.0           -0.5 SO   0, 0 DRC   14,850       closure.rst
+====  ============================  ==========  =========  ============  ========  =========  ===========  ===============================
 
 Run 9 is the first run with the fixed floorplan; its figures are those of
 global route, because its routing stage stopped before writing the database.

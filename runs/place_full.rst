@@ -62,16 +62,16 @@ The cell density of each plan region (``scripts/report_regions.tcl``) is
 given in the following table. Macros and the keep-out are taken out of the
 free area.
 
-==============  ==========  ==========  =======
-Region          Free (um²)  Cells (um²) Density
-==============  ==========  ==========  =======
-Input           7,771       4,077       52.5%
-Register port   1,166       312         26.8%
-Buffers         3,539       1,524       43.1%
-Filter          4,336       2,228       51.4%
-Rotation        10,539      5,445       51.7%
-Output          723         113         15.6%
-==============  ==========  ==========  =======
+==============  ==========  ===========  =======
+Region          Free (um²)  Cells (um²)  Density
+==============  ==========  ===========  =======
+Input           7,771       4,077        52.5%
+Register port   1,166       312          26.8%
+Buffers         3,539       1,524        43.1%
+Filter          4,336       2,228        51.4%
+Rotation        10,539      5,445        51.7%
+Output          723         113          15.6%
+==============  ==========  ===========  =======
 
 No region is over 53%, so the overfill that the review found in the filter
 strip (R10) does not appear at this core size.
