@@ -18,11 +18,9 @@ cancelled stream on its east edge. The function and the registers are
 defined in the *Nisida-PIMC block specification* and the *Nisida-PIMC
 interface*.
 
-The outline, the keep-out and the pins in this document come from the
-floorplan of run 14, and the supply pins from its power grid. Timing,
-power, IR drop and scan figures come from run 11, the last layout that
-sign-off judged, and are kept in tables that name the run. These tables
-will be replaced once a later layout has been judged.
+Every figure in this document comes from run 18, ``make signoff`` of
+release 1.0 from a clean checkout, which the sign-off command judged
+SIGNOFF PASS. The tables name the run.
 
 2. Outline and keep-out
 =======================
@@ -31,8 +29,8 @@ will be replaced once a later layout has been judged.
 -----------
 
 The die is a 1.6:1 rectangle sized for 54% starting utilization, with the
-same core margin on every edge. The outline of run 14 is given in the
-following table. It replaces the 233.712 x 147.69 um die of run 11.
+same core margin on every edge. The outline of run 18 is given in the
+following table.
 
 .. begin table outline (written by scripts/integration_tables.py)
 
@@ -50,7 +48,7 @@ Keep-out obstructions      placement, M1, M2, M3, M4
 
 .. end table outline
 
-The tables of run 14 in sections 2 to 4 are written from its database by
+The tables of run 18 in sections 2 to 4 are written from its database by
 ``scripts/integration_tables.py``, whose ``--check`` option compares them
 with a database.
 
@@ -83,7 +81,7 @@ edge's two layers. The west and east edges use M4 and M6, whose preferred
 direction in ASAP7 is horizontal, and the south edge uses M5 and M7, which
 are vertical. The north edge has no pins.
 
-The edges of run 14 are given in the following table. Positions are pin
+The edges of run 18 are given in the following table. Positions are pin
 centres in die coordinates, y on the west and east edges and x on the south
 edge.
 
@@ -99,7 +97,7 @@ south  94    M5, M7  2.508 to 64.400    0.620 to 0.708  M5 0.024 x 0.2, M7 0.032
 
 .. end table edges
 
-The ports of run 14 are given in the following table in the order of their
+The ports of run 18 are given in the following table in the order of their
 position along each edge.
 
 .. begin table ports (written by scripts/integration_tables.py)
@@ -144,7 +142,7 @@ Port           Bits  Edge   Layers  Bit 0 at (um)  Top bit at (um)
 
 The block has one supply net (``VDD``) and one ground net (``VSS``). Its
 supply pins are the M9 straps of its M8 and M9 mesh, which run north to
-south in pairs, with ``VSS`` 0.4 um west of ``VDD``. The straps of run 14
+south in pairs, with ``VSS`` 0.4 um west of ``VDD``. The straps of run 18
 are given in the following table, with the west edge of strap k.
 
 .. begin table supply (written by scripts/integration_tables.py)
@@ -189,14 +187,14 @@ each rail at its eleven M9 pin straps from an ideal source, with the
 full-load activity at TT (0.70 V), and applied no bump or pad plan of the
 SoC. Any drop between the SoC's supply and the block's M9 pins therefore
 adds to the block's own and must fit in the remainder of the 3%. The share
-of run 11 is given in the following table. It is an estimate, because the
+of run 18 is given in the following table. It is an estimate, because the
 SRAMs' power comes from their typical models.
 
 =====  ===============  =====================  =====================
-Rail   Limit            Block (run 11)         Left for the SoC
+Rail   Limit            Block (run 18)         Left for the SoC
 =====  ===============  =====================  =====================
-VDD    3% (21.0 mV)     1.62% (11.3 mV)        1.38% (9.7 mV)
-VSS    3% (21.0 mV)     1.51% (10.6 mV)        1.49% (10.4 mV)
+VDD    3% (21.0 mV)     1.69% (11.8 mV)        1.31% (9.2 mV)
+VSS    3% (21.0 mV)     1.59% (11.1 mV)        1.41% (9.9 mV)
 =====  ===============  =====================  =====================
 
 The SoC's share covers the supply current of all four copies (section 9).
@@ -410,57 +408,56 @@ clock, ports, length and polarity, and lists its flops from the scan input
 to the scan output. The SRAMs are not in the chains and have no bypass,
 so their outputs are unknown to pattern generation.
 
-The chains of run 11 are given in the following table, as the shift of
+The chains of run 18 are given in the following table, as the shift of
 every chain through the final netlist found them.
 
 =====  ===========  =====================================  ======  ===========
 Chain  Clock        Ports                                  Flops   Polarity
 =====  ===========  =====================================  ======  ===========
-0      ``clk``      ``scan_in[0]``, ``scan_out[0]``        1,529   inverting
-1      ``clk``      ``scan_in[1]``, ``scan_out[1]``        1,529   inverting
-2      ``clk``      ``scan_in[2]``, ``scan_out[2]``        1,529   inverting
-3      ``clk``      ``scan_in[3]``, ``scan_out[3]``        1,530   direct
-4      ``clk``      ``scan_in[4]``, ``scan_out[4]``        1,529   inverting
-5      ``clk``      ``scan_in[5]``, ``scan_out[5]``        1,529   inverting
-6      ``clk``      ``scan_in[6]``, ``scan_out[6]``        1,530   direct
+0      ``clk``      ``scan_in[0]``, ``scan_out[0]``        1,517   inverting
+1      ``clk``      ``scan_in[1]``, ``scan_out[1]``        1,518   direct
+2      ``clk``      ``scan_in[2]``, ``scan_out[2]``        1,518   direct
+3      ``clk``      ``scan_in[3]``, ``scan_out[3]``        1,518   direct
+4      ``clk``      ``scan_in[4]``, ``scan_out[4]``        1,518   direct
+5      ``clk``      ``scan_in[5]``, ``scan_out[5]``        1,518   direct
+6      ``clk``      ``scan_in[6]``, ``scan_out[6]``        1,518   direct
 7      ``reg_clk``  ``scan_in[7]``, ``scan_out[7]``        72      direct
 =====  ===========  =====================================  ======  ===========
 
-9. Figures of run 11
+9. Figures of run 18
 ====================
 
 The figures that depend on the layout are given in the following table for
-run 11, which ``make signoff`` judged with the scripts of commit
-``b8c6d54``. Its outline is not the one of section 2. Run 11 was judged
-SIGNOFF FAIL, with the ``rtl``, ``clocks`` and ``electrical`` checks
-failed. The block is therefore not signed off. Power and IR drop rest on
-the SRAMs' typical, abstract models and are estimates, as are timing
-figures on paths through the SRAMs.
+run 18, ``make signoff`` of release 1.0 from a clean checkout, which the
+sign-off command judged SIGNOFF PASS. Power and IR drop rest on the SRAMs'
+typical, abstract models and are estimates, as are timing figures on paths
+through the SRAMs.
 
 =============================================  ====================================  ==========================
-Figure                                         Run 11                                Source
+Figure                                         Run 18                                Source
 =============================================  ====================================  ==========================
 ``rx_valid`` to ``out_valid``                  22 cycles (limit 24)                  sign-off ``bench``
-Setup slack, functional mode, SS               +29.2 ps                              sign-off ``slack``
-Hold slack, FF                                 +8.7 ps                               sign-off ``slack``
-Port register clock after the mean, SS         67.0 ps at ``out_valid`` (limit       sign-off ``clocks``,
-                                               62.5 ps), 143 of 144 within           failed
-Mean ``clk`` arrival at the registers          SS 538.5 ps, TT 404.2 ps,             sign-off ``clocks``
-                                               FF 327.7 ps
-Mean ``reg_clk`` arrival at the registers      SS 153.8 ps, TT 114.4 ps,             sign-off ``clocks``
-                                               FF 92.0 ps
-Power at full load, TT                         45.6 mW, of which 29.0 mW in the      sign-off ``power``
-                                               SRAMs (estimate)
+Setup slack, functional mode, SS               +26.2 ps                              sign-off ``slack``
+Hold slack, FF                                 +9.0 ps                               sign-off ``slack``
+Port register clock after the mean, SS         40.7 ps at ``g_shadow[3].word[35]``   sign-off ``clocks``
+                                               (limit 62.5 ps), 0 of 143 over
+Mean ``clk`` arrival at the registers          SS 541.7 ps, TT 407.3 ps, FF 330.6    sign-off ``clocks``
+                                               ps
+Mean ``reg_clk`` arrival at the registers      SS 155.7 ps, TT 115.6 ps, FF 92.9 ps  sign-off ``clocks``
+Power at full load, TT                         45.7 mW, of which 29.0 mW in the      sign-off ``power``
+                                               SRAMs, 13.0 mW of it the
+                                               specification's fixed SRAM figures
+                                               (estimate)
 Supply current at full load                    65 mA a copy at 0.70 V (estimate)     from the power above
-Standard-cell power of the three workloads     full load 17.70 mW, partial load      power script, gate-level
-                                               6.89 mW, idle 1.94 mW                 activity
+Standard-cell power of the three workloads     full load 17.77 mW, partial load      power report, gate-level
+                                               6.99 mW, idle 2.00 mW                 activity
 Static IR drop                                 section 4.3 (estimate)                sign-off ``ir``
-Scan flops                                     10,777                                scan chain report
+Scan flops                                     10,697                                scan chain report
 =============================================  ====================================  ==========================
 
 The power activity comes from simulations of the final netlist without
 delays, which leave glitch power out. The standard-cell figures were
-measured after the ``make signoff`` run, on the same layout.
+measured by the power report of the same ``make signoff`` run.
 
 10. Views
 =========

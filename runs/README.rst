@@ -31,6 +31,8 @@ Run   Netlist                       Stage       WNS (ps)   TNS (ps)      Hold   
 14    no merged registers, 97,207   clock tree  +5.2       0.0           +9.9 FF   n/a        14,741       closure.rst
 15    as 14, clean clone            finished    +3.4 SO    0.0           -0.3 SO   0, 0 DRC   14,849       closure.rst
 16    15 routed, ECO cluster split  finished    +19.7 SO   0.0           -0.5 SO   0, 0 DRC   14,850       closure.rst
+17    16 routed, SDC after SPEF     finished    +19.2 SO   0.0           +7.5 SO   0, 0 DRC   14,853       closure.rst
+18    as 17, clean clone            finished    +26.2 SO   0.0           +9.0 SO   0, 0 DRC   14,852       closure.rst
 ====  ============================  ==========  =========  ============  ========  =========  ===========  ===============================
 
 Run 9 is the first run with the fixed floorplan; its figures are those of
@@ -43,7 +45,11 @@ Runs 12 and 13 were ECO trials on run 11's routed database that did not
 enter the flow. Run 14 rebuilt the block from synthesis with the fixes of
 ``closure.rst`` and was judged at the clock tree, and run 15 is ``make
 signoff`` of the same scripts from a clean clone with an empty build
-folder; its WNS and hold are the sign-off command's (SO). ``pimc_layout.png`` shows run 15's routed layout (``make
+folder; its WNS and hold are the sign-off command's (SO). Run 16 went on
+from run 15's routed database with the ECO's cluster split, and run 17
+from run 16's with the SDC read after the extraction. Run 18 is ``make
+signoff`` from a clean clone with an empty build folder, and the first
+SIGNOFF PASS. ``pimc_layout.png`` shows run 18's routed layout (``make
 picture``, with ``scripts/layout_picture.py`` in KLayout batch mode), with
 the standard cells coloured by unit, the SRAMs dark and the keep-out
 hatched.
