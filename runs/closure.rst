@@ -335,6 +335,10 @@ Hold buffers numbered 10,065 in the clock tree stage, 240 at global route
 and 317 in the ECO, 10,622 in all, against 8,742, 303 and 311 (9,356) in
 run 11.
 
+``runs/signoff.csv`` was then renewed from run 18's finished database with
+``signoff run --record``, which gave ``SIGNOFF PASS pimc: 28 passed``,
+with ``record`` written and not compared.
+
 9. Not checked
 ==============
 
