@@ -1,5 +1,5 @@
 # ==============================================================================
-# scan.tcl  Scan flop swap and chain stitching by location
+# scan.tcl  Scan flop swap and chain stitching by clock gate
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -118,27 +118,134 @@ proc scan_swap {} {
 # Stitch
 # ------------------------------------------------------------------------------
 
-# A strip is walked north along its west half and back south along its east
-# half, so that each chain starts and ends near the south edge.
-proc order_strip {insts} {
-    set by_x [lsort -integer -index 1 [lmap inst $insts {list $inst {*}[$inst getLocation]}]]
-    set half [expr {[llength $by_x] / 2}]
-    set west [lsort -integer -increasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-    set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
-    return [lmap entry [concat $west $east] {lindex $entry 0}]
+# A shift path between registers of two clock gates sees the skew between
+# their branches, and hold repair pays for it. Ordered by location alone, 4,500
+# of the 5,400 endpoints that the tree stage repaired were such scan inputs
+# (run 18). A chain therefore takes every register of one gate before the next
+# gate, and the gates below one unit gate in a row. A gate's registers follow
+# a serpentine over bands of rows, and the gates of a unit gate follow each
+# other by nearest centre.
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [[$driver getInst] getName]
 }
 
-# Equal shares of the flops sorted by x, one share a chain.
-proc split_strips {insts count} {
-    set by_x [lsort -integer -index 1 [lmap inst $insts {list $inst {*}[$inst getLocation]}]]
-    set total [llength $by_x]
-    set strips {}
+proc order_serpentine {insts band} {
+    set rows {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        dict lappend rows [expr {$y / $band}] [list $inst $x]
+    }
+    set order {}
+    set eastward 1
+    foreach row [lsort -integer [dict keys $rows]] {
+        set sorted [lsort -integer -index 1 [dict get $rows $row]]
+        if {!$eastward} {
+            set sorted [lreverse $sorted]
+        }
+        lappend order {*}[lmap item $sorted {lindex $item 0}]
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
+proc centre_of {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+proc order_by_gate {insts} {
+    set band [expr {int($::scan_band * [$::block getDbUnitsPerMicron])}]
+    set groups {}
+    foreach inst $insts {
+        dict lappend groups [clock_gate_of $inst] $inst
+    }
+
+    # Gates below one unit gate, or ungated, form a family
+    set families {}
+    dict for {gate members} $groups {
+        set parent ""
+        if {$gate ne ""} {
+            set parent [clock_gate_of [$::block findInst $gate]]
+        }
+        dict lappend families $parent $gate
+    }
+
+    # Families from west to east by the centre of their registers
+    set family_order {}
+    dict for {parent gates} $families {
+        set members {}
+        foreach gate $gates {
+            lappend members {*}[dict get $groups $gate]
+        }
+        lappend family_order [list $parent [lindex [centre_of $members] 0]]
+    }
+
+    set order {}
+    set gate_count 0
+    foreach entry [lsort -integer -index 1 $family_order] {
+        set pending {}
+        foreach gate [dict get $families [lindex $entry 0]] {
+            lappend pending [list $gate {*}[centre_of [dict get $groups $gate]]]
+        }
+        set pending [lsort -integer -index 1 $pending]
+        lassign [lrange [lindex $pending 0] 1 2] last_x last_y
+        while {[llength $pending]} {
+            set best 0
+            set best_distance inf
+            for {set index 0} {$index < [llength $pending]} {incr index} {
+                lassign [lindex $pending $index] gate x y
+                set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lassign [lindex $pending $best] gate last_x last_y
+            set pending [lreplace $pending $best $best]
+            lappend order {*}[order_serpentine [dict get $groups $gate] $band]
+            incr gate_count
+        }
+    }
+    return $order
+}
+
+# Consecutive equal shares of the ordered flops, one share a chain
+proc split_order {order count} {
+    set total [llength $order]
+    set shares {}
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
-        lappend strips [lmap entry [lrange $by_x $first $last] {lindex $entry 0}]
+        lappend shares [lrange $order $first $last]
     }
-    return $strips
+    return $shares
+}
+
+proc gate_changes {flops} {
+    set changes 0
+    set previous [clock_gate_of [lindex $flops 0]]
+    foreach inst [lrange $flops 1 end] {
+        set gate [clock_gate_of $inst]
+        if {$gate ne $previous} {
+            incr changes
+        }
+        set previous $gate
+    }
+    return $changes
 }
 
 proc connect_chain {index flops domain} {
@@ -214,12 +321,13 @@ proc scan_stitch {core_chains register_chain} {
 
     set report [open $::report_dir/scan_chains.txt w]
     set index 0
-    foreach strip [split_strips $core_flops $core_chains] {
-        connect_chain $index [order_strip $strip] clk
-        puts $report [format "chain %d  clk      %6d flops" $index [llength $strip]]
+    foreach share [split_order [order_by_gate $core_flops] $core_chains] {
+        connect_chain $index $share clk
+        puts $report [format "chain %d  clk      %6d flops %4d gate changes" $index [llength $share] [gate_changes $share]]
         incr index
     }
-    connect_chain $register_chain [order_strip $register_flops] reg_clk
-    puts $report [format "chain %d  reg_clk  %6d flops" $register_chain [llength $register_flops]]
+    set share [order_by_gate $register_flops]
+    connect_chain $register_chain $share reg_clk
+    puts $report [format "chain %d  reg_clk  %6d flops %4d gate changes" $register_chain [llength $share] [gate_changes $share]]
     close $report
 }
