@@ -70,18 +70,22 @@ set port_register_target 30.0
 # corner, and the window of the port registers around their mean at every
 # corner. The specification derives them.
 set clock_targets {
-    ss {slew 65.0 skew 250.0 latency 700.0}
-    tt {slew 60.0 skew 190.0 latency 540.0}
+    ss {slew 65.0 skew 100.0 latency 450.0}
+    tt {slew 60.0 skew  76.0 latency 342.0}
 }
 set port_register_window 40.0
 
-# Gated unit roots that are trimmed after the tree, with their units
-set clock_trim_roots {
-    u_rotation_array.array_clk  u_rotation_array
-    product_clk                 u_product
-    filter_clk                  u_filter
+# Buffer, most sinks and largest half-perimeter in um of each level of the
+# gate trunks, from the sinks up. A level whose sinks fit one group is left
+# out.
+set clock_trunk_levels {
+    BUFx12_ASAP7_75t_L  12  40
+    BUFx24_ASAP7_75t_L   8 120
 }
 set sram_clock_pins     {clk wclk rclk}
+
+# Lead of the SRAM clock pins before the registers' padding target at SS
+set clock_sram_lead     40.0
 
 # ------------------------------------------------------------------------------
 # Scan enable tree

@@ -62,6 +62,12 @@ set clock_period_ps 1250
 # the scan swap.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L}
 
+# The HB cells are delay cells, barred with the other weak cells by *xp*.
+# Hold repair alone may use them: a miss of 30 to 60 ps (an SRAM input, or a
+# path between two branches at FF) takes three to five BUFx2 in a row, each
+# with a net and a wire of its own, where one delay cell serves.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 set tie_high    {TIEHIx1_ASAP7_75t_L H}
 set tie_low     {TIELOx1_ASAP7_75t_L L}
 set abc_driver  BUFx2_ASAP7_75t_L
@@ -119,6 +125,7 @@ set layer_adjustment    0.25
 
 set scan_chains_core    7
 set scan_chain_register 7
+set scan_band           4.0
 
 set scan_swap {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L

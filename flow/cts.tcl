@@ -223,6 +223,143 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: [expr {[llength $sram_pins] / 2}]"
 
 # ------------------------------------------------------------------------------
+# Port trunks
+# ------------------------------------------------------------------------------
+
+# The tree builder gives the port net an H-tree of its own and pads its
+# shallow branches to the deepest one (run 18: 17 buffers from the port to a
+# rotation cell register, 24 delay buffers in a row to the reset
+# synchronizers, 650 ps at SS, and the array gate reached through four
+# levels, 213 ps after the port). The port nets are built here instead, as
+# shallow clustered trees, and the tree builder gets the gates' nets alone,
+# without balancing against their insertion delay. Leaf gates and registers
+# are clustered apart, so that the padding after the tree can delay one
+# kind alone. The unit gates lead the deepest branches, so they hang on the
+# port's own net and the trunk levels pass them by.
+proc sink_kind {iterm} {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [expr {[drives_gates $inst] ? "unit" : "gate"}]
+    }
+    return register
+}
+
+proc create_clock_buffer {master name input xy} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    lassign $xy x y
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    return [list $buffer $net]
+}
+
+set trunk_buffers 0
+set trunk_nets [list [$block findNet clk] [$block findNet reg_clk]]
+foreach root $trunk_nets {
+    set items {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend items [concat [pin_xy $iterm] [list $iterm [sink_kind $iterm]]]
+        $iterm disconnect
+    }
+    set feed $root
+
+    set level 0
+    foreach {master count span} $clock_trunk_levels {
+        set buffer_master [[ord::get_db] findMaster $master]
+        set next {}
+        set kinds [expr {$level ? {any} : {gate register}}]
+        foreach item $items {
+            if {[lindex $item 3] eq "unit"} {
+                lappend next $item
+            }
+        }
+        foreach kind $kinds {
+            set members [lmap item $items {expr {($kind eq "any" && [lindex $item 3] ne "unit") || [lindex $item 3] eq $kind ? $item : [continue]}}]
+            if {![llength $members]} continue
+            set groups [split_groups $members $count [expr {$span * $dbu}]]
+            if {[llength $groups] == 1} {
+                lappend next {*}$members
+                continue
+            }
+            foreach group $groups {
+                set sum_x 0
+                set sum_y 0
+                foreach item $group {
+                    incr sum_x [lindex $item 0]
+                    incr sum_y [lindex $item 1]
+                }
+                set xy [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+                lassign [create_clock_buffer $buffer_master clock_trunk_[incr trunk_buffers] $feed $xy] buffer net
+                foreach item $group {
+                    set iterm [lindex $item 2]
+                    if {[$iterm getNet] ne "NULL"} {
+                        $iterm disconnect
+                    }
+                    $iterm connect $net
+                }
+                lappend next [concat $xy [list [$buffer findITerm A] any]]
+            }
+        }
+        set items $next
+        incr level
+    }
+    foreach item $items {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $feed
+    }
+}
+
+# Every gate's output net gets its tree from the tree builder
+set leaf_nets {}
+foreach inst [concat $unit_gates $leaf_gates] {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+        lappend leaf_nets [$net getName]
+    }
+}
+
+# The tree builder stops splitting a net at 15 sinks a region, so the array
+# gate's 58 leaf gates and 58 registers took four levels. The registers of a
+# unit gate that also clocks leaf gates move to a net of their own behind one
+# buffer at their centre, which leaves the leaf gates two levels. Those
+# registers are early then, and the padding below delays them.
+set register_splits 0
+foreach inst $unit_gates {
+    set net [[$inst findITerm GCLK] getNet]
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [sink_kind $iterm] eq "register"} {
+            lappend registers $iterm
+        }
+    }
+    if {[llength $registers] < 2} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+        lassign [pin_xy $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set xy [list [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]]
+    lassign [create_clock_buffer [[ord::get_db] findMaster $clock_buffer] \
+                 clock_registers_[incr register_splits] $net $xy] buffer register_net
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $register_net
+    }
+    lappend leaf_nets [$register_net getName]
+}
+puts "port trunks: $trunk_buffers buffers, $register_splits unit register nets, [llength $leaf_nets] nets for the tree builder"
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
@@ -231,8 +368,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # The tree is built without the default rule on its root nets, so that timing
 # repair after it cannot stop on their wires (ODB-0445). Dummy loads are left
 # out, because the builder finds no physical master for them (CTS-0118).
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-    -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -clk_nets [join $leaf_nets " "] \
+    -sink_clustering_enable -apply_ndr none -dont_use_dummy_load -no_insertion_delay
 
 # ------------------------------------------------------------------------------
 # Root buffers at the clock ports
@@ -276,8 +413,9 @@ proc register_leaves {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne $::clock_buffer} continue
-        if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} continue
+        if {![string match BUFx* [[$inst getMaster] getName]]} continue
+        if {![string match clkbuf* [$inst getName]] && ![string match clock_trunk_* [$inst getName]] &&
+            ![string match clock_registers_* [$inst getName]]} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend leaves {*}[register_leaves [$output getNet]]
@@ -292,7 +430,7 @@ proc buffered_nets {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne $::clock_buffer} continue
+        if {![string match BUFx* [[$inst getMaster] getName]]} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend nets [$output getNet] {*}[buffered_nets [$output getNet]]

@@ -33,46 +33,238 @@ read_constraints constraints/pimc_func.sdc
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Unit clock roots
+# Clock slew
 # ------------------------------------------------------------------------------
 
-# The tree builder takes the cascaded gates of the rotation array, the product
-# array and the filter for deeper than they are and pads every other branch
-# to match, which leaves those units up to 60 ps early at FF. Each unit's gated
-# root gets buffers until its median register arrival meets the rest.
+# Clock gates drive long wires to their leaf buffers and to further gates,
+# and a few leaves have wide spreads. A gate's output net is a signal net in
+# the database, so gate outputs are found by their driver. Where a clock net's sinks exceed the
+# slew limit at SS, a tree buffer is upsized, a gate output gets a strong
+# buffer of its own, and a strong buffer gets a repeater halfway to its
+# sinks beyond the leaf reach (the factor banks' clock buffers and the far
+# sinks given buffers of their own above). A second pass catches the nets
+# that the first one made heavier. Splitting a strong buffer's sinks over a
+# second one fed from its input was tried and overloaded the gates above it.
+set strong_master [[ord::get_db] findMaster $strong_clock_buffer]
+set leaf_reach [expr {$clock_leaf_reach * $dbu}]
+set upsized 0
+set buffered 0
+set repeated 0
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    set heavy {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set gate [string match ICG* [[[$driver getInst] getMaster] getName]]
+        if {[$net getSigType] ne "CLOCK" && !$gate} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne "NULL" && $pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst > $clock_slew_limit_ss} {
+            lappend heavy $net
+        }
+    }
+
+    # The edits follow once every slew has been read
+    foreach net $heavy {
+        set driver [$net getFirstOutput]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [concat [pin_xy $iterm] [list $iterm]]
+            }
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $clock_buffer} {
+            $inst swapMaster $strong_master
+            incr upsized
+            continue
+        }
+        set location [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+        if {[string match ICG* $master]} {
+            set moved $loads
+            set name clock_slew_$buffered
+            incr buffered
+        } elseif {$master eq $strong_clock_buffer} {
+            lassign [pin_xy $driver] driver_x driver_y
+            set moved {}
+            foreach item $loads {
+                lassign $item x y
+                if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+                    lappend moved $item
+                }
+            }
+            if {![llength $moved]} continue
+            set far_x [expr {[tcl::mathop::+ {*}[lmap item $moved {lindex $item 0}]] / [llength $moved]}]
+            set far_y [expr {[tcl::mathop::+ {*}[lmap item $moved {lindex $item 1}]] / [llength $moved]}]
+            set location [list [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]]
+            set name clock_repeater_$repeated
+            incr repeated
+        } else {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $strong_master ${name}_buffer]
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach item $moved {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $output
+            incr sum_x [lindex $item 0]
+            incr sum_y [lindex $item 1]
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "clock slew: $upsized buffers upsized, $buffered gate outputs buffered, $repeated repeaters"
+
+# ------------------------------------------------------------------------------
+# Branch padding
+# ------------------------------------------------------------------------------
+
+# The port trunks and the gates' trees are not balanced against each other, so
+# a gate near the port with a small tree clocks its registers far earlier
+# than a rotation cell gate behind the array gate. A group is the registers
+# of one leaf gate, or of one leaf buffer where no gate is above them, and
+# each SRAM's clock pins form a group of their own. Every group is brought
+# to the latest group's median arrival at SS by buffers at the highest cell
+# input whose whole branch is early, top-down, so that one chain serves every
+# group below it. A branch is as late as the latest median of the part of
+# each group below it, because the registers of a unit gate share their
+# tree's buffers with its leaf gates. The SRAMs are brought to a lead before
+# the target instead, because their inputs need about 50 ps of hold at every
+# corner, and aligned with the registers they took 365 hold endpoints (trial
+# on run 18's netlist). The chain lengths are rounded down, and a second pass
+# on the padded tree adds what the first one lacked, towards the first
+# pass's target.
 proc median {values} {
     set sorted [lsort -real $values]
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-foreach pin [all_registers -clock clk -clock_pins] {
-    set unit [lindex [split [get_full_name $pin] .] 0]
-    lappend unit_arrivals($unit) [get_property $pin arrival_min_rise]
-}
-set others {}
-foreach unit [array names unit_arrivals] {
-    if {$unit ni [dict values $clock_trim_roots]} {
-        lappend others {*}$unit_arrivals($unit)
+proc clock_path_inputs {iterm} {
+    set inputs [list $iterm]
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        lappend inputs $input
+        set net [$input getNet]
     }
+    return $inputs
 }
-set target [median $others]
 
-set trim_report [open $report_dir/cts_trim.txt w]
-puts $trim_report [format "%-28s %10s %10s %8s" root "median ps" "target ps" buffers]
-dict for {root unit} $clock_trim_roots {
-    set arrival [median $unit_arrivals($unit)]
-    set count [expr {max(0, round(($target - $arrival) / $clock_buffer_delay_ff))}]
-    set driver [[$block findNet $root] getFirstOutput]
-    set box [[$driver getInst] getBBox]
-    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    for {set index 0} {$index < $count} {incr index} {
-        set name [string map {. _} $root]_trim_$index
-        insert_buffer -net $root -buffer_cell $clock_buffer -location $location \
-            -buffer_name ${name}_buffer -net_name $name
-    }
-    puts $trim_report [format "%-28s %10.1f %10.1f %8d" $root $arrival $target $count]
+proc iterm_key {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-close $trim_report
+
+set clock_master [[ord::get_db] findMaster $clock_buffer]
+set pad_report [open $report_dir/cts_padding.txt w]
+set pad_buffers 0
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    array unset node_groups
+    array unset node_iterm
+    array unset node_parent
+    array unset group_arrivals
+    array unset group_register
+    set order {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inputs [clock_path_inputs $iterm]
+        set group [iterm_key [lindex $inputs 1]]
+        foreach input [lrange $inputs 1 end] {
+            if {[[[$iterm getInst] getMaster] isBlock]} break
+            if {[string match ICG* [[[$input getInst] getMaster] getName]]} {
+                set group [iterm_key $input]
+                break
+            }
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set arrival [expr {$arrival + $clock_sram_lead}]
+        }
+        lappend group_arrivals($group) $arrival
+        set group_register($group) [expr {![[[$iterm getInst] getMaster] isBlock]}]
+        set parent ""
+        foreach input [lreverse $inputs] {
+            set key [iterm_key $input]
+            if {![info exists node_iterm($key)]} {
+                set node_iterm($key) $input
+                set node_parent($key) $parent
+                lappend order $key
+            }
+            dict lappend node_groups($key) $group $arrival
+            set parent $key
+        }
+    }
+    foreach group [array names group_arrivals] {
+        set group_median($group) [median $group_arrivals($group)]
+    }
+    if {$pass == 1} {
+        set target [tcl::mathfunc::max {*}[lmap group [array names group_median] {
+            expr {$group_register($group) ? $group_median($group) : [continue]}
+        }]]
+    }
+    set ranked [lsort -real -decreasing -index 1 [lmap group [array names group_median] {list $group $group_median($group)}]]
+    foreach entry [lrange $ranked 0 4] {
+        puts $pad_report [format "pass %d latest group %-56s %7.1f ps" $pass {*}$entry]
+    }
+
+    # Nodes are visited parents first, in the order that the walks met them
+    array unset assigned
+    set edits {}
+    foreach key $order {
+        set late [tcl::mathfunc::max {*}[lmap arrivals [dict values $node_groups($key)] {median $arrivals}]]
+        set above [expr {$node_parent($key) eq "" ? 0.0 : $assigned($node_parent($key))}]
+        set count [expr {max(0, int(($target - $late - $above) / $clock_buffer_delay_ss))}]
+        set assigned($key) [expr {$above + $count * $clock_buffer_delay_ss}]
+        if {$count} {
+            lappend edits $key $count
+        }
+    }
+
+    # The edits follow once every arrival has been read
+    foreach {key count} $edits {
+        set iterm $node_iterm($key)
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        set net [$iterm getNet]
+        for {set index 0} {$index < $count} {incr index} {
+            set label clock_pad_${pad_buffers}
+            set buffer [odb::dbInst_create $block $clock_master ${label}_buffer]
+            set output [odb::dbNet_create $block $label]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net $output
+            incr pad_buffers
+        }
+        $iterm disconnect
+        $iterm connect $net
+        puts $pad_report [format "pass %d %-64s %3d buffers" $pass $key $count]
+    }
+    puts $pad_report [format "pass %d: %d groups, target %.1f ps at SS, %d chains" $pass \
+        [array size group_median] $target [expr {[llength $edits] / 2}]]
+}
+close $pad_report
+puts "branch padding: $pad_buffers buffers"
 
 # ------------------------------------------------------------------------------
 # Port registers
@@ -185,104 +377,6 @@ foreach {kind name anchor target} $port_edits {
 }
 puts "port registers: $port_moves of [llength $port_names] moved or delayed"
 
-# ------------------------------------------------------------------------------
-# Clock slew
-# ------------------------------------------------------------------------------
-
-# Clock gates drive long wires to their leaf buffers and to further gates,
-# and a few leaves have wide spreads. A gate's output net is a signal net in
-# the database, so gate outputs are found by their driver. Where a clock net's sinks exceed the
-# slew limit at SS, a tree buffer is upsized, a gate output gets a strong
-# buffer of its own, and a strong buffer gets a repeater halfway to its
-# sinks beyond the leaf reach (the factor banks' clock buffers and the far
-# sinks given buffers of their own above). A second pass catches the nets
-# that the first one made heavier. Splitting a strong buffer's sinks over a
-# second one fed from its input was tried and overloaded the gates above it.
-set strong_master [[ord::get_db] findMaster $strong_clock_buffer]
-set leaf_reach [expr {$clock_leaf_reach * $dbu}]
-set upsized 0
-set buffered 0
-set repeated 0
-foreach pass {1 2} {
-    estimate_parasitics -placement
-    set heavy {}
-    foreach net [$block getNets] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set gate [string match ICG* [[[$driver getInst] getMaster] getName]]
-        if {[$net getSigType] ne "CLOCK" && !$gate} continue
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {$pin ne "NULL" && $pin ne ""} {
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
-            }
-        }
-        if {$worst > $clock_slew_limit_ss} {
-            lappend heavy $net
-        }
-    }
-
-    # The edits follow once every slew has been read
-    foreach net $heavy {
-        set driver [$net getFirstOutput]
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [concat [pin_xy $iterm] [list $iterm]]
-            }
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {$master eq $clock_buffer} {
-            $inst swapMaster $strong_master
-            incr upsized
-            continue
-        }
-        set location [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
-        if {[string match ICG* $master]} {
-            set moved $loads
-            set name clock_slew_$buffered
-            incr buffered
-        } elseif {$master eq $strong_clock_buffer} {
-            lassign [pin_xy $driver] driver_x driver_y
-            set moved {}
-            foreach item $loads {
-                lassign $item x y
-                if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
-                    lappend moved $item
-                }
-            }
-            if {![llength $moved]} continue
-            set far_x [expr {[tcl::mathop::+ {*}[lmap item $moved {lindex $item 0}]] / [llength $moved]}]
-            set far_y [expr {[tcl::mathop::+ {*}[lmap item $moved {lindex $item 1}]] / [llength $moved]}]
-            set location [list [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]]
-            set name clock_repeater_$repeated
-            incr repeated
-        } else {
-            continue
-        }
-        set buffer [odb::dbInst_create $block $strong_master ${name}_buffer]
-        set output [odb::dbNet_create $block $name]
-        $output setSigType CLOCK
-        set sum_x 0
-        set sum_y 0
-        foreach item $moved {
-            set iterm [lindex $item 2]
-            $iterm disconnect
-            $iterm connect $output
-            incr sum_x [lindex $item 0]
-            incr sum_y [lindex $item 1]
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation {*}$location
-        $buffer setPlacementStatus PLACED
-    }
-}
-puts "clock slew: $upsized buffers upsized, $buffered gate outputs buffered, $repeated repeaters"
-
 global_connect
 detailed_placement
 write_db $build_dir/cts_tree.odb
@@ -321,7 +415,9 @@ estimate_parasitics -placement
 # it, because OpenSTA passes no clock edge through a gate whose SE is held
 # at 1. The shift paths are therefore repaired here with the same tree.
 set_dont_use {*_ASAP7_75t_SL}
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 

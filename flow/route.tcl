@@ -50,7 +50,9 @@ if {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ff] < 0} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
     set_dont_use {*_ASAP7_75t_SL}
+    unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_delay_cells
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/route_congestion_incremental.rpt
     estimate_parasitics -global_routing
