@@ -7,7 +7,7 @@ BACKEND       := flow/backend.tcl
 
 export ROUTE_THREADS
 
-.PHONY: cts route eco finish views signoff clock-report
+.PHONY: cts route eco finish views signoff clock-report clock-analysis
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -40,10 +40,36 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/sums/route.sum
 	$(OPENROAD) -log $(BUILD)/logs/route.log flow/route.tcl
 
 # The ECO repairs the last hold and slew misses on an extraction of the
-# routed database, which needs a session of its own.
+# routed database, which needs a session of its own. A round that had to
+# route again past a pin without access point (DRT-1231) leaves
+# eco_retry.txt, and its result is then extracted and repaired by another
+# round, at most ECO_ROUNDS in all. Each result is moved aside before the
+# next round reads it, so a failed round leaves no eco.odb for make to take
+# as up to date.
+ECO_ROUNDS := 3
+
+# The first round always reads the routed database
+unexport ECO_ROUND ECO_DB ECO_SPEF
+
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/sums/eco.sum
+	rm -f $(BUILD)/eco_round*.odb $(BUILD)/eco_round*.spef $(BUILD)/reports/eco_round* \
+	    $(BUILD)/logs/extract_round*.log $(BUILD)/logs/eco_round*.log
 	$(OPENROAD) -log $(BUILD)/logs/extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl
+	@round=1; \
+	while [ -f $(BUILD)/eco_retry.txt ]; do \
+	    mv $(BUILD)/eco.odb $(BUILD)/eco_round$$round.odb; \
+	    if [ $$round -ge $(ECO_ROUNDS) ]; then \
+	        echo "eco: round $$round still routed again past a pin without access point, see $(BUILD)/eco_retry.txt"; \
+	        exit 1; \
+	    fi; \
+	    export ECO_DB=$(BUILD)/eco_round$$round.odb ECO_SPEF=$(BUILD)/eco_round$$round.spef; \
+	    round=$$((round + 1)); \
+	    export ECO_ROUND=$$round; \
+	    echo "eco: round $$round on $$ECO_DB"; \
+	    $(OPENROAD) -log $(BUILD)/logs/extract_round$$round.log flow/extract.tcl || exit 1; \
+	    $(OPENROAD) -log $(BUILD)/logs/eco_round$$round.log flow/eco.tcl || exit 1; \
+	done
 
 $(BUILD)/final.odb $(BUILD)/final.gds &: $(BUILD)/eco.odb $(BUILD)/sums/finish.sum
 	$(OPENROAD) -log $(BUILD)/logs/finish.log flow/finish.tcl
@@ -122,3 +148,9 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(addprefix $(VIEWS)/,$(filter-ou
 
 clock-report: $(BUILD)/cts.odb
 	$(OPENROAD) -log $(BUILD)/logs/clock_report.log scripts/clock_report.tcl
+
+# Make-up of the tree's latency and the hold endpoints by tree position, on
+# the tree before timing repair
+clock-analysis: $(BUILD)/cts.odb
+	CLOCK_DB=$(BUILD)/cts_tree.odb CLOCK_OUT=$(BUILD)/reports/clock_analysis \
+	    $(OPENROAD) -log $(BUILD)/logs/clock_analysis.log scripts/clock_analysis.tcl

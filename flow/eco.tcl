@@ -5,7 +5,16 @@
 source flow/config.tcl
 source flow/backend.tcl
 
-read_db $build_dir/route.odb
+# A round after the first reads the result of the round before and its own
+# extraction of it (see the eco rule of flow/backend.mk).
+set eco_round    [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_db       [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "$build_dir/route.odb"}]
+set eco_spef     [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build_dir/route.spef"}]
+set retry_marker $build_dir/eco_retry.txt
+set round_stem   $report_dir/eco_round$eco_round
+file delete -force $retry_marker
+
+read_db $eco_db
 read_corners
 read_repair_corners
 set_backend_parasitics
@@ -20,7 +29,7 @@ set ::clock_tree_built 1
 # extraction of the routed database, made in a session of its own because
 # extraction drops the router's patches. It is read once for each corner.
 foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/route.spef
+    read_spef -corner $corner $eco_spef
 }
 
 # The SDC picks its port reference register from the clock arrivals that it
@@ -44,13 +53,14 @@ proc worst_hold {} {
     return [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
 }
 
-report_checks -path_delay min -corner ss -group_path_count 5 > $report_dir/eco_hold_ss_before.txt
-report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/eco_hold_ff_before.txt
-report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical_before.txt
+report_checks -path_delay min -corner ss -group_path_count 5 > ${round_stem}_hold_ss_before.txt
+report_checks -path_delay min -corner ff -group_path_count 5 > ${round_stem}_hold_ff_before.txt
+report_check_types -max_slew -max_capacitance -violators > ${round_stem}_electrical_before.txt
 set before [list \
     "setup WNS before (SS)" [format %.1f [worst_slack -max -corner ss]] \
     "hold WNS before"       [format %.1f [worst_hold]] \
     "slew and cap before"   [electrical_violations]]
+puts "eco: round $eco_round on [file tail $eco_db]"
 puts "eco: $before"
 
 # ------------------------------------------------------------------------------
@@ -85,6 +95,7 @@ proc eco_split_groups {items count span} {
 # Sign-off read the worst hold path about 5 ps tighter than this session's
 # extraction did on run 10, so the margin is 10 ps.
 set eco_hold_margin 10
+set retry_pins {}
 if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
     set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
     foreach {layer adjustment} $layer_adjustments {
@@ -97,7 +108,8 @@ if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
     # judges one corner and leaves such a net (run 15: 85 loads over 25 x
     # 16 um at 376 ps, limit 320 ps at FF). The loads of every net over a
     # slew limit at FF are split into clusters as the scan enable's are, each
-    # behind a BUFx4 fed from the net.
+    # behind a BUFx4 fed from the net. The names carry the round, because a
+    # later round finds the clusters of the earlier ones in the database.
     sta::redirect_string_begin
     report_check_types -max_slew -violators -scenes ff
     set slew_text [sta::redirect_string_end]
@@ -124,7 +136,7 @@ if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
         }
         if {[llength $loads] < $eco_cluster_loads} continue
         foreach group [eco_split_groups $loads $eco_cluster_loads [expr {$eco_cluster_span * [$block getDbUnitsPerMicron]}]] {
-            set label eco_cluster_$cluster_count
+            set label eco${eco_round}_cluster_$cluster_count
             set buffer [odb::dbInst_create $block $cluster_master ${label}_buffer]
             set output [odb::dbNet_create $block $label]
             [$buffer findITerm A] connect $net
@@ -152,7 +164,9 @@ if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
     repair_design
     set_case_analysis 0 [get_ports scan_en]
     set_dont_use {*_ASAP7_75t_SL}
+    unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use $hold_delay_cells
     detailed_placement
     check_placement -verbose
 
@@ -175,13 +189,13 @@ if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
         }
     }
     puts "eco: $changed instances new, resized or moved, [array size nets] nets to route again"
-    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file ${round_stem}_congestion.rpt
 
     # The router can stop on a pin of an untouched net that has lost its
     # access point to a moved neighbour (DRT-1231, run 15). The nets of that
     # pin's instance then lose their wires, get new guides, and the route
     # runs again. The pin is read from the router's messages.
-    set drc_report $report_dir/eco_drc.rpt
+    set drc_report ${round_stem}_drc.rpt
     set_thread_count $route_threads
     for {set attempt 1} {1} {incr attempt} {
         file delete -force $drc_report
@@ -199,6 +213,7 @@ if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
             error "$message: no instance for $pin"
         }
         puts "eco: $pin has no access point, attempt $attempt, its instance's nets are routed again"
+        lappend retry_pins $pin
         global_route -start_incremental
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -224,7 +239,57 @@ if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
 # Reports
 # ------------------------------------------------------------------------------
 
-# The repaired nets carry no parasitics until finishing extracts them again,
-# so only the figures before the repair are reported here.
-write_summary eco $start $before
+# The repaired nets carry no parasitics until the next round or finishing
+# extracts them again, so only the figures before the repair are reported
+# here. Each round keeps a row in eco_rounds.txt, and the summary gives the
+# rows of every round so far. Its stage time adds up the rounds' sessions.
+set round_header [format "%5s  %12s  %8s  %12s  %18s  %13s  %14s  %8s" \
+    round "setup WNS SS" "hold WNS" "slew and cap" "repaired instances" "rerouted nets" "access retries" "time (s)"]
+set round_row [format "%5d  %12s  %8s  %12s  %18s  %13s  %14d  %8d" $eco_round \
+    [dict get $before "setup WNS before (SS)"] \
+    [dict get $before "hold WNS before"] \
+    [dict get $before "slew and cap before"] \
+    [expr {[dict exists $before "repaired instances"] ? [dict get $before "repaired instances"] : 0}] \
+    [expr {[dict exists $before "rerouted nets"] ? [dict get $before "rerouted nets"] : 0}] \
+    [llength $retry_pins] \
+    [expr {[clock seconds] - $start}]]
+
+set round_record $report_dir/eco_rounds.txt
+set rows {}
+if {$eco_round > 1 && [file exists $round_record]} {
+    set channel [open $round_record]
+    foreach row [split [read -nonewline $channel] \n] {
+        if {[llength $row] && [lindex $row 0] < $eco_round} {
+            lappend rows $row
+        }
+    }
+    close $channel
+}
+lappend rows $round_row
+set channel [open $round_record w]
+puts $channel [join $rows \n]
+close $channel
+
+set earlier 0
+foreach row [lrange $rows 0 end-1] {
+    incr earlier [lindex $row end]
+}
+write_summary eco [expr {$start - $earlier}] [list "ECO rounds" [llength $rows]]
+set report [open $report_dir/eco_summary.txt a]
+puts $report "\nRounds, with the figures read before each repair\n"
+puts $report $round_header
+puts $report [join $rows \n]
+close $report
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+# The routing changed after the repair where a pin lost its access point, so
+# the marker makes the eco rule extract this result and run another round.
+if {[llength $retry_pins]} {
+    set channel [open $retry_marker w]
+    puts $channel [join $retry_pins \n]
+    close $channel
+}
 write_db $build_dir/eco.odb

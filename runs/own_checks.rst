@@ -217,13 +217,108 @@ seen to fail as well. With the gating records after cycle 3,000 dropped,
 the datapath bench failed with ``FAIL: no gating record for output 160
 (sample 160)`` and exit 1. With the step window set to 100,000 cycles, the
 rotation array bench printed ``FAIL cell 0 was never quiet while the array
-clock ran``, which fails ``make check-units``, although that bench exits
-with 0 on every FAIL line.
+clock ran``, which fails ``make check-units``, although that bench then
+exited with 0 on every FAIL line (section 7).
 
 The sign-off command's mutant check still counts the three as survivors,
 because its benches see only the ports. It was not run again.
 
-7. Not checked
+7. Exit status of the rotation array bench
+==========================================
+
+``pimc_rotation_array_tb`` now ends every run in one task, which prints the
+quiet cycles of each cell and then either the PASS line with ``$finish``
+(exit 0) or ``$fatal`` with the error count (exit 1). The vector file
+check, the two wait timeouts and the watchdog count an error and end there
+at once, and the per-set checks at the end of the sequence. The control
+clock assertion counts an error as well, although Verilator already stops
+at its first ``$error`` with exit 1. The quiet check was moved out of the
+final block ahead of the PASS line, because a final block runs after
+``$finish`` and cannot change the exit status.
+
+The check was shown on a copy of ``rtl/`` in which line 256 of
+``pimc_sequencer.sv`` was changed from ``16'(block_time) + 16'd1`` to
+``16'(block_time) + 16'd2``. The bench was built from the copy with the
+Verilator command of ``make check-units`` (``-j 4``) and run without
+arguments. It gave the following lines.
+
+.. code-block:: text
+
+   FAIL set 0: BLOCK_CYCLES 8459, measured 8458
+   [48626000] %Fatal: pimc_rotation_array_tb.sv:449: Assertion failed in pimc_rotation_array_tb.finish_run: FAIL rotation array, 4 errors
+
+The results are given in the following table.
+
+==========================================  =============================================================  ====
+Run                                         Output                                                         Exit
+==========================================  =============================================================  ====
+Copy with BLOCK_CYCLES one high             The lines above, with the same FAIL line for sets 1 to 3       1
+Real RTL, ``+cases=tests/cases/missing``    ``FAIL vector files in tests/cases/missing are missing``,      1
+                                            both cells never quiet, ``FAIL rotation array, 3 errors``
+Real RTL                                    ``PASS rotation array, 4 activations, ROT_CELLS 2``            0
+==========================================  =============================================================  ====
+
+``make check-units THREADS=4`` passed on the real RTL, with cell 0 stopped
+in 1,492 quiet cycles and cell 1 in 2,348. The watchdog, the two wait
+timeouts and the assertion were not made to fire on the new bench.
+
+8. ECO rounds after an access retry
+===================================
+
+A round of the ECO that has to route again past a pin without access point
+leaves ``eco_retry.txt``. The eco rule of ``flow/backend.mk`` then moves
+the result to ``eco_round1.odb``, extracts it in a session of its own and
+runs ``flow/eco.tcl`` on it with the same 10 ps hold margin at SS and FF
+and the slew and capacitance repair, for at most three rounds. The stage
+fails if the third round still had to route again.
+
+The rule was run by make from the checkout on a copy of run 16's routed
+database (``/var/cache/pimc-ecoretry/pimc``, with ``-o`` on
+``route.odb``), at 4 threads and 8 for detailed routing. The first
+detailed route of rounds 1 and 2 stopped on the same pin as in runs 15 to
+17, and round 3 routed at the first attempt.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_rotation_array.g_cell\[0\].u_cell.cl\[14\]_reg/SE does not have access point
+   eco: u_rotation_array.g_cell\[0\].u_cell.cl\[14\]_reg/SE has no access point, attempt 1, its instance's nets are routed again
+
+The rounds are given in the following table. The figures before a round
+are those of its own extraction, which are also the figures after the
+round before. Those after round 3 come from a separate session on an
+extraction of ``eco.odb``, which gave round 3's own figures when run on
+``eco_round2.odb``. Hold WNS is the worse of SS and FF, and every worst
+hold path was at FF.
+
+=====  ===========  ============  ==========  ============  ======================================  =====  ======
+Round  Hold before  Slew and cap  Hold after  Slew and cap  Repair                                  Retry  Time
+                    before                    after
+=====  ===========  ============  ==========  ============  ======================================  =====  ======
+1      -1.1 ps      42            7.5 ps      0             585 instances (328 hold buffers, 8      1      2016 s
+                                                            cluster buffers), 1,082 nets
+2      7.5 ps       0             9.1 ps      0             100 instances (60 hold buffers), 192    1      2294 s
+                                                            nets
+3      9.1 ps       0             10.0 ps     0             36 instances (23 hold buffers), 67      0      1105 s
+                                                            nets
+=====  ===========  ============  ==========  ============  ======================================  =====  ======
+
+Setup WNS at SS read 8.9, 19.2 and 27.3 ps before the three rounds and
+27.3 ps after, and every detailed route ended with no violation. The make
+target ran for 97 minutes, of which the ECO sessions took 5,415 s, and
+detailed routing peaked at 18.2 GB.
+
+Finishing and sign-off were not run on the result. The round limit and
+the removal of ``eco.odb`` after a failed round were seen only with a
+stand-in script in place of OpenROAD, because round 3 needed no retry. The
+loss of rounds 1 and 2 was not split between the retry and the unextracted
+nets of the repair. The pin failed at the first attempt of both large
+rounds although its nets had been routed again in round 1, so the moved
+neighbour may not be its only cause. ``flow/config.tcl`` and
+``flow/backend.tcl`` of the checkout changed during the run. Their
+differences at the end add clock tree, scan and hold repair settings that
+the ECO does not read.
+
+9. Not checked
 ==============
 
 The decoder paths for junctions, shorts, virtual wires, non-default rule

@@ -84,6 +84,7 @@ module pimc_rotation_array_tb;
   logic [31:0]  config_file   [4];
   string        cases;
   int           restart_delay;
+  int           errors = 0;
 
   initial begin
     if (!$value$plusargs("cases=%s", cases))
@@ -97,7 +98,8 @@ module pimc_rotation_array_tb;
         weight_file[SETS * WEIGHTS] !== '1 || factor_file[SETS * WORDS] !== '1 ||
         config_file[3] !== '1) begin
       $display("FAIL vector files in %s are missing or have the wrong length", cases);
-      $finish;
+      errors++;
+      finish_run();
     end
     if (!$value$plusargs("restart_delay=%d", restart_delay))
       restart_delay = config_file[2];
@@ -164,7 +166,6 @@ module pimc_rotation_array_tb;
   // ==========================================================================
 
   logic [39:0] shadow [WEIGHTS];
-  int          errors = 0;
   int          writes = 0;
   int          activations = 0;
   int unsigned start_cycle;
@@ -271,7 +272,8 @@ module pimc_rotation_array_tb;
       limit++;
       if (limit > 200) begin
         $display("FAIL buffer %0d not taken", buffer);
-        $finish;
+        errors++;
+        finish_run();
       end
     end
   endtask
@@ -284,7 +286,8 @@ module pimc_rotation_array_tb;
       limit++;
       if (limit > 12000) begin
         $display("FAIL no weight activation");
-        $finish;
+        errors++;
+        finish_run();
       end
     end
     if (!buffer_release[buffer] || !slot_tick) begin
@@ -382,11 +385,7 @@ module pimc_rotation_array_tb;
       $display("FAIL BUSY still high after the last activation");
       errors++;
     end
-    if (errors == 0)
-      $display("PASS rotation array, %0d activations, ROT_CELLS %0d", activations, ROT_CELLS);
-    else
-      $display("FAIL rotation array, %0d errors", errors);
-    $finish;
+    finish_run();
   end
 
   // Activations other than the expected three are errors
@@ -421,25 +420,42 @@ module pimc_rotation_array_tb;
       if (dut.array_enable && since_step > STEP_CYCLES) begin
         quiet_cycles[k]++;
         assert (!dut.g_cell[k].u_cell.control_enable)
-          else $error("FAIL cell %0d control clock running at cycle %0d, quiet for %0d cycles",
-                      k, cycle, since_step);
+          else begin
+            $error("FAIL cell %0d control clock running at cycle %0d, quiet for %0d cycles",
+                   k, cycle, since_step);
+            errors++;
+          end
       end
     end
   end
 
-  final begin
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+
+  // Every ending path stops here, a failing run with $fatal so that the
+  // simulator exits non-zero. The quiet check is not left in a final block,
+  // because a final block runs after $finish and cannot change the status.
+  task automatic finish_run();
     for (int k = 0; k < ROT_CELLS; k++) begin
       $display("cell %0d: control clock stopped in %0d quiet cycles of the array clock", k,
                quiet_cycles[k]);
-      if (quiet_cycles[k] == 0)
+      if (quiet_cycles[k] == 0) begin
         $display("FAIL cell %0d was never quiet while the array clock ran", k);
+        errors++;
+      end
     end
-  end
+    if (errors != 0)
+      $fatal(1, "FAIL rotation array, %0d errors", errors);
+    $display("PASS rotation array, %0d activations, ROT_CELLS %0d", activations, ROT_CELLS);
+    $finish;
+  endtask
 
   initial begin
     #(WATCHDOG * 1.25 * 1.0);
     $display("FAIL watchdog");
-    $finish;
+    errors++;
+    finish_run();
   end
 
 endmodule
