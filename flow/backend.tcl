@@ -87,6 +87,12 @@ set sram_clock_pins     {clk wclk rclk}
 # Lead of the SRAM clock pins before the registers' padding target at SS
 set clock_sram_lead     40.0
 
+# Padding buffer and its delay at SS with one padding buffer as load. Most
+# chains sit above the gates and toggle in every workload, and a BUFx4 draws
+# about a third of a BUFx12 for the same delay.
+set clock_pad_buffer    BUFx4_ASAP7_75t_L
+set clock_pad_delay_ss  26.0
+
 # ------------------------------------------------------------------------------
 # Scan enable tree
 # ------------------------------------------------------------------------------

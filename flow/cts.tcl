@@ -227,10 +227,9 @@ puts "SRAM clock pins taken off the tree: [expr {[llength $sram_pins] / 2}]"
 # ------------------------------------------------------------------------------
 
 # The tree builder gives the port net an H-tree of its own and pads its
-# shallow branches to the deepest one (run 18: 17 buffers from the port to a
-# rotation cell register, 24 delay buffers in a row to the reset
-# synchronizers, 650 ps at SS, and the array gate reached through four
-# levels, 213 ps after the port). The port nets are built here instead, as
+# shallow branches to the deepest one (run 18: about 17 buffers from the port
+# to a rotation cell register, 20 delay buffers in a row to the reset
+# synchronizers, 650 ps at SS). The port nets are built here instead, as
 # shallow clustered trees, and the tree builder gets the gates' nets alone,
 # without balancing against their insertion delay. Leaf gates and registers
 # are clustered apart, so that the padding after the tree can delay one

@@ -172,7 +172,7 @@ proc iterm_key {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-set clock_master [[ord::get_db] findMaster $clock_buffer]
+set pad_master [[ord::get_db] findMaster $clock_pad_buffer]
 set pad_report [open $report_dir/cts_padding.txt w]
 set pad_buffers 0
 foreach pass {1 2} {
@@ -231,8 +231,8 @@ foreach pass {1 2} {
     foreach key $order {
         set late [tcl::mathfunc::max {*}[lmap arrivals [dict values $node_groups($key)] {median $arrivals}]]
         set above [expr {$node_parent($key) eq "" ? 0.0 : $assigned($node_parent($key))}]
-        set count [expr {max(0, int(($target - $late - $above) / $clock_buffer_delay_ss))}]
-        set assigned($key) [expr {$above + $count * $clock_buffer_delay_ss}]
+        set count [expr {max(0, int(($target - $late - $above) / $clock_pad_delay_ss))}]
+        set assigned($key) [expr {$above + $count * $clock_pad_delay_ss}]
         if {$count} {
             lappend edits $key $count
         }
@@ -246,7 +246,7 @@ foreach pass {1 2} {
         set net [$iterm getNet]
         for {set index 0} {$index < $count} {incr index} {
             set label clock_pad_${pad_buffers}
-            set buffer [odb::dbInst_create $block $clock_master ${label}_buffer]
+            set buffer [odb::dbInst_create $block $pad_master ${label}_buffer]
             set output [odb::dbNet_create $block $label]
             $output setSigType CLOCK
             [$buffer findITerm A] connect $net
