@@ -11,7 +11,8 @@ Design review record
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second set of cases was worked from the
-plan and the requirements later. Every finding that held is listed below
+plan and the requirements later, and the changed clock plan of release 1.1
+had a review of its own (section 3). Every finding that held is listed below
 with the fix that the specification now carries and the test or run that
 covers it. Severity is high where a wrong output or a lost transfer follows,
 and medium where a figure or a rule is at risk.
@@ -92,3 +93,63 @@ The specification does not fix which sample arms the numbering when the
 write reaches the input stage in the cycle in which the received valid is
 at the port, or in the cycle after it. The case keeps its writes out of
 those two cycles.
+
+3. Clock plan of release 1.1
+============================
+
+The clock tree and test sections of the specification changed for release
+1.1, and they were reviewed against the requirements alone, with the kit's
+Liberty for cell figures, by working cases through the new branches at SS
+and FF, the port registers, the scan shift, mode changes and resets. The
+findings are given in the following table.
+
+=====  ========  ==============================================  ===========================================  ==================================
+Id     Severity  Failing case                                    Fix or reason                                Covered by
+=====  ========  ==============================================  ===========================================  ==================================
+C1     high      A factor bank's clock buffer sits at its        Hold repair at FF covers the SRAM inputs     run 20 sign-off ``slack`` at FF
+                 registers' depth, so padding cannot give it     with delay cells, and the lead is kept
+                 the 40 ps lead. A bank input driven straight    where the macro's branch is early. The
+                 by a register then misses hold at FF by about   rule now says so.
+                 42 ps before repair.
+C2     high      Chains were sized at 24 ps a BUFx12, which      The chains are BUFx4 at 26 ps, the delay     run 20 clock report (latency at
+                 takes 24.7 to 26.8 ps, so a long chain lands    measured on a trial, and the overshoot is    SS, listed as missed)
+                 late, and 13 stages at 34 ps leave no room      stated. The 450 ps target stands, and the
+                 under 450 ps.                                   miss is listed with its cause.
+C3     medium    Chains and wires scale differently to TT and    No change before the release. The TT         run 20 clock report at TT
+                 FF, so the 0.76 ratio can understate the TT     target is judged on the extracted layout,
+                 skew.                                           and the text names the effect.
+C4     medium    The registers moved off a unit gate's net       The rule now names them as the unit gate's   cts_padding report of run 20
+                 belonged to no padding group in the text.       group, which the script already did.
+C5     medium    The enable budget used 25 ps of ICG setup, a    Derived again from the Liberty setup (38     run 20 sign-off ``slack``, both
+                 60 ps lead and no OCV.                          to 59 ps), the measured leads (92 ps         modes
+                                                                 median, 146 ps at three levels, 332 ps at
+                                                                 the array gate) and OCV: 799 and 613 ps.
+C6     medium    A port register moved by whole levels of 35 to  No change. The rule is release 1.0's, and    run 20 clock report (window) and
+                 49 ps can stay above 40 ps or overshoot.        its result is judged by the 40 ps window     sign-off ``clocks``
+                                                                 and sign-off's 62.5 ps.
+C7     medium    ``scan_en`` is constant in both modes, so an    The test section now requires the clocks     not run: a tester protocol, no
+                 edge across a clock edge is never timed.        to stop while it changes, with one shift     simulation changes ``scan_en``
+                                                                 period before the next edge.                 with the clocks running
+C8     medium    A register behind a closed gate gets no edge    The rule exists: every gate's enable         gate-level runs from random
+                 during reset.                                   includes its domain's synchronized reset     starts (R6)
+                                                                 (section 6.2, not among the sections given
+                                                                 to the review).
+C9     medium    Padding above closed gates toggles in idle,     BUFx4 pads. On run 18's netlist the clock    run 20 power report
+                 uncounted in the power plan.                    network fell from 1.51 to 0.85 mW in idle
+                                                                 against BUFx12 pads (1.02 mW in release
+                                                                 1.0), on placement estimates.
+C10    medium    The SS slew target was not derived, and cells   The tree's slew is mostly wire: run 18's     run 20 clock report at SS, TT
+                 alone give 33 to 45% more slew at SS than TT.   extracted tree read 60.9 ps at SS against    and FF
+                                                                 57.2 ps at TT. The text gives that figure.
+C11    low       Flops are swapped to scan flops after the       No change. The floorplan sizes the core      floorplan report of run 20
+                 floorplan, so synthesis sees neither their      from the cell area with scan flops, and
+                 area nor their D setup.                         timing repair from placement on sees both.
+C12    low       The text said a chain changes gate about 30     Corrected: 190 gate changes in the seven     specification sections 7.2 and 9
+                 times and that one delay cell serves a 60 ps    chains of ``clk``, two HB4xp67 for 68 ps.
+                 miss.
+=====  ========  ==============================================  ===========================================  ==================================
+
+The review found no fault in the SRAM outputs' setup and hold, setup
+between the leaf gates of one unit, enable hold at FF, the port registers'
+spread from SS to FF, the scan enable tree, chain balance and the
+synchronizer rule, or the crossing bounds in the two modes.

@@ -563,43 +563,84 @@ is written this way.
 Each clock enters through a BUFx24 just inside its pin, so that the port's
 driving cell sees one short wire. Below it, unit-level clock gates near the
 root stop the product array, the filter datapath, the capture datapath and
-the rotation array. The tree builder gives each gated unit clock and the
-ungated registers an H-tree of BUFx12 with sink clustering, and each of the
-195 leaf clock gates is a sink of its unit's tree with a tree of its own
-below it. The SRAM clock pins hang on register leaves. The tree has no
-non-default rule, because timing repair after a tree with one stopped with
-ODB-0445. It is routed on M4 to M7, and its wires are estimated with the M5
-resistance.
+the rotation array, and 191 leaf gates clock the register groups. The tree
+is built in two parts. The port nets, which clock the unit gates, the leaf
+gates of the ungated units and the ungated registers, get clustered trunks
+of their own. The tree builder gets every gate's output net and builds an
+H-tree of BUFx12 with sink clustering on each, without balancing a net
+against the insertion delay of the gates that it clocks. The branches are
+then padded to one arrival. The SRAM clock pins hang on register leaves.
+The tree has no non-default rule, because timing repair after a tree with
+one stopped with ODB-0445. It is routed on M4 to M7, and its wires are
+estimated with the M5 resistance.
+
+The tree builder's own handling of the cascaded gates set the depth of
+release 1.0. It gave the port net an H-tree of four levels before the
+array gate, gave each gated net a separate H-tree, and padded every
+shallow branch to the deepest one with chains of delay buffers (up to 24 in
+a row), so that a rotation cell register sat 17 buffers and two gates from
+the port, at 650 ps at SS. The analysis is in the clock tree record of
+``runs/``.
 
 The tree is built and corrected in the following order.
 
 1. The scan enable tree is built (section 7.3).
 2. Every clock gate further than 20 um from the centre of its loads is
    moved there, leaf gates first and then the unit gates that drive them.
-3. The SRAM clock pins are taken off, the tree is built, a BUFx24 is put
-   inside each clock pin, and each macro gets a BUFx12 beside its clock
-   pins, fed at the depth of the registers behind the same gate.
-4. A sink further than 20 um from the median of its leaf gets a BUFx12 of
+3. The SRAM clock pins are taken off.
+4. Each port net gets a trunk. Its leaf gates and its registers are
+   clustered apart, BUFx12 for at most 12 sinks within 40 um of
+   half-perimeter, and those buffers are clustered by BUFx24, at most 8
+   within 120 um. A level whose sinks fit one group is left out. The unit
+   gates lead the deepest branches, so they hang on the port net itself.
+5. The registers of a unit gate that also clocks leaf gates move to a net
+   of their own behind one BUFx12 at their centre. The tree builder stops
+   splitting a net at 15 sinks a region, and the array gate's 58 leaf gates
+   and 58 registers took four levels, against two for the leaf gates
+   alone.
+6. The tree builder builds every gate's output net and those register nets.
+   A BUFx24 is put inside each clock pin, and each macro gets a BUFx12 beside
+   its clock pins, fed at the depth of the registers behind the same gate.
+7. A sink further than 20 um from the median of its leaf gets a BUFx12 of
    its own beside it, fed from the leaf buffer's input, so that it stays at
-   the leaf's depth. A sparse tree otherwise joins a far register to the
-   nearest leaf (run 11: one register 60 um from the other four sinks of
-   its leaf, 69.9 ps of slew at TT).
-5. Every leaf buffer further than 20 um from the centre of its sinks is
-   moved there.
-6. The gated roots of the rotation array, the product array and the filter
-   get buffers until their median register arrival meets the rest.
-7. Every port register further than 30 ps at SS from the mean arrival of
-   the port registers is moved up its branch, by its own clock pin or, if
-   its gate clocks port registers alone, by the gate's clock pin, one
-   buffer level for each 24 ps of its excess. No move crosses a clock gate.
-   An early port register gets a 24 ps delay buffer for each 24 ps that it
-   lacks.
+   the leaf's depth. Every leaf buffer further than 20 um from the centre of
+   its sinks is moved there.
 8. Every clock net whose sinks exceed 38 ps of slew at SS gets a stronger
    driver, a buffer behind its gate, or a second BUFx24 for the far half of
    its sinks, in two passes.
-9. The SDC is read again with the tree built, and timing is repaired at SS
-   for setup and at FF for hold, on estimates that include every wire of
-   the finished tree.
+9. The branches are padded (below).
+10. Every port register further than 30 ps at SS from the mean arrival of
+    the port registers is moved up its branch, by its own clock pin or, if
+    its gate clocks port registers alone, by the gate's clock pin, one
+    buffer level for each 24 ps of its excess. No move crosses a clock
+    gate. An early port register gets a 24 ps delay buffer for each 24 ps
+    that it lacks.
+11. The SDC is read again with the tree built, and timing is repaired at SS
+    for setup and at FF for hold, on estimates that include every wire of
+    the finished tree.
+
+A group is the registers of one leaf gate, the registers of a unit gate
+that step 5 moved, or those of one leaf buffer where no gate is above
+them, and each SRAM's clock pins form a group of their own. The target is
+the latest median arrival of a register group at SS. Every group is
+brought to it by a chain of BUFx4, 26 ps each at SS, at the highest cell
+input whose whole branch is early, so that one chain serves every group
+below it. A branch is as late as the latest median of the part of each
+group below it, because a unit gate's registers share tree buffers with
+its leaf gates. Most chains sit above the gates and toggle in every
+workload, and a BUFx4 draws about a third of a BUFx12 for the same delay.
+The SRAMs are brought to 40 ps before the target, because their inputs
+need 50 ps of hold at every corner. A macro buffer that already sits later
+than that keeps its place, because padding only adds delay, and hold
+repair covers its inputs. Chain lengths are rounded down, and a second pass
+adds what the first lacked, towards the same target. A chain's delay is
+not timed after insertion, so a long chain can end up to a buffer's
+variation times its length past the target.
+
+Hold repair may use the HB1xp67 to HB4xp67 delay cells, which the flow's
+cell list otherwise bars with the other weak cells. A miss of 30 to 60 ps
+took three to five BUFx2 in a row in release 1.0, each with a net and a
+wire of its own, where one delay cell serves.
 
 7.2 Clock tree targets
 ----------------------
@@ -613,13 +654,14 @@ Figure                         SS        TT        FF        Sign-off limit
 =============================  ========  ========  ========  ==================
 Slew at every tree pin         65 ps     60 ps               60 ps at TT
 Port registers from the mean   40 ps     40 ps     40 ps     62.5 ps
-Skew of each clock             250 ps    190 ps
-Largest latency                700 ps    540 ps
+Skew of each clock             100 ps    76 ps
+Largest latency                450 ps    342 ps
 =============================  ========  ========  ========  ==================
 
 Sign-off limits the slew at register clock pins to 60 ps at TT. The target
 holds every pin of the tree, gates and buffers included, to the same
-figure, and the slew at SS is about 5% above TT. Placement estimates read a
+figure. The tree's slew is mostly wire, and on run 18's extracted layout
+the worst pin read 60.9 ps at SS against 57.2 ps at TT, 6% above. Placement estimates read a
 third below the extracted slew (run 11 was built to 45 ps at SS and read up
 to 59.6 ps at TT), so the margin is taken in the build: the tree is built
 to 38 ps at SS on placement parasitics.
@@ -629,16 +671,33 @@ and sign-off allows each of them 5% of the period (62.5 ps) from it. The
 tree is built to 30 ps at SS on placement parasitics, and the target of
 40 ps on the routed layout leaves 22 ps below the limit.
 
-The skew bounds the setup of the gated enables and the delay that hold
-repair must add. An enable is launched by a register and captured at its
-gate's clock pin, which leads the gate's own registers by about 60 ps at
-SS, so it has 1,250 - 40 (uncertainty) - 70 (clock to output) - 25 (gate
-setup) - 60 - S ps for a skew S. At 250 ps that leaves 855 ps for the
-enable logic. At FF the skew is about 0.6 of that at SS, and hold repair
-covers it with delay on the short paths between branches, at a margin of
-10 ps. The latency bounds the depth that the trims and the port register
-moves may add to run 11's largest latency of 647 ps at SS, and TT scales
-with the buffer delay.
+The skew bounds the delay that hold repair must add on short paths between
+branches. Such a path at FF sees the skew, the 8 ps hold uncertainty and
+5% of the non-common latency on each side, less the launching flop's clock
+to output. The skew at FF is about 0.65 of that at SS, so at 100 ps at SS
+a path between the extreme branches needs about 65 + 8 + 2 x 0.05 x 300 -
+35 = 68 ps, two HB4xp67 at 40 to 47 ps each at FF. Within one gate's tree,
+where most short paths and all but about 190 scan hops lie, the skew is a
+fraction of that. The skew also bounds the setup of the gated enables. An
+enable is launched by a register and captured at its gate's clock pin,
+which leads the gate's own registers by a median of 92 ps at SS on the
+tree stage's estimates (146 ps under three levels of the gate's tree, 332
+ps at the array gate, whose own registers are padded). The ICG's enable
+setup is 38 to 59 ps at SS. An enable of a gate with three levels then has
+1,250 - 40 (uncertainty) - 71 (clock to output) - 59 (gate setup) - 146 -
+35 (OCV) - S ps, 799 ps at 100 ps of skew, and one of the array gate 613
+ps. Timing repair sees every enable with its own gate's arrival.
+
+The latency is the insertion delay that the SoC's tree must balance against
+the block, and 5% OCV on it is paid on every path between branches. A
+register behind two gates needs about 13 buffered stages at 30 to 40 ps
+each at SS (release 1.0: 650 ps over 19 stages, 34 ps a stage), so the
+450 ps target leaves no room for padding overshoot or for the spread within
+a gate's tree. TT follows from SS by the tree's delay ratio, 494.7 ps at TT
+against 650.0 ps at SS on release 1.0's extracted tree (0.76), which gives
+76 ps and 342 ps. The padding chains scale by about 0.71 from SS to TT and
+the wires by less, so a skew made of chains against wire can read a few ps
+above the ratio at TT.
 
 7.3 Scan enable
 ---------------
@@ -686,12 +745,26 @@ synchronizers are the only flops that are clocked in every cycle.
 
 Every flop is a scan flop. Synthesis maps flops to ``DFFHQNx*``, and an
 odb script replaces them with ``SDFHx*`` after the floorplan, because
-OpenROAD's scan replacement fails on ASAP7. There are 8 chains, stitched by
-placement after global placement. Chains 0 to 6 hold the ``clk`` domain,
-balanced to within 1%, and chain 7 holds the ``reg_clk`` domain. No chain
-crosses a clock domain, and no chain ends on a synchronizer's first stage.
-The chains invert, because ``SDFHx*`` has only QN. In shift mode
-``scan_en`` is high, and it is also the test enable of every clock gate.
+OpenROAD's scan replacement fails on ASAP7. There are 8 chains, stitched
+after global placement. Chains 0 to 6 hold the ``clk`` domain, balanced to
+within 1%, and chain 7 holds the ``reg_clk`` domain. No chain crosses a
+clock domain, and no chain ends on a synchronizer's first stage. The chains
+invert, because ``SDFHx*`` has only QN. In shift mode ``scan_en`` is high,
+and it is also the test enable of every clock gate. Both modes hold
+``scan_en`` constant, so its edges are not timed. It must change only while
+``clk`` and ``reg_clk`` are stopped, and the next clock edge must come at
+least one shift period (10 ns) after it, so that every scan flop and clock
+gate sees the new value first.
+
+A shift path between the registers of two clock gates sees the skew
+between their branches, and hold repair pays for it. Stitched by location
+alone, 4,593 of the 5,378 endpoints that the clock tree stage of release 1.0
+repaired were such scan inputs. The flops of a domain are therefore ordered
+by clock gate: every register of one gate before the next, the gates below
+one unit gate in a row, each gate's registers in a serpentine over 4 um
+bands of rows, and the gates of a unit gate by nearest centre. The order is
+cut into equal consecutive shares, one a chain, and the seven chains of
+``clk`` change gate 190 times in all (16 to 48 a chain).
 
 10. Floorplan
 =============
