@@ -18,9 +18,10 @@ cancelled stream on its east edge. The function and the registers are
 defined in the *Nisida-PIMC block specification* and the *Nisida-PIMC
 interface*.
 
-Every figure in this document comes from run 18, ``make signoff`` of
-release 1.0 from a clean checkout, which the sign-off command judged
-SIGNOFF PASS. The tables name the run.
+Every figure in this document comes from run 20, ``make signoff`` of
+release 1.1 from a clean checkout, which the sign-off command judged
+SIGNOFF PASS once its record of figures was renewed. The tables name the
+run.
 
 2. Outline and keep-out
 =======================
@@ -29,7 +30,7 @@ SIGNOFF PASS. The tables name the run.
 -----------
 
 The die is a 1.6:1 rectangle sized for 54% starting utilization, with the
-same core margin on every edge. The outline of run 18 is given in the
+same core margin on every edge. The outline of run 20 is given in the
 following table.
 
 .. begin table outline (written by scripts/integration_tables.py)
@@ -48,7 +49,7 @@ Keep-out obstructions      placement, M1, M2, M3, M4
 
 .. end table outline
 
-The tables of run 18 in sections 2 to 4 are written from its database by
+The tables of run 20 in sections 2 to 4 are written from its database by
 ``scripts/integration_tables.py``, whose ``--check`` option compares them
 with a database.
 
@@ -81,7 +82,7 @@ edge's two layers. The west and east edges use M4 and M6, whose preferred
 direction in ASAP7 is horizontal, and the south edge uses M5 and M7, which
 are vertical. The north edge has no pins.
 
-The edges of run 18 are given in the following table. Positions are pin
+The edges of run 20 are given in the following table. Positions are pin
 centres in die coordinates, y on the west and east edges and x on the south
 edge.
 
@@ -97,7 +98,7 @@ south  94    M5, M7  2.508 to 64.400    0.620 to 0.708  M5 0.024 x 0.2, M7 0.032
 
 .. end table edges
 
-The ports of run 18 are given in the following table in the order of their
+The ports of run 20 are given in the following table in the order of their
 position along each edge.
 
 .. begin table ports (written by scripts/integration_tables.py)
@@ -142,7 +143,7 @@ Port           Bits  Edge   Layers  Bit 0 at (um)  Top bit at (um)
 
 The block has one supply net (``VDD``) and one ground net (``VSS``). Its
 supply pins are the M9 straps of its M8 and M9 mesh, which run north to
-south in pairs, with ``VSS`` 0.4 um west of ``VDD``. The straps of run 18
+south in pairs, with ``VSS`` 0.4 um west of ``VDD``. The straps of run 20
 are given in the following table, with the west edge of strap k.
 
 .. begin table supply (written by scripts/integration_tables.py)
@@ -187,11 +188,11 @@ each rail at its eleven M9 pin straps from an ideal source, with the
 full-load activity at TT (0.70 V), and applied no bump or pad plan of the
 SoC. Any drop between the SoC's supply and the block's M9 pins therefore
 adds to the block's own and must fit in the remainder of the 3%. The share
-of run 18 is given in the following table. It is an estimate, because the
+of run 20 is given in the following table. It is an estimate, because the
 SRAMs' power comes from their typical models.
 
 =====  ===============  =====================  =====================
-Rail   Limit            Block (run 18)         Left for the SoC
+Rail   Limit            Block (run 20)         Left for the SoC
 =====  ===============  =====================  =====================
 VDD    3% (21.0 mV)     1.69% (11.8 mV)        1.31% (9.2 mV)
 VSS    3% (21.0 mV)     1.59% (11.1 mV)        1.41% (9.9 mV)
@@ -399,7 +400,11 @@ placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
 ``reg_clk`` domain. No chain crosses a clock domain. ``scan_en`` is active
 high. It selects the scan input of every flop and is also the test enable
 of every clock gate, so every gated clock runs while it is high. There is no
-other test mode pin, and ``scan_en`` is held at 0 in functional use.
+other test mode pin, and ``scan_en`` is held at 0 in functional use. Its
+edges are not timed, so the tester must stop ``clk`` and ``reg_clk`` while
+it changes and give one shift period (10 ns) before the next clock edge.
+Each chain runs through the registers of one clock gate before the next,
+so the flop order follows the clock tree rather than the floorplan.
 
 ``SDFHx*`` has only an inverted output. Every flop therefore inverts the
 bit that it passes on, and a chain with an odd number of flops delivers its
@@ -408,7 +413,7 @@ clock, ports, length and polarity, and lists its flops from the scan input
 to the scan output. The SRAMs are not in the chains and have no bypass,
 so their outputs are unknown to pattern generation.
 
-The chains of run 18 are given in the following table, as the shift of
+The chains of run 20 are given in the following table, as the shift of
 every chain through the final netlist found them.
 
 =====  ===========  =====================================  ======  ===========
@@ -424,33 +429,34 @@ Chain  Clock        Ports                                  Flops   Polarity
 7      ``reg_clk``  ``scan_in[7]``, ``scan_out[7]``        72      direct
 =====  ===========  =====================================  ======  ===========
 
-9. Figures of run 18
+9. Figures of run 20
 ====================
 
 The figures that depend on the layout are given in the following table for
-run 18, ``make signoff`` of release 1.0 from a clean checkout, which the
-sign-off command judged SIGNOFF PASS. Power and IR drop rest on the SRAMs'
-typical, abstract models and are estimates, as are timing figures on paths
-through the SRAMs.
+run 20, ``make signoff`` of release 1.1 from a clean checkout. Power and IR
+drop rest on the SRAMs' typical, abstract models and are estimates, as are
+timing figures on paths through the SRAMs.
 
 =============================================  ====================================  ==========================
-Figure                                         Run 18                                Source
+Figure                                         Run 20                                Source
 =============================================  ====================================  ==========================
 ``rx_valid`` to ``out_valid``                  22 cycles (limit 24)                  sign-off ``bench``
-Setup slack, functional mode, SS               +26.2 ps                              sign-off ``slack``
-Hold slack, FF                                 +9.0 ps                               sign-off ``slack``
-Port register clock after the mean, SS         40.7 ps at ``g_shadow[3].word[35]``   sign-off ``clocks``
-                                               (limit 62.5 ps), 0 of 143 over
-Mean ``clk`` arrival at the registers          SS 541.7 ps, TT 407.3 ps, FF 330.6    sign-off ``clocks``
+Setup slack, functional mode, SS               +29.4 ps                              sign-off ``slack``
+Hold slack, FF                                 +9.9 ps                               sign-off ``slack``
+Port register clock after the mean, SS         12.8 ps at ``out_q[10]``              sign-off ``clocks``
+                                               (limit 62.5 ps), 0 of 145 over
+Mean ``clk`` arrival at the registers          SS 424.8 ps, TT 321.3 ps, FF 261.8    sign-off ``clocks``
                                                ps
-Mean ``reg_clk`` arrival at the registers      SS 155.7 ps, TT 115.6 ps, FF 92.9 ps  sign-off ``clocks``
-Power at full load, TT                         45.7 mW, of which 29.0 mW in the      sign-off ``power``
+Largest ``clk`` latency, functional mode       SS 495.3 ps, TT 374.7 ps, FF 305.2    clock report
+                                               ps
+Mean ``reg_clk`` arrival at the registers      SS 125.7 ps, TT 94.1 ps, FF 76.2 ps   sign-off ``clocks``
+Power at full load, TT                         45.1 mW, of which 29.0 mW in the      sign-off ``power``
                                                SRAMs, 13.0 mW of it the
                                                specification's fixed SRAM figures
                                                (estimate)
-Supply current at full load                    65 mA a copy at 0.70 V (estimate)     from the power above
-Standard-cell power of the three workloads     full load 17.77 mW, partial load      power report, gate-level
-                                               6.99 mW, idle 2.00 mW                 activity
+Supply current at full load                    64 mA a copy at 0.70 V (estimate)     from the power above
+Standard-cell power of the three workloads     full load 17.20 mW, partial load      power report, gate-level
+                                               6.66 mW, idle 1.79 mW                 activity
 Static IR drop                                 section 4.3 (estimate)                sign-off ``ir``
 Scan flops                                     10,697                                scan chain report
 =============================================  ====================================  ==========================

@@ -33,6 +33,8 @@ Run   Netlist                       Stage       WNS (ps)   TNS (ps)      Hold   
 16    15 routed, ECO cluster split  finished    +19.7 SO   0.0           -0.5 SO   0, 0 DRC   14,850       closure.rst
 17    16 routed, SDC after SPEF     finished    +19.2 SO   0.0           +7.5 SO   0, 0 DRC   14,853       closure.rst
 18    as 17, clean clone            finished    +26.2 SO   0.0           +9.0 SO   0, 0 DRC   14,852       closure.rst
+19    18's netlist, tree trials     clock tree  +9.4       0.0           +10.0 FF  n/a        14,157       clock_tree.rst
+20    release 1.1, clean clone      finished    +29.4 SO   0.0           +9.9 SO   0, 0 DRC   14,174       clock_tree.rst
 ====  ============================  ==========  =========  ============  ========  =========  ===========  ===============================
 
 Run 9 is the first run with the fixed floorplan; its figures are those of
@@ -49,7 +51,11 @@ folder; its WNS and hold are the sign-off command's (SO). Run 16 went on
 from run 15's routed database with the ECO's cluster split, and run 17
 from run 16's with the SDC read after the extraction. Run 18 is ``make
 signoff`` from a clean clone with an empty build folder, and the first
-SIGNOFF PASS. ``pimc_layout.png`` shows run 18's routed layout (``make
+SIGNOFF PASS. Run 19 is the set of clock tree trials on run 18's netlist
+that led to release 1.1, each judged at the clock tree stage; its figures
+are those of the trial that became the release tree. Run 20 is ``make
+signoff`` of release 1.1 from a clean clone with an empty build folder.
+``pimc_layout.png`` shows run 20's routed layout (``make
 picture``, with ``scripts/layout_picture.py`` in KLayout batch mode), with
 the standard cells coloured by unit, the SRAMs dark and the keep-out
 hatched.

@@ -52,7 +52,10 @@ proc unit_of {name} {
 
 proc buffer_class {name} {
     foreach {pattern class} {
-        *_root_buffer            root
+        *_root_buffer*           root
+        clock_pad_*              pad
+        clock_trunk_*            trunk
+        clock_registers_*        trunk
         *_trim_*                 trim
         port_delay_*             port
         sram_clock_buffer_*      sram
@@ -131,7 +134,7 @@ puts $makeup "Database $database, parasitics $parasitics, clk at SS (max rise ar
 puts $makeup ""
 puts $makeup [format "%-26s %6s %7s %7s %7s %6s %6s %6s | %s" \
     group sinks "min ps" "med ps" "max ps" gates bufs "bal" "mean ps by class"]
-set classes {root tree balance trim port sram outlier slew gate leaf}
+set classes {root trunk tree pad balance trim port sram outlier slew gate}
 proc median {values} {
     set sorted [lsort -real $values]
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -189,7 +192,7 @@ foreach group [lsort [dict keys $groups]] {
 }
 puts $makeup ""
 puts $makeup "Stage parts: root is the arrival at the input of the first cell below the"
-puts $makeup "port (port wire), leaf is not used; each other part is the cell's delay and"
+puts $makeup "port (port wire), and each other part is the cell's delay and"
 puts $makeup "the wire below it, averaged over the group."
 close $makeup
 

@@ -2,36 +2,40 @@
 
 Nisida-PIMC is the passive-intermodulation canceller of one antenna path of an FDD radio SoC. Two downlink carriers leave third- and fifth-order intermodulation in the uplink band, and the block subtracts an estimate of it from every received sample. Twelve complex basis terms are formed from the two transmit streams, weighted by an estimate filter with a 22-cycle latency, and the weights are learned in the background by QR-decomposition RLS with Givens rotations on captured blocks of 64 samples. The block is `pimc`, one flat ASAP7 macro at 800 MHz with six SRAMs, built from SystemVerilog by our own Yosys and OpenROAD Tcl flow.
 
-![Routed pimc of run 18, standard cells coloured by unit, SRAMs dark, the northeast keep-out hatched](runs/pimc_layout.png)
+![Routed pimc of run 20, standard cells coloured by unit, SRAMs dark, the northeast keep-out hatched](runs/pimc_layout.png)
 
-**Release 1.0. Status: signed off.** Release 1.0 is the RTL, scripts and configuration of commit `2daf501`, whose flow equals that of `ef1c883`. Run 18 was `make signoff` from a clean clone with an empty build folder; it started at `ef1c883` and was brought to `2daf501` during the ECO stage, a commit that only empties `signoff/pending` and changes documents and unit benches. The sign-off command gave SIGNOFF PASS at `pimc` with 29 checks passed and five not applicable (frozen, antenna, rebuilt, levels, faults), and every own script of `make signoff` passed. `signoff/pending` is empty. Every figure below comes from run 18 (`runs/closure.rst`). The RTL is frozen at commit `12d28c6`; later commits hold records and documents only.
+**Release 1.1. Status: signed off by the sign-off command; three clock tree targets of the release open.** Release 1.1 rebuilt the clock tree and the hold repair with the RTL unchanged (frozen at `12d28c6`). Its flow is that of commit `69913dc`; later commits hold records, documents, the pending list and the clock analysis script only. Run 20 was `make signoff` from a clean clone with an empty build and home folder: it ran synthesis and placement at `caf32fe` and was brought to `69913dc` before its clock tree stage, a commit that changes only the clock tree stage's scripts and settings. The sign-off command then failed only `record`, on the cell area that the new tree lowered by 4.6%, and `signoff run --record` on the same layout gave SIGNOFF PASS at `pimc` (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, and record, which that run writes) and renewed `runs/signoff.csv`. Every own script of `make signoff` passed except the clock report, which missed the release's skew, latency and tree pin slew targets. Those three stand in `signoff/pending` with their figures and causes (`runs/clock_tree.rst`, section 5). Every figure below comes from run 20.
+
+Release 1.0 (commit `2daf501`, run 18) is kept buildable: `git worktree add ../pimc-1.0 2daf501 && cd ../pimc-1.0 && make signoff` rebuilds it in its own build folder.
 
 ## Targets and results
 
 Figures on paths through the SRAMs, and power and IR drop, are estimates, because the macros have a typical view and an abstract only.
 
-| Target (specification) | Limit | Measured (run 18) | Source |
+| Target (specification) | Limit | Measured (run 20) | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, WNS >= 0 | setup +26.2 ps, both modes | sign-off `slack` |
-| Hold at SS, TT and FF | >= 0 | +9.0 ps at FF, +13.0 ps at TT, +20.7 ps at SS | sign-off `slack` |
-| Clock pin slew at TT | <= 60 ps | 30.7 ps worst register clock pin | sign-off `clocks` |
-| Port registers near the mean clock arrival | <= 62.5 ps | 40.7 ps at SS, 0 of 143 over | sign-off `clocks` |
-| Clock tree targets (specification, section 7.2) | slew 65/60 ps, skew 250/190 ps, latency 700/540 ps at SS/TT, port window 40 ps | slew 60.9/57.2 ps, skew 200.4/154.2 ps, latency 650.0/494.7 ps, window 36.1 ps | `scripts/clock_report.tcl` |
-| Slew, capacitance | Liberty limits | within at every corner, worst pin 307.8 ps at FF (limit 320 ps) | sign-off `electrical` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, WNS >= 0 | setup +29.4 ps, both modes | sign-off `slack` |
+| Hold at SS, TT and FF | >= 0 | +9.9 ps at FF, +12.9 ps at TT, +18.2 ps at SS | sign-off `slack` |
+| Clock pin slew at TT | <= 60 ps | 26.6 ps worst register clock pin | sign-off `clocks` |
+| Port registers near the mean clock arrival | <= 62.5 ps | 12.8 ps at SS, 0 of 145 over | sign-off `clocks` |
+| Clock tree of release 1.1 (specification, section 7.2) | skew 100/76 ps, latency 450/342 ps at SS/TT | skew 139.0/104.6 ps, latency 495.3/374.7 ps: **open** | `scripts/clock_report.tcl` |
+| Clock tree slew and port window (section 7.2) | slew 65/60 ps at SS/TT at every tree pin, window 40 ps | slew 75.3/68.8 ps: **open**; window 14.0 ps | `scripts/clock_report.tcl` |
+| Hold buffers, all stages (release 1.1) | <= 2,500 | 889 (784 clock tree, 42 global route, 63 ECO) | stage logs |
+| Slew, capacitance | Liberty limits | within at every corner, worst pin 290.4 ps at SS (limit 320 ps) | sign-off `electrical` |
 | Received in to cancelled out | <= 24 cycles | 22 cycles | bench full_load |
 | Interval between cancelled samples at 12-cycle input | <= 12 cycles | 12 cycles | bench full_load |
 | Cycles a captured sample in the rotation array | recorded | 133 (8,458 a block) | bench full_load |
 | Diagonal read to write-back | <= 26 cycles | 25 cycles | schedule generator |
-| Cells | about 50,000 (lock: 100,000) | 97,201 synthesized, 107,716 finished | sign-off `size`, finishing |
+| Cells | about 50,000 (lock: 100,000) | 97,201 synthesized, 98,200 finished | sign-off `size`, finishing |
 | Outline | 1.6:1 die, 54% starting utilization | die 234.576 x 146.61 um (34,391 um2), 1.6000:1, 53.8% placed | `scripts/check_floorplan.py`, sign-off `goals` |
 | Keep-out, northeast, a fifth of the short side | no cell, no shape below M5 | 30.78 um square at the die corner, none inside, none in the LEF | `scripts/check_floorplan.py --final` |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off `routing`, own check |
-| SLVT share | <= 28% | 0.05% (51 of 107,716 cells) | `scripts/check_floorplan.py --final` |
+| SLVT share | <= 28% | 0.06% (56 of 98,200 cells) | `scripts/check_floorplan.py --final` |
 | Flops behind clock gates | >= 90% | 99.8% (10,678 of 10,697) | `scripts/check_gating.py` |
 | Static IR drop per rail | <= 3% | VDD 1.69%, VSS 1.59% (estimate) | sign-off `ir` |
-| Idle power / full load | <= 15% at TT, routed | 11.3% (2.00 of 17.77 mW) | power report, gate-level activity |
-| Partial-load power / full load | <= 45% at TT, routed | 39.3% (6.99 of 17.77 mW) | power report, gate-level activity |
-| Full-load power | recorded | 45.7 mW with macros (estimate) | sign-off `power` |
+| Idle power / full load | <= 15% at TT, routed | 10.4% (1.79 of 17.20 mW) | power report, gate-level activity |
+| Partial-load power / full load | <= 45% at TT, routed | 38.7% (6.66 of 17.20 mW) | power report, gate-level activity |
+| Full-load power | recorded | 45.1 mW with macros (estimate) | sign-off `power` |
 | DRC, LVS | clean | clean (ASAP7 flow deck) | sign-off `drc`, `lvs` |
 | Testbench, RTL and gate-level | every run passes | 12 of 12 runs on RTL, 24 of 24 on the two netlists | sign-off `bench`, `gatesim` |
 | Registers matched to the RTL | all | all | sign-off `rtl` |
@@ -39,11 +43,15 @@ Figures on paths through the SRAMs, and power and IR drop, are estimates, becaus
 | Coverage | 90% lines and branches | 99.8% lines, 98.2% branches | sign-off `coverage` |
 | Scan chains | every chain shifts | 8 of 8 on the final netlist | `scripts/scan_shift.py` |
 
+Release 1.0 and 1.1 are compared in `runs/clock_tree.rst`, section 4. In short, on the extracted layouts: skew of `clk` 200.4 to 139.0 ps at SS, largest latency 650.0 to 495.3 ps, hold buffers 10,622 to 889, finished cells 107,716 to 98,200, and standard-cell power at full load 17.77 to 17.20 mW, of which the clock network 3.38 to 3.19 mW.
+
 ## Open
 
-- Five mutants survive the sign-off command's mutant check. Two are equivalent (a compare bit that cannot change the outcome in `pimc_sequencer`, and a write of `c` in rotation cell 1 that the next step overwrites before any read). Three change only clock and memory enables, and so only power. The top-level testbench sees only the ports and cannot detect them, but the unit benches catch each one: `slot_live` in the filter by the datapath bench's accumulator check in slots with CANCEL_EN 0, cell 0's control enable by the rotation array bench's check that a cell's control clock stops with no step in flight, and the capture write slot by the datapath bench's check that an idle slot outside a block writes no capture memory ("Own checks on the finished layout", section 6).
+- The clock report misses three targets of release 1.1 on run 20 (`signoff/pending`). The largest latency of `clk` is 495.3 ps at SS against 450 ps: the deepest branch has two clock gates and about 13 buffered stages of 30 to 40 ps. The skew is 139.0 ps at SS against 100 ps: a capture SRAM clock pin arrives first, the report counts the derates on both sides, and the registers alone span 426.0 to 495.3 ps. The worst tree pin slew is 75.3 ps at SS against 65 ps, on one BUFx24 of the port trunk that drives seven sinks up to 93 um away, which the estimates read under the build target.
+- Five mutants survive the sign-off command's mutant check. Two are equivalent (a compare bit that cannot change the outcome in `pimc_sequencer`, and a write of `c` in rotation cell 1 that the next step overwrites before any read). Three change only clock and memory enables, and so only power. The top-level testbench sees only the ports and cannot detect them, but the unit benches catch each one ("Own checks on the finished layout", section 6).
 - The macros draw an estimated 9.4 mW in idle, because the capture unit clock, and with it the four capture SRAM clocks, keeps running while no block can start. Gating each macro's clock by its enable would save an estimated 8.6 mW in idle (`pimc_power.rst`). The standard-cell power ratios leave out glitch power.
-- The ECO's detailed route stopped on a pin without access point (DRT-1231) in runs 15 to 17, though not in run 18. Its retry routes the whole design again and repairs no hold after that, so a run that meets it can lose a few ps of hold.
+- An ECO round that has to route again past a pin without access point (DRT-1231) is now extracted and repaired by another round, at most three. That was shown on run 16's routed database, where rounds 1 and 2 met the stop and round 3 did not; the limit itself was seen only with a stand-in for OpenROAD. Run 20 met no such stop.
+- `scan_en` is constant in both timing modes, so its edges are not timed. The specification requires the clocks to stop while it changes; no simulation changes it with the clocks running.
 - The specification does not say which sample arms the sample numbering when an enable write reaches the input stage in the cycle in which a received valid is at the port, or in the cycle after. The enable-window test keeps its writes out of those cycles.
 - The static IR drop is fed over the block's eleven M9 supply pins, as the SoC grid would reach them. No bump or pad plan of the SoC was applied.
 - The design is nearly twice the planned cell count, mainly because of the exact 24-bit squares of the shared reciprocal square root unit and the six 24 x 20 multipliers of each rotation cell.
@@ -53,7 +61,7 @@ Figures on paths through the SRAMs, and power and IR drop, are estimates, becaus
 
 The tools are the installed `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, and Debian's Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make check`, which CI runs through `.ci/run` with 8 threads, in 21 to 24 minutes. It runs the model tests and the schedule checker, compares the generated packages with their generators, runs the four unit benches, runs `signoff run signoff/pimc.toml --only lock,design,bench,mutants,coverage`, builds the flow through placement, runs `signoff run --early` on the placed database, holds the placed design to the floorplan, scan and clock-gating targets, shifts a pattern through every scan chain of the placed netlist, runs the RTL from an all-unknown state through both resets in Icarus, and estimates the workload power on the placed netlist. Its parts run four at a time.
+The test command is `make check`, which CI runs through `.ci/run` with 8 threads, in 19 to 24 minutes. It runs the model tests and the schedule checker, compares the generated packages with their generators, runs the four unit benches, runs `signoff run signoff/pimc.toml --only lock,design,bench,mutants,coverage`, builds the flow through placement, runs `signoff run --early` on the placed database, holds the placed design to the floorplan, scan and clock-gating targets, shifts a pattern through every scan chain of the placed netlist, runs the RTL from an all-unknown state through both resets in Icarus, and estimates the workload power on the placed netlist. Its parts run four at a time.
 
 | Target | Does |
 |---|---|
@@ -64,7 +72,8 @@ The test command is `make check`, which CI runs through `.ci/run` with 8 threads
 | `make check` | everything that CI runs |
 | `make cases` | regenerates the test vectors from the model |
 | `make picture` | the layout picture above |
+| `make clock-analysis` | latency of the clock tree by stage kind and hold endpoints by tree position, before timing repair |
 
-Each stage reruns when the content of its inputs changes. A full `make signoff` from an empty build folder took 2 h 12 min at 4 threads (8 for detailed routing) in run 18.
+Each stage reruns when the content of its inputs changes. A full `make signoff` from an empty build folder took about 1 h 34 min at 4 threads (8 for detailed routing) in run 20: 15 minutes to placement and 79 from the clock tree stage on.
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the review findings with their tests in `doc/design_review.rst`. `runs/` keeps the table of runs and a record of each run that decided something.
