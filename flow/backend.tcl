@@ -84,6 +84,10 @@ set clock_trunk_levels {
 }
 set sram_clock_pins     {clk wclk rclk}
 
+# Most far sinks and largest half-perimeter in um of a slew repeater's group
+set clock_repeater_sinks 4
+set clock_repeater_span  60.0
+
 # Lead of the SRAM clock pins before the registers' padding target at SS
 set clock_sram_lead     40.0
 
@@ -209,4 +213,25 @@ proc write_summary {stage start extra} {
     if {$slvt_pct > $::slvt_limit_pct} {
         puts "WARNING: SLVT share [format %.1f $slvt_pct] % is above $::slvt_limit_pct %"
     }
+}
+
+# ------------------------------------------------------------------------------
+# Clustering
+# ------------------------------------------------------------------------------
+
+# Items are split at the median of their longer side until a group has at
+# most the given count and half-perimeter.
+proc split_groups {items count span} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $count && $width + $height <= $span} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+                   [split_groups [lrange $sorted $half end] $count $span]]
 }

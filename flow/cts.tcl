@@ -70,23 +70,6 @@ foreach item $scan_sinks {
     $iterm connect $scan_root
 }
 
-# Items are split at the median of their longer side until a group has at
-# most the given count and half-perimeter.
-proc split_groups {items count span} {
-    set xs [lmap item $items {lindex $item 0}]
-    set ys [lmap item $items {lindex $item 1}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $items] <= $count && $width + $height <= $span} {
-        return [list $items]
-    }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $items]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
-                   [split_groups [lrange $sorted $half end] $count $span]]
-}
-
 set scan_levels {}
 set items $scan_sinks
 set level 0

@@ -38,13 +38,17 @@ estimate_parasitics -placement
 
 # Clock gates drive long wires to their leaf buffers and to further gates,
 # and a few leaves have wide spreads. A gate's output net is a signal net in
-# the database, so gate outputs are found by their driver. Where a clock net's sinks exceed the
-# slew limit at SS, a tree buffer is upsized, a gate output gets a strong
-# buffer of its own, and a strong buffer gets a repeater halfway to its
-# sinks beyond the leaf reach (the factor banks' clock buffers and the far
-# sinks given buffers of their own above). A second pass catches the nets
-# that the first one made heavier. Splitting a strong buffer's sinks over a
-# second one fed from its input was tried and overloaded the gates above it.
+# the database, so gate outputs are found by their driver. Where a clock
+# net's sinks exceed the slew limit at SS, a tree buffer is upsized, a gate
+# output gets a strong buffer of its own, and a strong buffer's sinks beyond
+# the leaf reach get repeaters halfway to them (the factor banks' clock
+# buffers and the far sinks given buffers of their own above). The far sinks
+# are grouped, a repeater for each group, because one repeater for all of
+# the port trunk's far sinks drove seven of them up to 93 um away and read
+# 75 ps at SS after extraction (run 20), where the estimate had read it under
+# 38 ps. A second pass catches the nets that the first one made heavier.
+# Splitting a strong buffer's sinks over a second one fed from its input was
+# tried and overloaded the gates above it.
 set strong_master [[ord::get_db] findMaster $strong_clock_buffer]
 set leaf_reach [expr {$clock_leaf_reach * $dbu}]
 set upsized 0
@@ -88,44 +92,44 @@ foreach pass {1 2} {
             continue
         }
         set location [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+        set edits {}
         if {[string match ICG* $master]} {
-            set moved $loads
-            set name clock_slew_$buffered
+            lappend edits clock_slew_$buffered $location $loads
             incr buffered
         } elseif {$master eq $strong_clock_buffer} {
             lassign [pin_xy $driver] driver_x driver_y
-            set moved {}
+            set far {}
             foreach item $loads {
                 lassign $item x y
                 if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
-                    lappend moved $item
+                    lappend far $item
                 }
             }
-            if {![llength $moved]} continue
-            set far_x [expr {[tcl::mathop::+ {*}[lmap item $moved {lindex $item 0}]] / [llength $moved]}]
-            set far_y [expr {[tcl::mathop::+ {*}[lmap item $moved {lindex $item 1}]] / [llength $moved]}]
-            set location [list [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]]
-            set name clock_repeater_$repeated
-            incr repeated
+            if {![llength $far]} continue
+            foreach group [split_groups $far $clock_repeater_sinks [expr {$clock_repeater_span * $dbu}]] {
+                set far_x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+                set far_y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+                lappend edits clock_repeater_$repeated \
+                    [list [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]] $group
+                incr repeated
+            }
         } else {
             continue
         }
-        set buffer [odb::dbInst_create $block $strong_master ${name}_buffer]
-        set output [odb::dbNet_create $block $name]
-        $output setSigType CLOCK
-        set sum_x 0
-        set sum_y 0
-        foreach item $moved {
-            set iterm [lindex $item 2]
-            $iterm disconnect
-            $iterm connect $output
-            incr sum_x [lindex $item 0]
-            incr sum_y [lindex $item 1]
+        foreach {name location moved} $edits {
+            set buffer [odb::dbInst_create $block $strong_master ${name}_buffer]
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            foreach item $moved {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation {*}$location
+            $buffer setPlacementStatus PLACED
         }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation {*}$location
-        $buffer setPlacementStatus PLACED
     }
 }
 puts "clock slew: $upsized buffers upsized, $buffered gate outputs buffered, $repeated repeaters"

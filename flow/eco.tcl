@@ -77,20 +77,6 @@ foreach inst [$block getInsts] {
 # most the given count and half-perimeter, as for the scan enable.
 set eco_cluster_loads 24
 set eco_cluster_span  16.0
-proc eco_split_groups {items count span} {
-    set xs [lmap item $items {lindex $item 0}]
-    set ys [lmap item $items {lindex $item 1}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $items] <= $count && $width + $height <= $span} {
-        return [list $items]
-    }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $items]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [eco_split_groups [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
-                   [eco_split_groups [lrange $sorted $half end] $count $span]]
-}
 
 # Sign-off read the worst hold path about 5 ps tighter than this session's
 # extraction did on run 10, so the margin is 10 ps.
@@ -135,7 +121,7 @@ if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
             }
         }
         if {[llength $loads] < $eco_cluster_loads} continue
-        foreach group [eco_split_groups $loads $eco_cluster_loads [expr {$eco_cluster_span * [$block getDbUnitsPerMicron]}]] {
+        foreach group [split_groups $loads $eco_cluster_loads [expr {$eco_cluster_span * [$block getDbUnitsPerMicron]}]] {
             set label eco${eco_round}_cluster_$cluster_count
             set buffer [odb::dbInst_create $block $cluster_master ${label}_buffer]
             set output [odb::dbNet_create $block $label]
