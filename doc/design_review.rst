@@ -106,25 +106,25 @@ findings are given in the following table.
 =====  ========  ==============================================  ===========================================  ==================================
 Id     Severity  Failing case                                    Fix or reason                                Covered by
 =====  ========  ==============================================  ===========================================  ==================================
-C1     high      A factor bank's clock buffer sits at its        Hold repair at FF covers the SRAM inputs     run 20 sign-off ``slack`` at FF
+C1     high      A factor bank's clock buffer sits at its        Hold repair at FF covers the SRAM inputs     run 21 sign-off ``slack`` at FF
                  registers' depth, so padding cannot give it     with delay cells, and the lead is kept
                  the 40 ps lead. A bank input driven straight    where the macro's branch is early. The
                  by a register then misses hold at FF by about   rule now says so.
                  42 ps before repair.
-C2     high      Chains were sized at 24 ps a BUFx12, which      The chains are BUFx4 at 26 ps, the delay     run 20 clock report (latency at
+C2     high      Chains were sized at 24 ps a BUFx12, which      The chains are BUFx4 at 26 ps, the delay     run 21 clock report (latency at
                  takes 24.7 to 26.8 ps, so a long chain lands    measured on a trial, and the overshoot is    SS, listed as missed)
                  late, and 13 stages at 34 ps leave no room      stated. The 450 ps target stands, and the
                  under 450 ps.                                   miss is listed with its cause.
-C3     medium    Chains and wires scale differently to TT and    No change before the release. The TT         run 20 clock report at TT
+C3     medium    Chains and wires scale differently to TT and    No change before the release. The TT         run 21 clock report at TT
                  FF, so the 0.76 ratio can understate the TT     target is judged on the extracted layout,
                  skew.                                           and the text names the effect.
-C4     medium    The registers moved off a unit gate's net       The rule now names them as the unit gate's   cts_padding report of run 20
+C4     medium    The registers moved off a unit gate's net       The rule now names them as the unit gate's   cts_padding report of run 21
                  belonged to no padding group in the text.       group, which the script already did.
-C5     medium    The enable budget used 25 ps of ICG setup, a    Derived again from the Liberty setup (38     run 20 sign-off ``slack``, both
+C5     medium    The enable budget used 25 ps of ICG setup, a    Derived again from the Liberty setup (38     run 21 sign-off ``slack``, both
                  60 ps lead and no OCV.                          to 59 ps), the measured leads (92 ps         modes
                                                                  median, 146 ps at three levels, 332 ps at
                                                                  the array gate) and OCV: 799 and 613 ps.
-C6     medium    A port register moved by whole levels of 35 to  No change. The rule is release 1.0's, and    run 20 clock report (window) and
+C6     medium    A port register moved by whole levels of 35 to  No change. The rule is release 1.0's, and    run 21 clock report (window) and
                  49 ps can stay above 40 ps or overshoot.        its result is judged by the 40 ps window     sign-off ``clocks``
                                                                  and sign-off's 62.5 ps.
 C7     medium    ``scan_en`` is constant in both modes, so an    The test section now requires the clocks     not run: a tester protocol, no
@@ -134,14 +134,14 @@ C8     medium    A register behind a closed gate gets no edge    The rule exists
                  during reset.                                   includes its domain's synchronized reset     starts (R6)
                                                                  (section 6.2, not among the sections given
                                                                  to the review).
-C9     medium    Padding above closed gates toggles in idle,     BUFx4 pads. On run 18's netlist the clock    run 20 power report
+C9     medium    Padding above closed gates toggles in idle,     BUFx4 pads. On run 18's netlist the clock    run 21 power report
                  uncounted in the power plan.                    network fell from 1.51 to 0.85 mW in idle
                                                                  against BUFx12 pads (1.02 mW in release
                                                                  1.0), on placement estimates.
-C10    medium    The SS slew target was not derived, and cells   The tree's slew is mostly wire: run 18's     run 20 clock report at SS, TT
+C10    medium    The SS slew target was not derived, and cells   The tree's slew is mostly wire: run 18's     run 21 clock report at SS, TT
                  alone give 33 to 45% more slew at SS than TT.   extracted tree read 60.9 ps at SS against    and FF
                                                                  57.2 ps at TT. The text gives that figure.
-C11    low       Flops are swapped to scan flops after the       No change. The floorplan sizes the core      floorplan report of run 20
+C11    low       Flops are swapped to scan flops after the       No change. The floorplan sizes the core      floorplan report of run 21
                  floorplan, so synthesis sees neither their      from the cell area with scan flops, and
                  area nor their D setup.                         timing repair from placement on sees both.
 C12    low       The text said a chain changes gate about 30     Corrected: 190 gate changes in the seven     specification sections 7.2 and 9

@@ -18,10 +18,9 @@ cancelled stream on its east edge. The function and the registers are
 defined in the *Nisida-PIMC block specification* and the *Nisida-PIMC
 interface*.
 
-Every figure in this document comes from run 20, ``make signoff`` of
-release 1.1 from a clean checkout, which the sign-off command judged
-SIGNOFF PASS once its record of figures was renewed. The tables name the
-run.
+Every figure in this document comes from run 21, ``make signoff`` of
+release 1.1, which the sign-off command judged SIGNOFF PASS. The tables
+name the run.
 
 2. Outline and keep-out
 =======================
@@ -30,7 +29,7 @@ run.
 -----------
 
 The die is a 1.6:1 rectangle sized for 54% starting utilization, with the
-same core margin on every edge. The outline of run 20 is given in the
+same core margin on every edge. The outline of run 21 is given in the
 following table.
 
 .. begin table outline (written by scripts/integration_tables.py)
@@ -49,7 +48,7 @@ Keep-out obstructions      placement, M1, M2, M3, M4
 
 .. end table outline
 
-The tables of run 20 in sections 2 to 4 are written from its database by
+The tables of run 21 in sections 2 to 4 are written from its database by
 ``scripts/integration_tables.py``, whose ``--check`` option compares them
 with a database.
 
@@ -82,7 +81,7 @@ edge's two layers. The west and east edges use M4 and M6, whose preferred
 direction in ASAP7 is horizontal, and the south edge uses M5 and M7, which
 are vertical. The north edge has no pins.
 
-The edges of run 20 are given in the following table. Positions are pin
+The edges of run 21 are given in the following table. Positions are pin
 centres in die coordinates, y on the west and east edges and x on the south
 edge.
 
@@ -98,7 +97,7 @@ south  94    M5, M7  2.508 to 64.400    0.620 to 0.708  M5 0.024 x 0.2, M7 0.032
 
 .. end table edges
 
-The ports of run 20 are given in the following table in the order of their
+The ports of run 21 are given in the following table in the order of their
 position along each edge.
 
 .. begin table ports (written by scripts/integration_tables.py)
@@ -143,7 +142,7 @@ Port           Bits  Edge   Layers  Bit 0 at (um)  Top bit at (um)
 
 The block has one supply net (``VDD``) and one ground net (``VSS``). Its
 supply pins are the M9 straps of its M8 and M9 mesh, which run north to
-south in pairs, with ``VSS`` 0.4 um west of ``VDD``. The straps of run 20
+south in pairs, with ``VSS`` 0.4 um west of ``VDD``. The straps of run 21
 are given in the following table, with the west edge of strap k.
 
 .. begin table supply (written by scripts/integration_tables.py)
@@ -188,11 +187,11 @@ each rail at its eleven M9 pin straps from an ideal source, with the
 full-load activity at TT (0.70 V), and applied no bump or pad plan of the
 SoC. Any drop between the SoC's supply and the block's M9 pins therefore
 adds to the block's own and must fit in the remainder of the 3%. The share
-of run 20 is given in the following table. It is an estimate, because the
+of run 21 is given in the following table. It is an estimate, because the
 SRAMs' power comes from their typical models.
 
 =====  ===============  =====================  =====================
-Rail   Limit            Block (run 20)         Left for the SoC
+Rail   Limit            Block (run 21)         Left for the SoC
 =====  ===============  =====================  =====================
 VDD    3% (21.0 mV)     1.69% (11.8 mV)        1.31% (9.2 mV)
 VSS    3% (21.0 mV)     1.59% (11.1 mV)        1.41% (9.9 mV)
@@ -413,7 +412,7 @@ clock, ports, length and polarity, and lists its flops from the scan input
 to the scan output. The SRAMs are not in the chains and have no bypass,
 so their outputs are unknown to pattern generation.
 
-The chains of run 20 are given in the following table, as the shift of
+The chains of run 21 are given in the following table, as the shift of
 every chain through the final netlist found them.
 
 =====  ===========  =====================================  ======  ===========
@@ -429,34 +428,34 @@ Chain  Clock        Ports                                  Flops   Polarity
 7      ``reg_clk``  ``scan_in[7]``, ``scan_out[7]``        72      direct
 =====  ===========  =====================================  ======  ===========
 
-9. Figures of run 20
+9. Figures of run 21
 ====================
 
 The figures that depend on the layout are given in the following table for
-run 20, ``make signoff`` of release 1.1 from a clean checkout. Power and IR
+run 21, ``make signoff`` of release 1.1. Power and IR
 drop rest on the SRAMs' typical, abstract models and are estimates, as are
 timing figures on paths through the SRAMs.
 
 =============================================  ====================================  ==========================
-Figure                                         Run 20                                Source
+Figure                                         Run 21                                Source
 =============================================  ====================================  ==========================
 ``rx_valid`` to ``out_valid``                  22 cycles (limit 24)                  sign-off ``bench``
-Setup slack, functional mode, SS               +29.4 ps                              sign-off ``slack``
-Hold slack, FF                                 +9.9 ps                               sign-off ``slack``
-Port register clock after the mean, SS         12.8 ps at ``out_q[10]``              sign-off ``clocks``
+Setup slack, functional mode, SS               +33.7 ps                              sign-off ``slack``
+Hold slack, FF                                 +9.3 ps                               sign-off ``slack``
+Port register clock after the mean, SS         27.6 ps at ``rx_reg[6]``              sign-off ``clocks``
                                                (limit 62.5 ps), 0 of 145 over
-Mean ``clk`` arrival at the registers          SS 424.8 ps, TT 321.3 ps, FF 261.8    sign-off ``clocks``
+Mean ``clk`` arrival at the registers          SS 431.4 ps, TT 325.5 ps, FF 264.2    sign-off ``clocks``
                                                ps
-Largest ``clk`` latency, functional mode       SS 495.3 ps, TT 374.7 ps, FF 305.2    clock report
+Largest ``clk`` latency, functional mode       SS 500.6 ps, TT 375.4 ps, FF 305.7    clock report
                                                ps
-Mean ``reg_clk`` arrival at the registers      SS 125.7 ps, TT 94.1 ps, FF 76.2 ps   sign-off ``clocks``
-Power at full load, TT                         45.1 mW, of which 29.0 mW in the      sign-off ``power``
+Mean ``reg_clk`` arrival at the registers      SS 125.7 ps, TT 94.1 ps, FF 76.1 ps   sign-off ``clocks``
+Power at full load, TT                         45.3 mW, of which 29.0 mW in the      sign-off ``power``
                                                SRAMs, 13.0 mW of it the
                                                specification's fixed SRAM figures
                                                (estimate)
-Supply current at full load                    64 mA a copy at 0.70 V (estimate)     from the power above
-Standard-cell power of the three workloads     full load 17.20 mW, partial load      power report, gate-level
-                                               6.66 mW, idle 1.79 mW                 activity
+Supply current at full load                    65 mA a copy at 0.70 V (estimate)     from the power above
+Standard-cell power of the three workloads     full load 17.40 mW, partial load      power report, gate-level
+                                               6.81 mW, idle 1.94 mW                 activity
 Static IR drop                                 section 4.3 (estimate)                sign-off ``ir``
 Scan flops                                     10,697                                scan chain report
 =============================================  ====================================  ==========================

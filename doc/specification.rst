@@ -606,8 +606,10 @@ The tree is built and corrected in the following order.
    the leaf's depth. Every leaf buffer further than 20 um from the centre of
    its sinks is moved there.
 8. Every clock net whose sinks exceed 38 ps of slew at SS gets a stronger
-   driver, a buffer behind its gate, or a second BUFx24 for the far half of
-   its sinks, in two passes.
+   driver, a buffer behind its gate, or BUFx24 repeaters halfway to its
+   sinks beyond 20 um, one for each group of at most 4 within 60 um, in two
+   passes. One repeater for all of them drove seven port trunk sinks up to
+   93 um away at 75.3 ps at SS after extraction (run 20).
 9. The branches are padded (below).
 10. Every port register further than 30 ps at SS from the mean arrival of
     the port registers is moved up its branch, by its own clock pin or, if

@@ -35,6 +35,7 @@ Run   Netlist                       Stage       WNS (ps)   TNS (ps)      Hold   
 18    as 17, clean clone            finished    +26.2 SO   0.0           +9.0 SO   0, 0 DRC   14,852       closure.rst
 19    18's netlist, tree trials     clock tree  +9.4       0.0           +10.0 FF  n/a        14,157       clock_tree.rst
 20    release 1.1, clean clone      finished    +29.4 SO   0.0           +9.9 SO   0, 0 DRC   14,174       clock_tree.rst
+21    20 placed, slew repeaters     finished    +33.7 SO   0.0           +9.3 SO   0, 0 DRC   14,220       clock_tree.rst
 ====  ============================  ==========  =========  ============  ========  =========  ===========  ===============================
 
 Run 9 is the first run with the fixed floorplan; its figures are those of
@@ -54,8 +55,9 @@ signoff`` from a clean clone with an empty build folder, and the first
 SIGNOFF PASS. Run 19 is the set of clock tree trials on run 18's netlist
 that led to release 1.1, each judged at the clock tree stage; its figures
 are those of the trial that became the release tree. Run 20 is ``make
-signoff`` of release 1.1 from a clean clone with an empty build folder.
-``pimc_layout.png`` shows run 20's routed layout (``make
+signoff`` from a clean clone with an empty build folder, and run 21 went on
+from run 20's placement with the slew repair's repeaters grouped; run 21 is
+release 1.1. ``pimc_layout.png`` shows run 21's routed layout (``make
 picture``, with ``scripts/layout_picture.py`` in KLayout batch mode), with
 the standard cells coloured by unit, the SRAMs dark and the keep-out
 hatched.

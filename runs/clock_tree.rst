@@ -10,7 +10,8 @@ Release 1.0 signed off, but its clock tree was the weakest part of the
 layout: 200.4 ps of skew and 650.0 ps of latency at SS on the extracted
 layout, and 10,622 hold buffers, 10,065 of them from the clock tree stage.
 This record gives the cause, found on run 18's databases before any change,
-the trials that followed on run 18's netlist, and the release run. The
+the trials that followed on run 18's netlist, and the release runs 20 and
+21. The
 analysis is ``make clock-analysis`` (``scripts/clock_analysis.tcl``) on the
 tree before timing repair, with placement estimates, unless a section says
 otherwise.
@@ -129,6 +130,8 @@ and test sections give the rules and the reasons.
   register group's median arrival, with the SRAMs 40 ps ahead. The trims of
   release 1.0 are gone.
 - Hold repair may use the HB1xp67 to HB4xp67 delay cells.
+- The slew repair gives each group of a strong buffer's far sinks a
+  repeater of its own (section 4).
 
 3. Trials on run 18's netlist
 =============================
@@ -193,11 +196,11 @@ idle          1.017                      1.515     0.850
 ============  =========================  ========  ==========
 
 BUFx12 pads (c5) raised the clock network's power by a third. BUFx4 pads
-(c6) draw about a third of a BUFx12 each, and c6 is the tree of release
-1.1. Its tree stage inserted 784 hold buffers, all HB4xp67.
+(c6) draw about a third of a BUFx12 each. c6, with the slew repair's
+grouped repeaters of section 4, is the tree of release 1.1. Its tree stage inserted 784 hold buffers, all HB4xp67.
 
-4. Release run
-==============
+4. Release runs
+===============
 
 Run 20 is ``make signoff`` from a clean clone with an empty build folder
 and an empty home folder, at 4 threads and 8 for detailed routing. It began
@@ -232,78 +235,100 @@ The clock report missed three of its targets:
    func tt clk: skew 104.61 ps above the target of 76.0 ps
    func tt clk: latency 374.73 ps above the target of 342.0 ps
 
-Release 1.0 and release 1.1 are compared in the following table, on the
-extracted layouts of runs 18 and 20. Skew and latency are the clock
-report's in the functional mode, and power is the power report's at TT
-with gate-level activity.
+The tree pin slew misses of run 20 lay on one net of the port trunk:
+``clock_repeater_6``, the one repeater that the tree stage's slew repair
+gave the port's root buffer, drove seven sinks up to 93 um away, among them
+the array gate. The estimate had read it under the 38 ps build target, and
+the extraction read 75.3 ps at SS. The repair now groups a strong buffer's
+far sinks, at most four within 60 um, with a repeater each
+(``c326fe7``). Run 21 ran ``make signoff SIGNOFF_FLAGS=--record`` in a
+clone of ``69913dc`` with that change, with run 20's synthesis, floorplan
+and placement copied into its build folder. The change does not touch
+their inputs, and make's content sums left them in place. It took 79
+minutes to the end of the sign-off command, with one ECO round and no
+access retry, and gave the following lines.
 
-=========================================  ================  ================
-Figure                                     1.0 (run 18)      1.1 (run 20)
-=========================================  ================  ================
-Skew of ``clk``, SS / TT                   200.4 / 154.2 ps  139.0 / 104.6 ps
-Largest latency of ``clk``, SS / TT        650.0 / 494.7 ps  495.3 / 374.7 ps
-Worst clock tree pin slew, SS / TT         60.9 / 57.2 ps    75.3 / 68.8 ps
-Worst register clock pin slew, TT          30.7 ps           26.6 ps
-Port registers from the mean, SS           40.7 ps           12.8 ps
-Hold buffers, clock tree stage             10,065            784
-Hold buffers, global route                 240               42
-Hold buffers, ECO                          317               63
-Hold buffers in all                        10,622            889
-Clock tree buffers                         1,678             1,865
-Clock gates                                195               195
-Finished cells                             107,716           98,200
-Standard-cell area                         14,852.0 um2      14,173.9 um2
-Setup slack, SS                            +26.2 ps          +29.4 ps
-Hold slack, FF / TT / SS                   +9.0 / +13.0 /    +9.9 / +12.9 /
-                                           +20.7 ps          +18.2 ps
-Standard cells, full load                  17.770 mW         17.197 mW
-of which clock network                     3.380 mW          3.194 mW
-Standard cells, partial load               6.987 mW          6.657 mW
-of which clock network                     1.681 mW          1.491 mW
-Standard cells, idle                       2.002 mW          1.791 mW
-of which clock network                     1.123 mW          0.943 mW
-Partial load / full load                   39.3%             38.7%
-Idle / full load                           11.3%             10.4%
-=========================================  ================  ================
+.. code-block:: text
+
+   SIGNOFF PASS pimc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   func ss clk: skew 133.29 ps above the target of 100.0 ps
+   func ss clk: latency 500.64 ps above the target of 450.0 ps
+   func tt clk: skew 100.30 ps above the target of 76.0 ps
+   func tt clk: latency 375.35 ps above the target of 342.0 ps
+
+The worst tree pin slew fell to 45.6 ps at SS and 42.5 ps at TT. Run 21 is
+release 1.1. Release 1.0 and release 1.1 are compared in the following
+table, on the extracted layouts of runs 18 and 21, with run 20 beside them.
+Skew and latency are the clock report's in the functional mode, and power
+is the power report's at TT with gate-level activity.
+
+=========================================  ================  ================  ================
+Figure                                     1.0 (run 18)      run 20            1.1 (run 21)
+=========================================  ================  ================  ================
+Skew of ``clk``, SS / TT                   200.4 / 154.2 ps  139.0 / 104.6 ps  133.3 / 100.3 ps
+Largest latency of ``clk``, SS / TT        650.0 / 494.7 ps  495.3 / 374.7 ps  500.6 / 375.4 ps
+Worst clock tree pin slew, SS / TT         60.9 / 57.2 ps    75.3 / 68.8 ps    45.6 / 42.5 ps
+Worst register clock pin slew, TT          30.7 ps           26.6 ps           27.9 ps
+Port registers from the mean, SS           40.7 ps           12.8 ps           27.6 ps
+Hold buffers, clock tree stage             10,065            784               1,054
+Hold buffers, global route                 240               42                67
+Hold buffers, ECO                          317               63                65
+Hold buffers in all                        10,622            889               1,186
+Clock tree buffers                         1,678             1,865             1,919
+Clock gates                                195               195               195
+Finished cells                             107,716           98,200            98,558
+Standard-cell area                         14,852.0 um2      14,173.9 um2      14,220.2 um2
+Setup slack, SS                            +26.2 ps          +29.4 ps          +33.7 ps
+Hold slack, FF                             +9.0 ps           +9.9 ps           +9.3 ps
+Hold slack, TT / SS                        +13.0 / +20.7 ps  +12.9 / +18.2 ps  +15.0 / +20.2 ps
+Standard cells, full load                  17.770 mW         17.197 mW         17.404 mW
+of which clock network                     3.380 mW          3.194 mW          3.397 mW
+Standard cells, partial load               6.987 mW          6.657 mW          6.809 mW
+of which clock network                     1.681 mW          1.491 mW          1.641 mW
+Standard cells, idle                       2.002 mW          1.791 mW          1.944 mW
+of which clock network                     1.123 mW          0.943 mW          1.096 mW
+Partial load / full load                   39.3%             38.7%             39.1%
+Idle / full load                           11.3%             10.4%             11.2%
+=========================================  ================  ================  ================
 
 The hold buffers are HB4xp67 in release 1.1 and BUFx2 in release 1.0. The
-clock tree buffers of run 20 are 1,417 of the tree builder's with the
-trunks' 30, 334 BUFx4 pads, 57 outlier buffers, 19 slew buffers, 6 SRAM
-buffers and the two port buffers. The clock network's share of full-load
-standard-cell power fell from 19.0% to 18.6%, and its power fell by 5%,
-11% and 16% in the three workloads.
+clock tree buffers of run 21 are 1,417 of the tree builder's with the
+trunks' 30, 359 BUFx4 pads, 57 outlier buffers, 48 slew buffers, 6 SRAM
+buffers and the two port buffers. The clock network drew about what release
+1.0's did: 0.5% more at full load and 2.4% less at partial load and in
+idle, 19.5% of full-load standard-cell power against 19.0%. Run 20's tree,
+with one repeater where run 21 has three and 25 fewer pads, drew 5 to 16%
+less than release 1.0's. The full-load standard-cell power fell by 2.1%,
+mostly with the hold buffers.
 
 5. Misses
 =========
 
 The skew is set by a capture SRAM's clock pin
 (``u_capture.g_buffer[1].u_sample.u_macro/clk``), whose earliest arrival at
-SS was 356.3 ps against the latest register's 495.3 ps
-(``u_product.re_p1_low[13]_reg``). The clock report takes the earliest
+SS was 367.3 ps in run 21 against the latest register's 500.6 ps
+(``u_product.sim_d_high[18]_reg``). The clock report takes the earliest
 arrival with the early derate and the latest with the late one, so the 5%
-derates count on both sides. By late arrival on the extraction the
-registers span 426.0 to 495.3 ps and the earliest SRAM pin reads 406.6 ps,
-and sign-off's own skew figure is 76.0 ps. The tree stage had put the
+derates count on both sides. By late arrival that SRAM pin reads 419.4 ps,
+and sign-off's own skew figure is 76.0 ps. On run 20 the registers alone
+spanned 426.0 to 495.3 ps of late arrival at SS. The tree stage puts the
 SRAMs 40 ps ahead of the target on estimates. An ECO step that pads an SRAM
 clock buffer back to the earliest register was written and tried on run
-20's routed database and its extraction before the ECO. It found every
-SRAM within one pad of that register by late arrival and added none, so it
-was not kept, and the skew needs the register spread narrowed as well.
-
-The tree pin slew misses lie on one net of the port trunk:
-``clock_repeater_6``, a BUFx24 of the tree stage's slew repair at (60.6,
-54.5) um, drives seven sinks up to 93 um away, among them the array gate.
-The estimate read it under the 38 ps build target, and the extraction
-75.3 ps at SS. Register clock pins are far below sign-off's 60 ps limit.
+20's routed database and its extraction before the ECO. It found every SRAM
+within one pad of that register by late arrival and added none, so it was
+not kept, and the skew needs the register spread narrowed as well.
 
 The latency is set by the deepest branch, two gates and about 13 buffered
 stages at 30 to 40 ps each at SS, as the specification derives. Of the
 attempts of section 3, the port trunks took the array gate from 163 to
 135 ps, and moving the unit gates' registers apart took the deepest group
 from 543 to 481 ps, both on estimates. Own trunks on the unit gates' nets
-and gates moved beside their unit gate both came out deeper.
+and gates moved beside their unit gate both came out deeper. The grouped
+repeaters of run 21 added 5 ps to run 20's latency.
 
 Not checked: the ECO rounds' limit on a database that met DRT-1231 three
 times (section 8 of the own checks record), the tree at the FF corner
 beyond the clock report's slew and latency rows, and the power of the
-tree of run 20 against that of the trials with gate-level activity.
+release tree against that of the trials with gate-level activity. Run 21
+is not a run from an empty build folder: its synthesis and placement are
+run 20's.

@@ -111,8 +111,9 @@ and exit 1, among them:
 On run 14's tree with placement parasitics it failed with 76 misses before
 the slew step was corrected, and passed after it (``closure.rst``). The
 targets of release 1.1 are 100 and 76 ps of skew and 450 and 342 ps of
-latency at SS and TT. Run 20 missed them with six lines and exit 1
-(``clock_tree.rst``, section 4).
+latency at SS and TT. Run 20 missed them, and the tree pin slew targets,
+with six lines and exit 1, and run 21 missed the skew and latency targets
+with four (``clock_tree.rst``, section 4).
 
 5. Outline, abstract and scan chains
 ====================================

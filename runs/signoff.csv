@@ -2,16 +2,16 @@ name,figure,value
 pimc,bench_adapt_cycles,133
 pimc,bench_latency_cycles,22
 pimc,bench_sample_cycles,12
-pimc,cell_area_um2,14173.9
+pimc,cell_area_um2,14220.2
 pimc,core_area_um2,32763.1
 pimc,die_area_um2,34391.2
 pimc,excepted_endpoints,276
 pimc,exceptions,26
-pimc,hold_slack_ns,0.009889
+pimc,hold_slack_ns,0.009258
 pimc,max_delays_ns,1.25
 pimc,period_ns,1.25
-pimc,power_mw,45.1067
-pimc,setup_slack_ns,0.029359
+pimc,power_mw,45.3019
+pimc,setup_slack_ns,0.033705
 pimc,synth_cells,97201
 pimc,timed_endpoints,44202
-pimc,wire_length_um,504664
+pimc,wire_length_um,505307
