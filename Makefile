@@ -60,6 +60,7 @@ $(BUILD)/place.odb: $(BUILD)/pdn.odb $(BUILD)/sums/place.sum
 	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
 
 -include flow/backend.mk
+-include flow/eco1.mk
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -67,7 +68,8 @@ $(BUILD)/place.odb: $(BUILD)/pdn.odb $(BUILD)/sums/place.sum
 
 # The test command of the repository, run by CI. Its parts write to folders
 # of their own, so they run side by side while placement takes its time.
-CHECKS_ALL := check-model check-generated check-units check-function check-flow check-dft check-power
+CHECKS_ALL := check-model check-generated check-units check-function check-flow check-dft check-power \
+              check-eco1
 
 check:
 	$(MAKE) -j4 $(CHECKS_ALL)
@@ -110,9 +112,12 @@ check-floorplan: $(BUILD)/place.odb
 # Unit benches
 # ------------------------------------------------------------------------------
 
-UNITS     := build/units
+UNITS     ?= build/units
+UNIT_RTL  ?= rtl
+UNIT_TB   ?= tb/unit
+UNIT_MORE ?=
 VERILATOR := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
-ICG_MODEL := sim/ICGx1_ASAP7_75t_L.sv
+ICG_MODEL := $(wildcard sim/ICG*.sv)
 
 # A unit bench passes when it prints PASS and no FAIL
 define run_unit
@@ -124,26 +129,26 @@ endef
 check-units:
 	@mkdir -p $(UNITS)
 	$(VERILATOR) --Mdir $(UNITS)/pimc_rsqrt_tb --top-module pimc_rsqrt_tb -o Vpimc_rsqrt_tb \
-	    rtl/pimc_rsqrt_table_pkg.sv rtl/pimc_clock_gate.sv rtl/pimc_rsqrt.sv $(ICG_MODEL) \
-	    tb/unit/pimc_rsqrt_tb.sv > $(UNITS)/pimc_rsqrt_tb.build.log 2>&1
+	    $(UNIT_RTL)/pimc_rsqrt_table_pkg.sv $(UNIT_RTL)/pimc_clock_gate.sv $(UNIT_RTL)/pimc_rsqrt.sv $(ICG_MODEL) \
+	    $(UNIT_TB)/pimc_rsqrt_tb.sv > $(UNITS)/pimc_rsqrt_tb.build.log 2>&1
 	$(call run_unit,pimc_rsqrt_tb,,main)
 	$(VERILATOR) --output-split-cfuncs 0 --Mdir $(UNITS)/pimc_regport_tb --top-module pimc_regport_tb \
-	    -o Vpimc_regport_tb rtl/pimc_sync.sv rtl/pimc_reset_sync.sv rtl/pimc_clock_gate.sv \
-	    rtl/pimc_regport.sv rtl/pimc_config.sv $(ICG_MODEL) tb/unit/pimc_regport_tb.sv \
+	    -o Vpimc_regport_tb $(UNIT_RTL)/pimc_sync.sv $(UNIT_RTL)/pimc_reset_sync.sv $(UNIT_RTL)/pimc_clock_gate.sv \
+	    $(UNIT_RTL)/pimc_regport.sv $(UNIT_RTL)/pimc_config.sv $(ICG_MODEL) $(UNIT_TB)/pimc_regport_tb.sv \
 	    > $(UNITS)/pimc_regport_tb.build.log 2>&1
 	$(call run_unit,pimc_regport_tb,+verilator+rand+reset+2 +verilator+seed+1 +seed=1,seed1)
 	$(VERILATOR) --Mdir $(UNITS)/pimc_datapath_tb --top-module pimc_datapath_tb -o Vpimc_datapath_tb \
-	    rtl/pimc_clock_gate.sv rtl/pimc_sram_256x128.sv rtl/pimc_sram_256x32.sv rtl/pimc_input.sv \
-	    rtl/pimc_product.sv rtl/pimc_filter.sv rtl/pimc_capture.sv sim/fakeram_256x128.sv \
-	    sim/fakeram7_256x32.sv $(ICG_MODEL) tb/unit/pimc_datapath_tb.sv \
+	    $(UNIT_RTL)/pimc_clock_gate.sv $(UNIT_MORE) $(UNIT_RTL)/pimc_sram_256x128.sv $(UNIT_RTL)/pimc_sram_256x32.sv $(UNIT_RTL)/pimc_input.sv \
+	    $(UNIT_RTL)/pimc_product.sv $(UNIT_RTL)/pimc_filter.sv $(UNIT_RTL)/pimc_capture.sv sim/fakeram_256x128.sv \
+	    sim/fakeram7_256x32.sv $(ICG_MODEL) $(UNIT_TB)/pimc_datapath_tb.sv \
 	    > $(UNITS)/pimc_datapath_tb.build.log 2>&1
 	$(call run_unit,pimc_datapath_tb,+case=tests/cases/datapath/main,main)
 	$(call run_unit,pimc_datapath_tb,+case=tests/cases/datapath/late,late)
 	$(VERILATOR) --assert --Mdir $(UNITS)/pimc_rotation_array_tb --top-module pimc_rotation_array_tb \
-	    -o Vpimc_rotation_array_tb rtl/pimc_schedule_pkg.sv rtl/pimc_rsqrt_table_pkg.sv \
-	    rtl/pimc_clock_gate.sv rtl/pimc_sram_64x64.sv rtl/pimc_rsqrt.sv rtl/pimc_rotation_cell.sv \
-	    rtl/pimc_sequencer.sv rtl/pimc_rotation_array.sv sim/fakeregfile_64x64.sv $(ICG_MODEL) \
-	    tb/unit/pimc_rotation_array_tb.sv > $(UNITS)/pimc_rotation_array_tb.build.log 2>&1
+	    -o Vpimc_rotation_array_tb $(UNIT_RTL)/pimc_schedule_pkg.sv $(UNIT_RTL)/pimc_rsqrt_table_pkg.sv \
+	    $(UNIT_RTL)/pimc_clock_gate.sv $(UNIT_MORE) $(UNIT_RTL)/pimc_sram_64x64.sv $(UNIT_RTL)/pimc_rsqrt.sv $(UNIT_RTL)/pimc_rotation_cell.sv \
+	    $(UNIT_RTL)/pimc_sequencer.sv $(UNIT_RTL)/pimc_rotation_array.sv sim/fakeregfile_64x64.sv $(ICG_MODEL) \
+	    $(UNIT_TB)/pimc_rotation_array_tb.sv > $(UNITS)/pimc_rotation_array_tb.build.log 2>&1
 	$(call run_unit,pimc_rotation_array_tb,,main)
 
 # ------------------------------------------------------------------------------

@@ -7,7 +7,7 @@ BACKEND       := flow/backend.tcl
 
 export ROUTE_THREADS
 
-.PHONY: cts route eco finish views signoff clock-report clock-analysis
+.PHONY: cts route eco finish views signoff-frozen clock-report clock-analysis
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -118,15 +118,16 @@ $(VIEWS)/$(DESIGN)_power.rst: $(BUILD)/final.v $(BUILD)/final.odb $(BUILD)/final
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The sign-off command judges the finished layout, and the project's own
-# scripts the targets that it does not measure. Every step runs even after
-# a failure, so that one run gives the whole picture, and the target fails
-# if any of them failed.
+# The sign-off command judges the finished layout of release 1.1, and the
+# project's own scripts the targets that it does not measure. Every step
+# runs even after a failure, so that one run gives the whole picture, and
+# the target fails if any of them failed. Release 1.2 is signed off by the
+# signoff target of eco1.mk.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 CHECKS        := build/checks
 
-signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(addprefix $(VIEWS)/,$(filter-out $(DESIGN)_power.rst,$(VIEW_FILES)))
+signoff-frozen: $(BUILD)/final.odb $(BUILD)/final.gds $(addprefix $(VIEWS)/,$(filter-out $(DESIGN)_power.rst,$(VIEW_FILES)))
 	@mkdir -p $(CHECKS)
 	@failed=""; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \

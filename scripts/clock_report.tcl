@@ -87,6 +87,7 @@ puts $slew_file [format "%-6s %-6s %10s %-s" mode corner "slew ps" pin]
 
 set failures {}
 set port_rows {}
+set sram_rows {}
 foreach mode {func shift} {
     set ::clock_tree_built 1
     read_constraints constraints/pimc_$mode.sdc
@@ -180,6 +181,22 @@ foreach mode {func shift} {
                 lappend failures "$mode $corner $worst_name: [format %.1f $worst] ps from the mean of the port registers, window $port_register_window ps"
             }
         }
+        # Rising arrival at each SRAM clock pin, early and late
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            foreach pin_name $sram_clock_pins {
+                if {[$inst findITerm $pin_name] eq "NULL"} continue
+                set full_name "[$inst getName]/$pin_name"
+                sta::redirect_string_begin
+                sta::report_arrival [sta::find_pin $full_name] -scene $corner
+                set text [sta::redirect_string_end]
+                if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text match early late]} {
+                    lappend failures "$mode $corner $full_name: arrival not read"
+                    continue
+                }
+                lappend sram_rows [format "%-6s %-6s %10.2f %10.2f %-s" $mode $corner $early $late $full_name]
+            }
+        }
         lappend slew_rows [format "%-6s %-6s %10.2f %-s" $mode $corner $worst_slew $worst_pin]
         report_clock_latency -scenes $corner > $report_dir/clock_latency_${mode}_$corner.txt
         report_clock_skew -scenes $corner > $report_dir/clock_skew_${mode}_$corner.txt
@@ -200,8 +217,17 @@ foreach row $port_rows {
 }
 
 puts $summary ""
+puts $summary [format "%-6s %-6s %10s %10s %-s" mode corner "early ps" "late ps" "SRAM clock pin"]
+foreach row $sram_rows {
+    puts $summary $row
+}
+
+puts $summary ""
 puts $summary "Targets: [join [lmap {corner target} $clock_targets {string cat $corner { } $target}] {, }] (ps), port register window $port_register_window ps."
 puts $summary "[llength $failures] targets missed."
+foreach failure $failures {
+    puts $summary "  $failure"
+}
 
 puts $summary ""
 if {$clock_path_limit eq ""} {

@@ -18,7 +18,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
 import power_report
-from scan_shift import CheckError, read_netlist, write_models
+from scan_shift import GATE_MODELS, CheckError, read_netlist, write_models
 
 TOP = "pimc_power_top"
 SCOPE = "pimc_power_top.bench.dut"
@@ -51,10 +51,25 @@ def read_ports(text):
     return ports
 
 
-def check_ports(netlist_text):
+def read_design(path):
+    try:
+        design = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        raise RuntimeError(f"cannot read the design file {path}: {error}") from None
+    for key in ("top", "files", "bench"):
+        if not design.get(key):
+            raise RuntimeError(f"{path} gives no {key}")
+    missing = [name for name in design["files"] if not (ROOT / name).is_file()]
+    if missing:
+        raise RuntimeError(f"{path} lists missing files: {' '.join(missing)[:200]}")
+    return design
+
+
+def check_ports(netlist_text, design):
     """The bench connects pimc by name, so the netlist must keep the RTL ports."""
-    design = json.loads((ROOT / "design.json").read_text())
-    source = next(path for path in design["files"] if path.endswith(f"/{design['top']}.sv"))
+    source = next((path for path in design["files"] if path.endswith(f"/{design['top']}.sv")), None)
+    if source is None:
+        raise RuntimeError(f"no {design['top']}.sv in the RTL file list")
     rtl = (ROOT / source).read_text()
     start = rtl.index(f"module {design['top']}")
     rtl_ports = read_ports(rtl[start:rtl.index(");", start)])
@@ -66,11 +81,11 @@ def check_ports(netlist_text):
         raise RuntimeError(f"netlist ports differ from the RTL: {' '.join(missing + differ)[:200]}")
 
 
-def prepare_netlist(build, source):
+def prepare_netlist(build, source, design):
     netlist = build / "pimc_netlist.v"
     shutil.copyfile(source, netlist)
     text = netlist.read_text()
-    check_ports(text)
+    check_ports(text, design)
     cells = {cell for cell, _ in read_netlist(netlist).values()}
     write_models(cells, build / "cells.v")
 
@@ -79,16 +94,16 @@ def prepare_netlist(build, source):
     (build / "trace.vlt").write_text('`verilator_config\n'
                                      'tracing_off -file "*/cells.v"\n'
                                      'tracing_off -file "*/sim/*"\n')
-    models = [ROOT / "sim" / "ICGx1_ASAP7_75t_L.sv"] + sorted((ROOT / "sim").glob("fake*.sv"))
+    models = GATE_MODELS + sorted((ROOT / "sim").glob("fake*.sv"))
     return [build / "trace.vlt", netlist, build / "cells.v"] + models
 
 
-def build_bench(build, netlist=None):
-    design = json.loads((ROOT / "design.json").read_text())
+def build_bench(build, design, netlist=None):
     bench = design["bench"]["files"] + ["tb/power/pimc_power_top.sv"]
     options = []
     if netlist:
-        files = [str(path) for path in prepare_netlist(build, netlist)] + [str(ROOT / path) for path in bench]
+        files = [str(path) for path in prepare_netlist(build, netlist, design)]
+        files += [str(ROOT / path) for path in bench]
 
         # Most netlist nets are named _NNNNNN_, which Verilator leaves out of
         # a trace by default. Verilator 5.046 also stops with an internal
@@ -487,6 +502,57 @@ def analyse(build, name, odb, spef, gate_level, threads, report=False, nets=Fals
     return result
 
 # ----------------------------------------------------------------------------
+# Whole-block targets
+# ----------------------------------------------------------------------------
+
+
+def block_targets(results, arguments):
+    """Targets of the whole block and the macros, for those given as options."""
+    given = [arguments.block_idle, arguments.macro_idle_mw, arguments.macro_full_below]
+    if all(value is None for value in given):
+        return {}
+
+    def block(name):
+        return results[name]["standard_mw"] + results[name]["macro_mw"]
+
+    full = block("full_load")
+    targets = {}
+    if arguments.block_idle is not None:
+        ratio = block("idle") / full if full > 0 else float("inf")
+        targets["block_idle"] = {"ratio": ratio, "limit": arguments.block_idle,
+                                 "verdict": "PASS" if ratio <= arguments.block_idle else "FAIL"}
+    targets["block_partial"] = {"ratio": block("partial_load") / full if full > 0 else float("inf")}
+    if arguments.macro_idle_mw is not None:
+        value = results["idle"]["macro_mw"]
+        targets["macro_idle"] = {"mw": value, "limit_mw": arguments.macro_idle_mw,
+                                 "verdict": "PASS" if value <= arguments.macro_idle_mw else "FAIL"}
+
+    # The reference figure is quoted to 1 uW, so the measured figure is
+    # rounded alike. Release 1.1 itself must not pass below its own figure.
+    if arguments.macro_full_below is not None:
+        value = results["full_load"]["macro_mw"]
+        below = round(value, 3) < arguments.macro_full_below
+        targets["macro_full"] = {"mw": value, "below_mw": arguments.macro_full_below,
+                                 "verdict": "PASS" if below else "FAIL"}
+
+    print(f"{'whole block':<14} full_load {full:.3f} mW, partial_load {block('partial_load'):.3f} mW, "
+          f"idle {block('idle'):.3f} mW, macros estimated")
+    if "block_idle" in targets:
+        target = targets["block_idle"]
+        print(f"{'block idle':<14} / full_load {100 * target['ratio']:6.1f} %   "
+              f"limit {100 * target['limit']:4.0f} %   {target['verdict']}")
+    print(f"{'block partial':<14} / full_load {100 * targets['block_partial']['ratio']:6.1f} %   recorded")
+    if "macro_idle" in targets:
+        target = targets["macro_idle"]
+        print(f"{'macros idle':<14}{target['mw']:>17.3f} mW  limit {target['limit_mw']:7.3f} mW   "
+              f"{target['verdict']}")
+    if "macro_full" in targets:
+        target = targets["macro_full"]
+        print(f"{'macros full':<14}{target['mw']:>17.3f} mW  below {target['below_mw']:7.3f} mW   "
+              f"{target['verdict']}")
+    return targets
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -508,6 +574,12 @@ def main():
     parser.add_argument("--label", help="name of the layout in the report; default: the database path")
     parser.add_argument("--signoff", metavar="REPORT_JSON",
                         help="sign-off report whose full-load macro figure the power report explains")
+    parser.add_argument("--design", default="design.json", help="design file with the RTL list and the top")
+    parser.add_argument("--block-idle", type=float, metavar="LIMIT",
+                        help="whole-block idle power, macros included, as a share of its full-load power")
+    parser.add_argument("--macro-idle-mw", type=float, metavar="LIMIT", help="macro power in idle, mW")
+    parser.add_argument("--macro-full-below", type=float, metavar="MW",
+                        help="full-load macro power must be below this figure, mW")
     arguments = parser.parse_args()
 
     if arguments.report and not (arguments.netlist and arguments.spef):
@@ -537,6 +609,11 @@ def main():
         if not netlist.exists():
             sys.exit(f"FAIL no netlist {netlist}")
 
+    try:
+        design = read_design(ROOT / arguments.design)
+    except RuntimeError as error:
+        sys.exit(f"FAIL {error}")
+
     # Copy the database so that the analysis never opens the flow's own copy
     odb = build / "design.odb"
     odb.write_bytes(source.read_bytes())
@@ -544,7 +621,7 @@ def main():
     report = arguments.report is not None
     try:
         if not arguments.reuse:
-            build_bench(build, netlist)
+            build_bench(build, design, netlist)
             with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
                 jobs = [pool.submit(simulate, build, name, window) for name, window in windows.items()]
                 for job in jobs:
@@ -586,6 +663,9 @@ def main():
         ratios[name] = {"ratio": ratio, "limit": limit, "verdict": verdict}
         print(f"{name:<14} / full_load {100 * ratio:6.1f} %   limit {100 * limit:4.0f} %   {verdict}")
 
+    targets = block_targets(results, arguments)
+    failed |= any(target.get("verdict") == "FAIL" for target in targets.values())
+
     if report:
         for name, result in results.items():
             result.update(samples=list(windows[name]), cycles=spans[name][2], activity=f"{name}.activity")
@@ -595,10 +675,13 @@ def main():
             "netlist": arguments.netlist,
             "spef": arguments.spef,
             "label": arguments.label or arguments.odb,
+            "design": arguments.design,
             "workloads": results,
             "ratios": ratios,
             "nets": "nets.tsv",
         }
+        if targets:
+            summary["targets"] = targets
         (build / "results.json").write_text(json.dumps(summary, indent=1))
         signoff = ROOT / arguments.signoff if arguments.signoff else None
         try:

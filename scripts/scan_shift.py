@@ -18,6 +18,9 @@ REGISTER_CHAIN = 7
 EXTRA_CYCLES = 64
 MARKER = "1110100101100001"
 PERIOD_NS = 10
+
+# Clock gates, whose latch the Liberty functions do not give
+GATE_MODELS = sorted((ROOT / "sim").glob("ICG*.sv"))
 LIBRARIES = [
     "asap7sc7p5t_AO_{}_TT_nldm_211120.lib.gz",
     "asap7sc7p5t_INVBUF_{}_TT_nldm_220122.lib.gz",
@@ -171,7 +174,7 @@ def read_liberty_functions(cells):
 
 
 def write_models(cells, path):
-    special = {"ICGx1_ASAP7_75t_L"}
+    special = {path.stem for path in GATE_MODELS}
     functional = {cell for cell in cells if not is_scan_flop(cell) and cell not in special
                   and not cell.startswith("TAPCELL") and not cell.startswith("fake")}
     liberty = read_liberty_functions(functional)
@@ -431,7 +434,7 @@ def main():
         core_bits, register_bits = write_bench(folder, core_cycles, register_cycles)
         (folder / "response.txt").unlink(missing_ok=True)
 
-        sources = [folder / "pimc_scan_tb.sv", netlist, models, ROOT / "sim" / "ICGx1_ASAP7_75t_L.sv"]
+        sources = [folder / "pimc_scan_tb.sv", netlist, models] + GATE_MODELS
         sources += sorted((ROOT / "sim").glob("fake*.sv"))
         simulate(folder, sources, arguments.simulator, arguments.threads)
         failures = compare(folder, chains, core_cycles, core_bits, register_bits)
