@@ -109,13 +109,17 @@ $(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO_BUILD)/final.odb $(ECO_BUILD)/sums/eco1_view
 $(ECO_VIEWS)/$(DESIGN)_%.sdc: $(ECO_BUILD)/final.odb $(ECO_BUILD)/sums/eco1_views.sum
 	BUILD=$(ECO_BUILD) VIEW=sdc_$* $(OPENROAD) -log $(ECO_BUILD)/logs/views_sdc_$*.log flow/views.tcl
 
-ECO_POWER := $(ECO_BUILD)/power
+# Release 1.2's power targets: the whole block in idle at most 15% of its
+# own full load, the macros at most 1.0 mW in idle and below release 1.1's
+# 15.640 mW at full load (run 21)
+ECO_POWER         := $(ECO_BUILD)/power
+ECO_POWER_TARGETS := --block-idle 0.15 --macro-idle-mw 1.0 --macro-full-below 15.640
 INPUTS_eco1_power := $(INPUTS_power) eco/$(ECO)_design.json signoff/$(ECO).toml signoff/$(ECO).limits.toml
 
 $(ECO_VIEWS)/$(DESIGN)_power.rst: $(ECO_BUILD)/final.odb $(ECO_BUILD)/sums/eco1_power.sum
 	$(PYTHON) scripts/power_workloads.py --netlist $(ECO_BUILD)/final.v --odb $(ECO_BUILD)/final.odb \
 	    --spef $(ECO_BUILD)/final.spef --build $(ECO_POWER) --report $(ECO_POWER) --jobs 2 --threads 2 \
-	    --design eco/$(ECO)_design.json --whole-block \
+	    --design eco/$(ECO)_design.json $(ECO_POWER_TARGETS) \
 	    $(if $(wildcard $(ECO_SIGNOFF_OUT)/report.json),--signoff $(ECO_SIGNOFF_OUT)/report.json)
 	@mkdir -p $(ECO_VIEWS)
 	cp $(ECO_POWER)/$(DESIGN)_power.rst $@

@@ -181,9 +181,10 @@ foreach mode {func shift} {
                 lappend failures "$mode $corner $worst_name: [format %.1f $worst] ps from the mean of the port registers, window $port_register_window ps"
             }
         }
-        # Rising arrival at each SRAM clock pin, early and late
+        # Rising arrival at each SRAM clock pin, early and late. The shift
+        # mode passes no edge through a clock gate, whose test enable it holds.
         foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock]} continue
+            if {$mode ne "func" || ![[$inst getMaster] isBlock]} continue
             foreach pin_name $sram_clock_pins {
                 if {[$inst findITerm $pin_name] eq "NULL"} continue
                 set full_name "[$inst getName]/$pin_name"

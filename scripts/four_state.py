@@ -146,6 +146,7 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state reset run of the RTL in Icarus")
     parser.add_argument("--build", default=str(ROOT / "build" / "dft" / "four_state"))
     parser.add_argument("--rtl", help="folder whose files replace those of rtl/ with the same name")
+    parser.add_argument("--design", default="design.json", help="design file with the RTL list")
     arguments = parser.parse_args()
 
     build = pathlib.Path(arguments.build).resolve()
@@ -157,7 +158,15 @@ def main():
             return 1
 
     # Sources
-    design = json.loads((ROOT / "design.json").read_text())
+    design_file = ROOT / arguments.design
+    try:
+        design = json.loads(design_file.read_text())
+    except (OSError, ValueError) as error:
+        print(f"four_state: cannot read {design_file}: {error}: FAIL")
+        return 1
+    if not design.get("files"):
+        print(f"four_state: {design_file} lists no RTL files: FAIL")
+        return 1
     sources = []
     for name in design["files"]:
         path = ROOT / name

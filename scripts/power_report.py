@@ -356,7 +356,7 @@ def write_report(build, folder, signoff=None):
     for name in STATES:
         if name not in workloads:
             raise ReportError(f"workload {name} is missing from {summary_path}")
-    design = json.loads((ROOT / "design.json").read_text())["top"]
+    design = json.loads((ROOT / summary.get("design", "design.json")).read_text())["top"]
 
     loads, connected = read_nets(build / summary["nets"])
     instances = {name: read_instances(build / workloads[name]["instances"]) for name in STATES}
@@ -446,6 +446,7 @@ def write_text(design, summary, workloads, reference, units, by_load, order, spl
                macros, instances, energies, access, idle_flags, signoff):
     full, idle = workloads["full_load"], workloads["idle"]
     ratios = summary["ratios"]
+    targets = summary.get("targets")
     label = summary["label"]
     lines = [".. " + "=" * 76, f".. {design}_power.rst  Workload power of the routed block", ".. " + "=" * 76,
              ".. Written by scripts/power_report.py", ""]
@@ -465,13 +466,16 @@ def write_text(design, summary, workloads, reference, units, by_load, order, spl
                        "estimates, because the SRAMs have an abstract and a typical Liberty view only.")
     rows = [[name, mw(workloads[name]["standard_mw"]), mw(workloads[name]["macro_mw"]),
              mw(workloads[name]["standard_mw"] + workloads[name]["macro_mw"])] for name in STATES]
-    lines += table(["Workload", "Standard cells (mW)", "Macros, estimate (mW)", "Total, estimate (mW)"], rows,
+    total = "Whole block, estimate (mW)" if targets else "Total, estimate (mW)"
+    lines += table(["Workload", "Standard cells (mW)", "Macros, estimate (mW)", total], rows,
                    [False, True, True, True])
     lines += paragraph("The ratios of standard-cell power that the specification limits are given in the "
                        "following table.")
     rows = [[f"{name} / full_load", percent(values["ratio"]), limit(values["limit"]), values["verdict"]]
             for name, values in ratios.items()]
     lines += table(["Ratio", "Measured", "Limit", "Result"], rows, [False, True, True, False])
+    if targets:
+        lines += target_text(targets)
 
     # Layout and workloads
     lines += heading("2. Layout and workloads", "=")
@@ -541,18 +545,32 @@ def write_text(design, summary, workloads, reference, units, by_load, order, spl
 
     # Macros
     lines += heading("5. Macros", "=")
-    lines += paragraph(
-        "Every figure of this section is an estimate. The macros are abstract views with a typical Liberty "
-        "model only, whose clock pins cost a fixed energy on every edge whatever the enable. The power "
-        "of each macro is given in the following table in mW.")
+    if targets:
+        lines += paragraph(
+            "Every figure of this section is an estimate. The macros are abstract views with a typical "
+            "Liberty model only, in which every edge at a clock pin costs the same fixed energy, with or "
+            "without an access. The clock power of a port therefore follows its clock edges a cycle, "
+            "which a clock gate enabled by the port's own enable brings down to two edges for each "
+            "enabled cycle. The power of each macro is given in the following table in mW.")
+    else:
+        lines += paragraph(
+            "Every figure of this section is an estimate. The macros are abstract views with a typical Liberty "
+            "model only, whose clock pins cost a fixed energy on every edge whatever the enable. The power "
+            "of each macro is given in the following table in mW.")
     rows = []
     for macro in macros:
         rows.append([macro, reference[macro][0]] + [mw(sum(instances[name][macro][2:]) * 1e3) for name in STATES])
     rows.append(["All", ""] + [mw(workloads[name]["macro_mw"]) for name in STATES])
     lines += table(["Instance", "Master", *STATES], rows, [False, False, True, True, True])
-    lines += paragraph(
-        "The clock pins of each macro are given in the following table, as clock edges a cycle (2.00 is "
-        "the ungated clock) and the share of cycles with the enable of the port asserted.")
+    if targets:
+        lines += paragraph(
+            "The clock pins of each macro are given in the following table, as clock edges a cycle (2.00 "
+            "is a clock that runs in every cycle) and the share of cycles with the enable of the port "
+            "asserted.")
+    else:
+        lines += paragraph(
+            "The clock pins of each macro are given in the following table, as clock edges a cycle (2.00 is "
+            "the ungated clock) and the share of cycles with the enable of the port asserted.")
     rows = []
     for macro in macros:
         for clock in energies[reference[macro][0]]:
@@ -659,6 +677,35 @@ def write_text(design, summary, workloads, reference, units, by_load, order, spl
         "in cycles in which the macro clock runs. The unit of a cell with a generated name follows from its loads "
         "and was not compared with the RTL hierarchy. The macro figures and the recovery estimate rest on "
         "the abstract, typical-only macro models.")
+    return lines
+
+
+def target_text(targets):
+    """Targets of release 1.2 on the whole block and the macros."""
+    lines = paragraph(
+        "Release 1.2 also sets targets on the whole block, standard cells and macros together, whose power "
+        "is the last column of the table above. The targets are given in the following table. Every "
+        "figure in it includes macro power and is an estimate.")
+    rows = []
+    if "block_idle" in targets:
+        values = targets["block_idle"]
+        rows.append(["Whole block, idle / full_load", percent(values["ratio"]), limit(values["limit"]),
+                     values["verdict"]])
+    rows.append(["Whole block, partial_load / full_load", percent(targets["block_partial"]["ratio"]), "none",
+                 "recorded"])
+    if "macro_idle" in targets:
+        values = targets["macro_idle"]
+        rows.append(["Macros, idle", f"{mw(values['mw'])} mW", f"{mw(values['limit_mw'])} mW",
+                     values["verdict"]])
+    if "macro_full" in targets:
+        values = targets["macro_full"]
+        rows.append(["Macros, full_load, against the previous release", f"{mw(values['mw'])} mW",
+                     f"below {mw(values['below_mw'])} mW", values["verdict"]])
+    lines += table(["Target", "Measured, estimate", "Limit", "Result"], rows, [False, True, True, False])
+    if "macro_full" in targets:
+        lines += paragraph(
+            "The full-load macro figure is rounded to the precision of the reference (1 uW) before it is "
+            "compared, so that an unchanged layout does not pass.")
     return lines
 
 # ----------------------------------------------------------------------------

@@ -574,7 +574,8 @@ def main():
     parser.add_argument("--label", help="name of the layout in the report; default: the database path")
     parser.add_argument("--signoff", metavar="REPORT_JSON",
                         help="sign-off report whose full-load macro figure the power report explains")
-    parser.add_argument("--design", default="design.json", help="design file with the RTL list and the top")
+    parser.add_argument("--design", default="design.json", metavar="FILE",
+                        help="design file with the RTL list and the top")
     parser.add_argument("--block-idle", type=float, metavar="LIMIT",
                         help="whole-block idle power, macros included, as a share of its full-load power")
     parser.add_argument("--macro-idle-mw", type=float, metavar="LIMIT", help="macro power in idle, mW")
@@ -584,6 +585,8 @@ def main():
 
     if arguments.report and not (arguments.netlist and arguments.spef):
         sys.exit("FAIL the power report needs --netlist and --spef of a routed database")
+    if arguments.block_idle is not None and not 0 < arguments.block_idle < 1:
+        sys.exit(f"FAIL --block-idle {arguments.block_idle} is not a share of full load between 0 and 1")
 
     build = (ROOT / arguments.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
