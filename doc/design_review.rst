@@ -12,7 +12,8 @@ Design review record
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second set of cases was worked from the
 plan and the requirements later, and the changed clock plan of release 1.1
-had a review of its own (section 3). Every finding that held is listed below
+and the macro clock gating of release 1.2 had reviews of their own
+(sections 3 and 4). Every finding that held is listed below
 with the fix that the specification now carries and the test or run that
 covers it. Severity is high where a wrong output or a lost transfer follows,
 and medium where a figure or a rule is at risk.
@@ -153,3 +154,69 @@ The review found no fault in the SRAM outputs' setup and hold, setup
 between the leaf gates of one unit, enable hold at FF, the port registers'
 spread from SS to FF, the scan enable tree, chain balance and the
 synchronizer rule, or the crossing bounds in the two modes.
+
+4. Macro clock gating of release 1.2
+====================================
+
+The plan of ECO 1, which gates each SRAM clock pin by its own access on the
+routed database of release 1.1, was reviewed twice against the
+requirements. The first review read the specification, the SRAM wrappers
+and models and the kit's Liberty (E1 to E3). The second read only the
+requirements and the changed sections of the specification (clocks, power,
+test and section 12), with the kit's Liberty and small OpenSTA cases of its
+own (F1 to F6). The findings are given in the following table. Run 23 is
+the ECO on run 21's routed database (section 12.6 of the specification).
+
+=====  ========  ==============================================  ===========================================  ==================================
+Id     Severity  Failing case                                    Fix or reason                                Covered by
+=====  ========  ==============================================  ===========================================  ==================================
+E1     high      ``pimc_clock_gate`` is an ICGx1, which drives   ``pimc_macro_clock_gate`` wraps ICGx8DC      run 23 and release run clock
+                 a 25 fF macro clock pin at about 290 ps of      (40.9 ps at SS into one pin), with its       report (slew at every tree pin)
+                 slew at SS, and the flow's slew repair leaves   model in ``sim/``. Its enable setup is in
+                 clock nets alone.                               the budget of section 12.2.
+E2     high      An ICGx1 in place of the macro buffer arrives   A strong gate replaces the buffer, and       run 23 clock report (SRAM pin
+                 34 to 52 ps later at FF and removes the SRAMs'  each pin's arrival is measured against      arrivals), ECO hold repair count,
+                 40 ps lead, and the SRAM inputs' hold repair    release 1.1 at SS and FF. The hold cells     sign-off ``slack`` at FF
+                 would exceed the 192 cells left under the       were counted on run 23 before the release
+                 bound.                                          run.
+E3     medium    A gate whose enable is too wide changes no      A macro clock test checks every macro        ``scripts/eco1_macro_check.py``
+                 read data, so the locked testbench passes, the  clock edge against its enable at RTL and     on the ECO netlist and on two
+                 64x64 clocks are stopped in idle, and           on the ECO's netlist, and compares read      mutated netlists, release run
+                 equivalence may not compare a gate's enable.    data with the ungated RTL. Full-load macro   power report
+                                                                 power must fall below release 1.1's.
+F1     high      The slew target at SS is 65 ps, while the       No change. The SDC sets no clock path        release run clock report at SS,
+                 requirement builds the tree to the limit at     slew limit. Sign-off limits register clock   TT and FF
+                 the slow corner and fails any pin over it.      pins to 60 ps at TT, and the clock report
+                                                                 holds every tree pin to 65 ps at SS and 60
+                                                                 ps at TT. Run 21 read 45.6 ps at worst,
+                                                                 under 60 ps at every corner.
+F2     medium    The gate's clock pin is 5.7 fF against 1.2 fF   Section 12.2 states both effects instead     run 23 clock report, ECO hold
+                 for a BUFx12, so the feeding padding buffer     of the claimed lead. They are measured per   repair count, sign-off ``slack``
+                 slows, and a 64x64 pin can arrive 10 ps later   pin (section 12.6), and the SRAM inputs'     at FF
+                 at SS. The gate is 48 sites wide against 16     hold is repaired by the frozen ECO step.
+                 or 30 freed, so it may land away from its pin.  No feeding buffer is resized, because no
+                                                                 start cell may move.
+F3     medium    The enable setup of 82.8 ps is the ideal-clock  Section 12.2 uses 91.6 ps, a loss of about   ``scripts/eco1_timing.tcl`` on
+                 value. With propagated clocks it is 91.6 to     73 ps and a screen of 85 ps. The smallest    run 23, sign-off ``slack``
+                 98.8 ps, so the loss is 73 to 80 ps, not 64.    enable slack at a gate is 463.7 ps at SS
+                                                                 on run 23.
+F4     medium    The idle targets were not derived: writes in    Section 12.5 derives them. The capture       release run power report
+                 idle would give 1.6 mW of macro power, and the  enables are low in idle (0.0% in run 21),
+                 whole-block ratio needs a full-load macro       the full-load macro power is estimated at
+                 figure.                                         3.30 mW, the block in idle at 13.1%.
+F5     medium    Every reset is synchronous, so the enable       Section 12.4 rewritten: the enables clear    macro clock test (every edge
+                 registers clear only at the third edge after    at the third edge, and an access in flight   against its enable, resets
+                 ``rst_n`` falls, and accesses in flight still   can pulse a macro clock at the first two.    included)
+                 pulse the macro clocks. The text said no pin
+                 pulses in reset.
+F6     low       9.38 mW counted all six macros' leakage; the    Corrected in sections 7.1 and 12. The        specification sections 7.1, 12.1
+                 tree text gave every macro a BUFx12; a          same-word rule holds with ``scan_en`` low.   and 12.3
+                 same-word read and write occurs in scan shift.
+=====  ========  ==============================================  ===========================================  ==================================
+
+Both reviews found no fault in the cell table of section 12.1, the clock
+energy of 1.345 pJ an edge and the leakage of 0.129 mW a macro, the enable
+hold at the gates, the read data hold at FF, the timing of the first
+access after a reset, the count of eight gates with ``scan_en`` on their
+test enables, or the order of a read and a write of one 64x64 word under
+the schedule rule.

@@ -569,7 +569,9 @@ gates of the ungated units and the ungated registers, get clustered trunks
 of their own. The tree builder gets every gate's output net and builds an
 H-tree of BUFx12 with sink clustering on each, without balancing a net
 against the insertion delay of the gates that it clocks. The branches are
-then padded to one arrival. The SRAM clock pins hang on register leaves.
+then padded to one arrival. The SRAM clock pins hang on register leaves,
+each behind a clock gate of its own that is enabled by the pin's access
+(section 12).
 The tree has no non-default rule, because timing repair after a tree with
 one stopped with ODB-0445. It is routed on M4 to M7, and its wires are
 estimated with the M5 resistance.
@@ -601,6 +603,8 @@ The tree is built and corrected in the following order.
 6. The tree builder builds every gate's output net and those register nets.
    A BUFx24 is put inside each clock pin, and each macro gets a BUFx12 beside
    its clock pins, fed at the depth of the registers behind the same gate.
+   The slew repair of step 8 makes the 64x64 buffers BUFx24. ECO 1
+   replaces each of these buffers by the clock gates of its pins.
 7. A sink further than 20 um from the median of its leaf gets a BUFx12 of
    its own beside it, fed from the leaf buffer's input, so that it stays at
    the leaf's depth. Every leaf buffer further than 20 um from the centre of
@@ -742,6 +746,13 @@ so that the trunk to their leaf gates stops too. Multiplier inputs are held
 when their stage is idle. The slot logic, the input registers and the
 synchronizers are the only flops that are clocked in every cycle.
 
+Each SRAM clock pin has its own gate, enabled by the pin's access in the
+same cycle (section 12), so a macro draws clock energy only in the cycles
+that read or write it. Its leakage, 0.129 mW a macro at TT by the macros'
+Liberty, remains. Release 1.2 adds two targets of the whole block at TT,
+standard cells and macros together: the macros draw at most 1.0 mW in
+idle, and the block in idle draws at most 15% of its own full-load power.
+
 9. Test
 =======
 
@@ -752,7 +763,8 @@ after global placement. Chains 0 to 6 hold the ``clk`` domain, balanced to
 within 1%, and chain 7 holds the ``reg_clk`` domain. No chain crosses a
 clock domain, and no chain ends on a synchronizer's first stage. The chains
 invert, because ``SDFHx*`` has only QN. In shift mode ``scan_en`` is high,
-and it is also the test enable of every clock gate. Both modes hold
+and it is also the test enable of every clock gate, the SRAM clock gates
+included, so every macro is clocked in every shift cycle. Both modes hold
 ``scan_en`` constant, so its edges are not timed. It must change only while
 ``clk`` and ``reg_clk`` are stopped, and the next clock edge must come at
 least one shift period (10 ns) after it, so that every scan flop and clock
@@ -870,3 +882,165 @@ Weights against a double-precision solve of R and z     at most 10.2 LSB
 The reset value of INIT holds back the weakly excited fifth-order terms
 for several blocks, so a host should write INIT = 0x004000 and restart
 for carriers at these levels.
+
+12. ECO 1, macro clock gating
+==============================
+
+Release 1.2 gates each SRAM clock pin by its own access. In release 1.1 a
+macro is clocked in every cycle in which its unit's clock runs, and by the
+macros' Liberty every edge of a clock pin costs 1.345 pJ whatever the
+enable, about 2.15 mW a pin at 800 MHz. The capture unit's clock runs in
+idle, so the four capture SRAMs drew 9.12 mW there and all six macros
+9.38 mW with their leakage (estimates, run 21), against 1.94 mW of
+standard cells.
+
+The change is an ECO on the routed database of release 1.1, which make
+rebuilds from the frozen RTL and scripts. The RTL change is a patch in
+``eco/``, which make applies to a copy, and the layout change is the stage
+script ``flow/eco1.tcl``. The ECO's sign-off configuration is
+``pimc_eco1``, with the limits of the frozen design and two bounds of its
+own: at most 200 cells added and no start cell moved.
+
+12.1 Gates
+----------
+
+Each SRAM clock pin gets its own gate, enabled by that pin's access in the
+same cycle, as the following table gives. Every gate is a
+``pimc_macro_clock_gate``, which wraps ICGx8DC, and has ``scan_en`` on its
+test enable like every other gate.
+
+=====================  ======  ================  ===================
+Macro                  Pin     Enable            Gate instance
+=====================  ======  ================  ===================
+256x128 (two)          clk     ce_in (enable)    ``u_basis.u_gate``
+256x32 (two)           clk     ce_in (enable)    ``u_sample.u_gate``
+64x64 (two)            rclk    ren_in            ``u_bank.u_read_gate``
+64x64 (two)            wclk    wen_in            ``u_bank.u_write_gate``
+=====================  ======  ================  ===================
+
+A macro clock pin is 25 fF. The ICGx1 of ``pimc_clock_gate`` drives it at
+about 290 ps of slew at SS, far over the tree's targets of section 7.2, and
+the flow's slew repair leaves clock nets alone. The gate cell is therefore
+chosen by its drive into one pin, as the following table gives by the
+Liberty tables at 40 ps of input slew.
+
+======================  ===========  ===========  ===========  ==============
+Cell, load              SS (ps)      TT (ps)      FF (ps)      Enable setup
+                        delay/slew   delay/slew   delay/slew   SS (ps)
+======================  ===========  ===========  ===========  ==============
+ICGx1, 25 fF            143.6/290.6  94.4/187.4   66.7/133.2   50.5
+ICGx6p67DC, 25 fF       38.7/47.8    27.0/31.3    20.1/22.7    82.8
+ICGx8DC, 25 fF          36.2/40.9    25.6/26.8    19.2/19.4    82.8
+BUFx12, 25 fF           43.9/34.9    33.3/24.4    26.2/19.1
+BUFx24, 50 fF           45.7/41.8    35.4/31.3    28.4/26.1
+======================  ===========  ===========  ===========  ==============
+
+ICGx8DC takes the place of the macro's clock buffer of release 1.1 (a
+BUFx12 at each 256x128 and 256x32, one BUFx24 for both pins of a 64x64)
+and is fed by that buffer's input net. It is about 7 ps faster than the
+BUFx12 and 9 ps faster than the BUFx24 at SS and FF, so each SRAM keeps at
+least the lead of section 7.1 over its registers.
+
+12.2 Timing
+-----------
+
+The gate's latch closes at the rising edge of its clock pin, which leads
+the macro pin by the gate's delay. The enable must therefore settle the
+gate's setup before that. With 40 ps of slew on its clock and enable the
+setup is 91.6 ps at SS (82.8 ps with an ideal clock edge), so the enable
+is due 36 + 92 = 128 ps ahead of the macro pin's edge, where the macro's
+own enable pin needs 50 ps (55 ps with the macros' 10% derate). Each
+enable path loses about 73 ps of setup slack against release 1.1, and
+more if the gate's clock pin arrives earlier than the buffer's did, so
+every enable needs about 85 ps of slack in release 1.1. The smallest is
+517 ps (section 12.6), because every enable is a registered control
+signal a few gates deep.
+
+The SRAM inputs need 50 ps of hold at every corner, which the lead of
+section 7.1 covers. A gate arrives earlier than the buffer that it
+replaces, so the SRAM inputs gain hold and lose the same setup, and the
+read data, launched earlier from the macro's 218 ps clock to output, lose
+that hold at the registers that capture them. The arrival of each pin at
+SS and FF against release 1.1 is given in section 12.6. Two effects
+work against the faster cell. The gate's clock pin is 5.7 fF at SS,
+against 1.2 fF for a BUFx12 and 2.3 fF for a BUFx24, so the net that feeds
+it, often a BUFx4 padding buffer, is slower. A gate that cannot be placed
+where the buffer was, because no start cell may move, adds the delay of
+the longer wires. Both are measured on the extracted layout and not
+derived.
+
+The hold repair of the ECO is the frozen flow's ECO step on the extracted
+layout, with every start cell locked. The cells that it adds count against
+the bound of 200 together with the eight gates.
+
+12.3 Order of a read and a write of one 64x64 word
+--------------------------------------------------
+
+The model of the 64x64 returns the old word when a read and a write of the
+same word fall in one cycle, but the macro's abstract view gives no timing
+between its two clocks, so the specification does not rely on it. The
+schedule of section 4.6 never reads a word of a factor bank in the cycle in
+which it writes that word, and an initialization writes while no step
+reads. With its read and write clocks gated apart, the two edges of a
+64x64 reach the macro a few ps apart in either order, which changes
+nothing as long as that rule holds. In the functional mode a read and a
+write of one word in one cycle is an error of the design whatever the
+clocking, and the macro clock test flags it. In scan shift the enables
+and addresses follow the shifted state, so such a cycle can occur, and the
+macro contents are undefined after a shift anyway.
+
+12.4 Reset, scan shift and the first cycle
+------------------------------------------
+
+Every SRAM enable is derived from registers that the core reset clears.
+The reset is synchronous and passes the two stages of its synchronizer,
+so the enable registers are cleared at the third clock edge after
+``rst_n`` falls, and an access in flight can pulse a macro clock at the
+first two. From then on no macro clock pin pulses until the first access
+after the reset (in release 1.1 they ran throughout). The SRAM contents
+are undefined after power-up as before, and the design reads no word
+before it has written it. In the first cycle after the reset ends every
+enable is still low. The gate's latch is open while its clock is low, so
+an access in any later cycle is clocked in the cycle that asserts its
+enable. The macro clock test checks every edge against its enable in
+every cycle, the reset included.
+
+In scan shift ``scan_en`` holds every gate open, so every macro is clocked
+in every shift cycle, as in release 1.1, with whatever enables the shifted
+state gives. The macro contents are not part of any chain and are
+undefined after a shift.
+
+12.5 Expected power
+-------------------
+
+A gated pin draws 2 x 1.345 pJ in each cycle that asserts its enable. The
+enable shares of release 1.1's full-load window (run 21) then give the
+macro power of the following table, with 0.129 mW of leakage a macro, at
+TT. In idle the capture unit's clock runs but its SRAM enables stay low
+(0.0% of the idle window in run 21), so the macros draw their leakage
+only. Every figure is an estimate, because the macros have an abstract
+view and a typical Liberty only.
+
+==============================  ===========  ===========  =============
+Macro, pins                     Enable share Release 1.1  Expected, 1.2
+                                full load    full (mW)    full (mW)
+==============================  ===========  ===========  =============
+basis buffer 0, clk             2.7%         2.281        0.187
+received buffer 0, clk          0.7%         2.281        0.144
+basis buffer 1, clk             7.0%         2.282        0.280
+received buffer 1, clk          0.5%         2.281        0.140
+factor bank 0, rclk and wclk    30.1%, 26.3% 3.258        1.343
+factor bank 1, rclk and wclk    26.9%, 23.1% 3.257        1.205
+All                                          15.640       3.30
+==============================  ===========  ===========  =============
+
+With release 1.1's standard-cell figures (17.40 mW at full load, 1.94 mW
+in idle) the whole block would draw 20.7 mW at full load and 2.72 mW in
+idle, 13.1% against the target of 15%. The target holds while the macros
+draw at least 2.72 / 0.15 - 17.40 = 0.71 mW at full load, and it would be
+missed if the idle power rose by 0.39 mW.
+
+12.6 Results
+------------
+
+Results are filled in from the ECO's routed database.

@@ -9,7 +9,7 @@ ECO          := pimc_eco1
 ECO_BUILD    := build/$(ECO)
 ECO_SRC      := $(ECO_BUILD)/src
 ECO_RTL      := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/$(ECO)_design.json'))['files']))")
-ECO_PATCHES  := $(wildcard eco/$(ECO)_rtl.patch eco/$(ECO)_test.patch)
+ECO_PATCHES  := eco/$(ECO)_rtl.patch eco/$(ECO)_test.patch
 ECO_SIGNOFF  := signoff run signoff/$(ECO).toml
 ECO_VIEWS    := $(ECO_BUILD)/views
 
