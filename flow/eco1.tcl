@@ -21,18 +21,23 @@ set gate_pins {
 # ------------------------------------------------------------------------------
 
 # The start cells were locked through the repair so that legalization moved
-# only new cells. They get their own placement status back here.
+# only new cells. Those that were placed get that status back here, and the
+# taps stay locked as they were.
+set locked_list $build_dir/eco1_locked.txt
 if {$step eq "release"} {
     read_db $build_dir/repair.odb
     set block [ord::get_db_block]
-    set released 0
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-            incr released
+    set channel [open $locked_list]
+    set names [split [read -nonewline $channel] \n]
+    close $channel
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getPlacementStatus] ne "LOCKED"} {
+            error "start cell $name is missing or no longer locked"
         }
+        $inst setPlacementStatus PLACED
     }
-    puts "eco1: $released start cells released"
+    puts "eco1: [llength $names] start cells released"
     write_db $build_dir/eco.odb
     exit
 }
@@ -48,14 +53,17 @@ set dbu [$block getDbUnitsPerMicron]
 # Fill is removed and put back by finishing. Every other cell is locked, so
 # that legalization moves only the gates and the repair cells.
 remove_fillers
-set start_cells 0
+set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        incr start_cells
+        lappend locked [$inst getName]
     }
 }
-puts "eco1: $start_cells start cells locked"
+set channel [open $locked_list w]
+puts $channel [join $locked \n]
+close $channel
+puts "eco1: [llength $locked] start cells locked"
 
 # ------------------------------------------------------------------------------
 # Gates
