@@ -78,8 +78,11 @@ proc driver_of {net} {
     error "[$net getName] has no driver"
 }
 
-# The macros' clock buffers feed macro clock pins and nothing else. Each is
-# removed, and the gates of its pins take its input net.
+# The macros' clock buffers feed macro clock pins and nothing else. A buffer
+# of one pin is removed, and the gate takes its input net. A buffer of two
+# pins (a 64x64) stays and drives both gates. Its input net comes some 60 to
+# 75 um from a repeater, and two gate clock pins (11.5 fF) at its far end in
+# place of the buffer (2.3 fF) read 69.9 ps of slew at SS (run 23).
 set sites {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -93,7 +96,9 @@ foreach inst [$block getInsts] {
                 error "[$clock_net getName] also clocks [[$iterm getInst] getName]"
             }
         }
-        lappend sites [list [$inst getName] $clock_pin [$buffer getName] [[$buffer findITerm A] getNet] {*}[$buffer getLocation]]
+        set pins [expr {[llength [$clock_net getITerms]] - 1}]
+        set source_net [expr {$pins > 1 ? $clock_net : [[$buffer findITerm A] getNet]}]
+        lappend sites [list [$inst getName] $clock_pin [$buffer getName] $pins $source_net {*}[$buffer getLocation]]
     }
 }
 
@@ -102,15 +107,15 @@ set touched {}
 set gates {}
 set removed {}
 foreach site [lsort -index 0 $sites] {
-    lassign $site inst_name clock_pin buffer_name source_net buffer_x buffer_y
+    lassign $site inst_name clock_pin buffer_name pins source_net buffer_x buffer_y
     lassign [dict get $gate_pins $clock_pin] gate_name enable_pin clock_name
     set inst [$block findInst $inst_name]
-    if {![dict exists $removed $buffer_name]} {
+    if {$pins == 1} {
         set buffer [$block findInst $buffer_name]
         dict set removed $buffer_name [[$buffer getMaster] getName]
         odb::dbInst_destroy $buffer
-        lappend touched $source_net
     }
+    lappend touched $source_net
 
     set prefix [string range $inst_name 0 [expr {[string last . $inst_name] - 1}]]
     set gate [odb::dbInst_create $block $gate_master $prefix.$gate_name.u_icg]

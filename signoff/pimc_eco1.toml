@@ -121,7 +121,7 @@ reason = "cl = u + floor((128 - u) / 256) lies between -522,240 and 522,239 for 
 start  = "$start/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["sram_clock_buffer_*"]
-reason = "each SRAM clock buffer is replaced by the clock gate of its macro pins, which takes its input net and drives its pins"
+reason = "the clock buffer of each single-port SRAM is replaced by the clock gate of its pin, which takes its input net and drives the pin"
 
 # ------------------------------------------------------------------------------
 # Frozen outline
