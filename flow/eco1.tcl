@@ -65,6 +65,15 @@ puts $channel [join $locked \n]
 close $channel
 puts "eco1: [llength $locked] start cells locked"
 
+# The incremental router sees only the nets that change after it starts, so
+# it starts before the first gate is made. Started after them, it left the
+# gate outputs without a wire (run 23).
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # ------------------------------------------------------------------------------
 # Gates
 # ------------------------------------------------------------------------------
@@ -213,11 +222,6 @@ global_connect
 # Routing
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -259,6 +263,16 @@ if {[file exists $drc_report]} {
 }
 if {$violations > 0} {
     error "detailed route of the gates left $violations violations, see $drc_report"
+}
+
+# Every net of a gate must have come out of the router with a wire
+foreach gate $gates {
+    foreach pin {CLK GCLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {[$net getWire] eq "NULL"} {
+            error "[$net getName] at [$gate getName]/$pin has no wire after routing"
+        }
+    }
 }
 
 # ------------------------------------------------------------------------------
