@@ -60,9 +60,6 @@ foreach inst [$block getInsts] {
         lappend locked [$inst getName]
     }
 }
-set channel [open $locked_list w]
-puts $channel [join $locked \n]
-close $channel
 puts "eco1: [llength $locked] start cells locked"
 
 # The incremental router sees only the nets that change after it starts, so
@@ -290,4 +287,15 @@ dict for {name master} $removed {
 }
 puts $report "rerouted nets: [llength [lsort -unique $touched]]"
 close $report
+
+# Locked start cells that are still there, for the release step
+set kept {}
+foreach name $locked {
+    if {![dict exists $removed $name]} {
+        lappend kept $name
+    }
+}
+set channel [open $locked_list w]
+puts $channel [join $kept \n]
+close $channel
 write_db $build_dir/gates.odb
