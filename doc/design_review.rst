@@ -190,12 +190,14 @@ F1     high      The slew target at SS is 65 ps, while the       No change. The 
                                                                  holds every tree pin to 65 ps at SS and 60
                                                                  ps at TT. Run 21 read 45.6 ps at worst,
                                                                  under 60 ps at every corner.
-F2     medium    The gate's clock pin is 5.7 fF against 1.2 fF   Section 12.2 states both effects instead     run 23 clock report, ECO hold
-                 for a BUFx12, so the feeding padding buffer     of the claimed lead. They are measured per   repair count, sign-off ``slack``
-                 slows, and a 64x64 pin can arrive 10 ps later   pin (section 12.6), and the SRAM inputs'     at FF
-                 at SS. The gate is 48 sites wide against 16     hold is repaired by the frozen ECO step.
-                 or 30 freed, so it may land away from its pin.  No feeding buffer is resized, because no
-                                                                 start cell may move.
+F2     medium    The gate's clock pin is 5.7 fF against 1.2 fF   Section 12.2 states both effects instead     run 23 clock report (69.9 ps at
+                 for a BUFx12, so the feeding padding buffer     of the claimed lead. They are measured per   the factor bank 1 gates), release
+                 slows, and a 64x64 pin can arrive 10 ps later   pin (section 12.6), and the SRAM inputs'     run clock report and ECO hold
+                 at SS. The gate is 48 sites wide against 16     hold is repaired by the frozen ECO step.     repair count, sign-off ``slack``
+                 or 30 freed, so it may land away from its pin.  Run 23 broke the slew target at the 64x64    at FF
+                                                                 gates, so each 64x64 keeps its BUFx24,
+                                                                 which drives both gates. No start cell
+                                                                 moves.
 F3     medium    The enable setup of 82.8 ps is the ideal-clock  Section 12.2 uses 91.6 ps, a loss of about   ``scripts/eco1_timing.tcl`` on
                  value. With propagated clocks it is 91.6 to     73 ps and a screen of 85 ps. The smallest    run 23, sign-off ``slack``
                  98.8 ps, so the loss is 73 to 80 ps, not 64.    enable slack at a gate is 463.7 ps at SS

@@ -22,6 +22,23 @@ Every figure in this document comes from run 21, ``make signoff`` of
 release 1.1, which the sign-off command judged SIGNOFF PASS. The tables
 name the run.
 
+1.1 Release 1.2
+---------------
+
+Release 1.2 is ECO 1 on the routed database of release 1.1. It gates each
+SRAM clock pin by that pin's access, so the macros draw clock power only in
+the cycles that read or write them. For the SoC nothing at the boundary
+changes: the outline, the keep-out, the pins, the supply pins and grid, the
+ports, their budgets, the clocks, the resets, the modes and the scan chains
+are those of release 1.1, and the LEF view is the same abstract. What
+changes is inside. Eight ICGx8DC clock gates drive the SRAM clock pins,
+four of them in place of the single-port SRAMs' clock buffers, and the
+frozen ECO step added a few hold buffers. No cell of release 1.1 moved.
+The Liberty, SPEF, netlist and GDS views are therefore new, and the power
+figures fall, most of all in idle, where the capture SRAMs were clocked in
+every cycle. The gates' test enables are on ``scan_en``, so in scan shift
+every SRAM is clocked as before.
+
 2. Outline and keep-out
 =======================
 

@@ -935,11 +935,16 @@ BUFx12, 25 fF           43.9/34.9    33.3/24.4    26.2/19.1
 BUFx24, 50 fF           45.7/41.8    35.4/31.3    28.4/26.1
 ======================  ===========  ===========  ===========  ==============
 
-ICGx8DC takes the place of the macro's clock buffer of release 1.1 (a
-BUFx12 at each 256x128 and 256x32, one BUFx24 for both pins of a 64x64)
-and is fed by that buffer's input net. It is about 7 ps faster than the
-BUFx12 and 9 ps faster than the BUFx24 at SS and FF, so each SRAM keeps at
-least the lead of section 7.1 over its registers.
+At each 256x128 and 256x32 the gate takes the place of the macro's clock
+buffer of release 1.1, a BUFx12, and is fed by that buffer's input net. By
+the table it is about 7 ps faster than the BUFx12 at SS and FF. Each 64x64
+keeps its BUFx24, which now drives the clock pins of its two gates. That
+buffer sits at the end of a net of 60 to 75 um from a repeater, and two
+gate clock pins there in its place (11.5 fF against 2.3 fF) read 69.9 ps
+of slew at SS on the extracted trial layout. The 64x64 clock pins
+therefore arrive later than in release 1.1, by the gate's delay less the
+buffer's gain from its lighter load, about 24 ps at SS and 12 ps at FF by
+the tables.
 
 12.2 Timing
 -----------
@@ -957,10 +962,10 @@ every enable needs about 85 ps of slack in release 1.1. The smallest is
 signal a few gates deep.
 
 The SRAM inputs need 50 ps of hold at every corner, which the lead of
-section 7.1 covers. A gate arrives earlier than the buffer that it
-replaces, so the SRAM inputs gain hold and lose the same setup, and the
-read data, launched earlier from the macro's 218 ps clock to output, lose
-that hold at the registers that capture them. The arrival of each pin at
+section 7.1 covers in part. A later SRAM clock takes hold from the SRAM
+inputs and gives setup to them, and the read data, launched later from the
+macro's 218 ps clock to output, gain hold at the registers that capture
+them and lose setup, of which they have more than 800 ps. The arrival of each pin at
 SS and FF against release 1.1 is given in section 12.6. Two effects
 work against the faster cell. The gate's clock pin is 5.7 fF at SS,
 against 1.2 fF for a BUFx12 and 2.3 fF for a BUFx24, so the net that feeds
@@ -1043,4 +1048,53 @@ missed if the idle power rose by 0.39 mW.
 12.6 Results
 ------------
 
-Results are filled in from the ECO's routed database.
+The gates of run 24, the ECO on release 1.1's database, are given in the
+following table. Each was placed at the nearest free 48 sites from the
+removed buffer, or from the kept BUFx24 of its 64x64, and its test enable
+joined the nearest scan enable net that stays within its level's limits of
+section 7.3 (level 1 is a leaf). The setup slack of the enable at the
+gate is at SS, its hold slack at FF.
+
+==================================  ==================  =====  ==========  ==========
+Gate                                Place (um)          Level  ENA setup   ENA hold
+                                                               (ps)        (ps)
+==================================  ==================  =====  ==========  ==========
+basis buffer 0, ``u_gate``          64.962, 144.180     2      467.5       125.3
+received buffer 0, ``u_gate``       125.550, 133.380    1      476.9       122.0
+basis buffer 1, ``u_gate``          64.962, 143.910     3      463.6       122.1
+received buffer 1, ``u_gate``       121.500, 105.300    1      491.7       116.8
+factor bank 0, ``u_read_gate``      133.812, 139.590    1      747.1       120.9
+factor bank 0, ``u_write_gate``     155.466, 144.180    1      487.9       122.9
+factor bank 1, ``u_read_gate``      177.984, 142.830    3      712.8       119.7
+factor bank 1, ``u_write_gate``     177.984, 143.370    3      518.0       109.9
+==================================  ==================  =====  ==========  ==========
+
+The free space beside the north ends of the capture SRAMs is taken by
+release 1.1's hold buffers, so the gates of received buffer 0 and basis
+buffer 1 stand 28 and 22 um from the buffers that they replace, and the
+gate of basis buffer 1 stands west of basis buffer 0. The arrival of the
+rising clock at each SRAM pin is given in the following table, late at SS
+and early and late at FF, against release 1.1 (run 21), in ps.
+
+==============================  ===============  ===============  ===============
+Pin                             SS late          FF early         FF late
+                                1.1 / 1.2        1.1 / 1.2        1.1 / 1.2
+==============================  ===============  ===============  ===============
+basis buffer 0, clk             427.2 / 428.3    228.9 / 225.0    259.6 / 257.4
+received buffer 0, clk          427.4 / 446.3    229.0 / 236.7    259.7 / 270.3
+basis buffer 1, clk             425.7 / 441.8    227.7 / 232.8    258.2 / 266.1
+received buffer 1, clk          419.4 / 424.4    221.3 / 223.6    251.6 / 255.4
+factor bank 0, rclk             466.9 / 492.7    261.4 / 272.1    298.9 / 312.4
+factor bank 0, wclk             466.2 / 494.3    260.9 / 274.4    298.3 / 315.2
+factor bank 1, rclk             474.5 / 498.5    267.1 / 277.3    305.7 / 318.3
+factor bank 1, wclk             474.4 / 497.8    267.1 / 276.6    305.6 / 317.5
+==============================  ===============  ===============  ===============
+
+Only basis buffer 0 and received buffer 1 stay within 5 ps. The two
+displaced gates arrive 16 to 19 ps later at SS, and the 64x64 pins 23 to
+28 ps later at SS and 12 to 17 ps later at FF, as section 12.2 expects of
+the added stage. The SRAM inputs lost that hold. The frozen ECO step found
+70 endpoints under its 10 ps margin, the worst at -3.0 ps on a factor bank
+0 write data pin, and added 77 HB4xp67 delay cells (its log counts 54
+insertions), so the ECO added 85 cells against the bound of 200. No SRAM input is under 9.7 ps of hold at FF
+after it, and the enables keep at least 463 ps of setup at the gates.

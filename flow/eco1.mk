@@ -13,7 +13,7 @@ ECO_PATCHES  := eco/$(ECO)_rtl.patch eco/$(ECO)_test.patch
 ECO_SIGNOFF  := signoff run signoff/$(ECO).toml
 ECO_VIEWS    := $(ECO_BUILD)/views
 
-.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-power eco1-check eco1-units signoff-frozen
+.PHONY: eco1-src eco1-synth eco1 eco1-views check-eco1 picture-eco1 signoff
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -164,3 +164,7 @@ check-eco1: $(ECO_SRC)/applied
 	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/check-eco1
 	$(MAKE) check-units UNITS=build/units_$(ECO) UNIT_RTL=$(ECO_SRC)/rtl UNIT_TB=$(ECO_SRC)/tb/unit \
 	    UNIT_MORE=$(ECO_SRC)/rtl/pimc_macro_clock_gate.sv
+
+# Layout picture of the release
+picture-eco1: $(ECO_BUILD)/final.odb
+	klayout -b -r scripts/layout_picture.py -rd def=$(ECO_BUILD)/final.def -rd png=runs/pimc_layout.png

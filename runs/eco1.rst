@@ -1,0 +1,130 @@
+.. ============================================================================
+.. eco1.rst  ECO 1, macro clock gating, runs 22 to 25
+.. ============================================================================
+
+==========================
+ECO 1, macro clock gating
+==========================
+
+Release 1.2 gates each SRAM clock pin by its own access, as an ECO on the
+routed database of release 1.1. This record gives the figures of release
+1.1 that the ECO was measured against (run 22), the trial on run 21's
+database (run 23), and the release runs (runs 24 and 25).
+
+1. Release 1.1 rebuilt
+======================
+
+Run 22 is ``make finish`` of commit ``0929efc`` in a clean clone with an
+empty build folder, at 4 threads and 8 for detailed routing, in 61 minutes.
+The frozen flow's inputs at that commit equal those of release 1.1. Its
+synthesized and final netlists are byte for byte those of run 21 (SHA-256
+``7797b8b1`` and ``2705bbe7``), and its final summary reads as run 21's:
+setup +33.7 ps at SS, hold +9.3 ps at FF, 98,558 cells.
+
+The clock edges and accesses of each macro port in the power windows of the
+three workloads were counted by the monitors of the macro clock test on a
+gate-level simulation of that final netlist. The counts are given in the
+following table as edges / reads / writes.
+
+==========================  ===================  ==============  ==============
+Macro, pin                  full_load            partial_load    idle
+                            (9,309 cycles)       (9,148 cycles)  (8,920 cycles)
+==========================  ===================  ==============  ==============
+basis buffer 0, clk         9,309 / 0 / 252      0 / 0 / 0       8,920 / 0 / 0
+received buffer 0, clk      9,309 / 0 / 63       0 / 0 / 0       8,920 / 0 / 0
+basis buffer 1, clk         9,309 / 650 / 0      0 / 0 / 0       8,920 / 0 / 0
+received buffer 1, clk      9,309 / 51 / 0       0 / 0 / 0       8,920 / 0 / 0
+factor bank 0, rclk         6,744 / 2,804 / 0    0 / 0 / 0       0 / 0 / 0
+factor bank 0, wclk         6,744 / 0 / 2,452    0 / 0 / 0       0 / 0 / 0
+factor bank 1, rclk         6,744 / 2,500 / 0    0 / 0 / 0       0 / 0 / 0
+factor bank 1, wclk         6,744 / 0 / 2,153    0 / 0 / 0       0 / 0 / 0
+==========================  ===================  ==============  ==============
+
+In idle the four capture SRAMs are clocked in every cycle and accessed in
+none. The power of each macro of release 1.1, from run 21's power report
+(the same netlist), is 2.281 mW for each capture SRAM and 3.258 mW for each
+factor bank at full load, 0.129 mW each at partial load, and 2.281 mW for
+each capture SRAM and 0.129 mW for each factor bank in idle: 15.640, 0.773
+and 9.381 mW in all (estimates, typical macro Liberty).
+
+The clock report of ``make signoff`` prints every target that it misses,
+in both modes. On release 1.1's extracted layout (run 21, the same layout as
+run 22) it misses the following, where the record of release 1.1 named only
+the functional mode's lines.
+
+.. code-block:: text
+
+   func ss clk: skew 133.29 ps above the target of 100.0 ps
+   func ss clk: latency 500.64 ps above the target of 450.0 ps
+   func tt clk: skew 100.30 ps above the target of 76.0 ps
+   func tt clk: latency 375.35 ps above the target of 342.0 ps
+   shift ss clk: latency 472.61 ps above the target of 450.0 ps
+   shift tt clk: latency 352.59 ps above the target of 342.0 ps
+
+2. Trial on run 21 (run 23)
+===========================
+
+Run 23 ran the ECO's stage script, the frozen ECO step and finishing by
+hand on run 21's finished database, and then the sign-off command and the
+own scripts on the result. It found two faults of the stage script.
+
+The gate outputs had no wires. The sign-off command reported them.
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+           fail opens: 8 of 99164 nets open: u_capture.g_buffer[1].u_sample.macro_clk
+           (u_capture.g_buffer[1].u_sample.u_macro/clk on M4 at 110.172 101.580 um does not
+           reach u_capture.g_buffer[1].u_sample.u_gate.u_icg/GCLK) ...
+   FAIL  parasitics   0 of 3 items passed
+
+The incremental global router tracks only the nets that change after it
+starts, and the script started it after the gates and their output nets
+were made. It now starts before the first gate, and the gate step fails if
+a net of a gate has no wire after routing. Every timing figure of run 23
+that involves a gate output therefore lacks that wire.
+
+The gates of the factor banks broke the clock report's slew target. Each
+64x64 had one BUFx24 for both clock pins at the far end of a net of 60 to 75
+um from a repeater, and two gate clock pins (5.7 fF each, against 2.3 fF
+for the BUFx24) in its place gave the following lines.
+
+.. code-block:: text
+
+   func ss u_rotation_array.g_cell[1].u_cell.u_bank.u_write_gate.u_icg/CLK slew 69.88 ps above the target of 65.0 ps
+   func tt u_rotation_array.g_cell[1].u_cell.u_bank.u_write_gate.u_icg/CLK slew 69.76 ps above the target of 60.0 ps
+
+The gates of factor bank 0 read 58.3 ps at SS and 56.8 ps at TT. The
+BUFx24 of each 64x64 now stays and drives its two gates, so that the long
+net carries what it carried in release 1.1.
+
+Everything else of run 23 passed that was not hit by the open nets: the
+sign-off command's equiv (with ``scan_en`` at 0), frozen (8 cells added, 6
+removed, none moved, 39 nets rerouted), gatesim (24 of 24), bench, coverage,
+mutants, crossings, clocks, slack, drc and ir checks, and the macro clock
+test at RTL and on run 23's netlist. The frozen ECO step found 9 endpoints
+under its 10 ps hold margin (worst 7.1 ps at FF) and added 8 hold buffers.
+Each gate's enable had at least 463.7 ps of setup slack at SS.
+
+The macro clock test refused its two bad inputs, made from run 23's
+netlist, and a third.
+
+.. code-block:: text
+
+   mutation enable_high: u_capture.g_buffer[0].u_basis.u_gate.u_icg ENA net2541 -> 1'b1
+   FAIL netlist_0a6252885f12_enable_high full_load: 33256 macro clock edges without enable
+   mutation read_by_write: u_rotation_array.g_cell[0].u_cell.u_bank.u_read_gate.u_icg ENA net3359 -> net3284
+   FAIL netlist_0a6252885f12_read_by_write full_load: the bench did not pass
+   FAIL netlist_0a6252885f12_read_by_write full_load: read log differs from release 1.1 RTL,
+        43395 accesses missing and 10485 extra of 45537
+   FAIL netlist_0a6252885f12_read_by_write full_load: 1822 macro clock edges without enable
+
+   mutation read_address_by_write: u_rotation_array.g_cell[0].u_cell.u_bank.u_macro raddr_in -> ...
+   FAIL netlist_0a6252885f12_read_address_by_write full_load: 1516 cycles read and write one
+        64x64 word, first at 1986875 ps u_rotation_array.g_cell[0].u_cell.u_bank.u_macro address 6
+
+A gate whose enable is tied high changes no read data and passes the locked
+testbench, so only the pulse check sees it, as finding E3 expected. The
+third bad input, a factor bank that reads at its write address, shows the
+check of a read and a write of one 64x64 word in one cycle, which no run of
+the workloads meets otherwise.
