@@ -18,9 +18,10 @@ cancelled stream on its east edge. The function and the registers are
 defined in the *Nisida-PIMC block specification* and the *Nisida-PIMC
 interface*.
 
-Every figure in this document comes from run 21, ``make signoff`` of
-release 1.1, which the sign-off command judged SIGNOFF PASS. The tables
-name the run.
+Every figure in this document comes from run 24, ``make signoff`` of
+release 1.2, which the sign-off command judged SIGNOFF PASS with the
+configuration ``pimc_eco1``, unless a table names release 1.1's run 21.
+The outline, pin and supply tables are the same for both releases.
 
 1.1 Release 1.2
 ---------------
@@ -46,7 +47,7 @@ every SRAM is clocked as before.
 -----------
 
 The die is a 1.6:1 rectangle sized for 54% starting utilization, with the
-same core margin on every edge. The outline of run 21 is given in the
+same core margin on every edge. The outline of run 24 is given in the
 following table.
 
 .. begin table outline (written by scripts/integration_tables.py)
@@ -65,7 +66,7 @@ Keep-out obstructions      placement, M1, M2, M3, M4
 
 .. end table outline
 
-The tables of run 21 in sections 2 to 4 are written from its database by
+The tables of run 24 in sections 2 to 4 are written from its database by
 ``scripts/integration_tables.py``, whose ``--check`` option compares them
 with a database.
 
@@ -98,7 +99,7 @@ edge's two layers. The west and east edges use M4 and M6, whose preferred
 direction in ASAP7 is horizontal, and the south edge uses M5 and M7, which
 are vertical. The north edge has no pins.
 
-The edges of run 21 are given in the following table. Positions are pin
+The edges of run 24 are given in the following table. Positions are pin
 centres in die coordinates, y on the west and east edges and x on the south
 edge.
 
@@ -114,7 +115,7 @@ south  94    M5, M7  2.508 to 64.400    0.620 to 0.708  M5 0.024 x 0.2, M7 0.032
 
 .. end table edges
 
-The ports of run 21 are given in the following table in the order of their
+The ports of run 24 are given in the following table in the order of their
 position along each edge.
 
 .. begin table ports (written by scripts/integration_tables.py)
@@ -159,7 +160,7 @@ Port           Bits  Edge   Layers  Bit 0 at (um)  Top bit at (um)
 
 The block has one supply net (``VDD``) and one ground net (``VSS``). Its
 supply pins are the M9 straps of its M8 and M9 mesh, which run north to
-south in pairs, with ``VSS`` 0.4 um west of ``VDD``. The straps of run 21
+south in pairs, with ``VSS`` 0.4 um west of ``VDD``. The straps of run 24
 are given in the following table, with the west edge of strap k.
 
 .. begin table supply (written by scripts/integration_tables.py)
@@ -204,15 +205,16 @@ each rail at its eleven M9 pin straps from an ideal source, with the
 full-load activity at TT (0.70 V), and applied no bump or pad plan of the
 SoC. Any drop between the SoC's supply and the block's M9 pins therefore
 adds to the block's own and must fit in the remainder of the 3%. The share
-of run 21 is given in the following table. It is an estimate, because the
-SRAMs' power comes from their typical models.
+of run 24 is given in the following table, with release 1.1's block figure
+of run 21. It is an estimate, because the SRAMs' power comes from their
+typical models.
 
-=====  ===============  =====================  =====================
-Rail   Limit            Block (run 21)         Left for the SoC
-=====  ===============  =====================  =====================
-VDD    3% (21.0 mV)     1.69% (11.8 mV)        1.31% (9.2 mV)
-VSS    3% (21.0 mV)     1.59% (11.1 mV)        1.41% (9.9 mV)
-=====  ===============  =====================  =====================
+=====  ===============  ==============  =====================  =====================
+Rail   Limit            Run 21          Block (run 24)         Left for the SoC
+=====  ===============  ==============  =====================  =====================
+VDD    3% (21.0 mV)     1.69%           1.06% (7.4 mV)         1.94% (13.6 mV)
+VSS    3% (21.0 mV)     1.59%           0.98% (6.9 mV)         2.02% (14.1 mV)
+=====  ===============  ==============  =====================  =====================
 
 The SoC's share covers the supply current of all four copies (section 9).
 The block's peak drop lies at the two factor banks near the north edge.
@@ -429,7 +431,7 @@ clock, ports, length and polarity, and lists its flops from the scan input
 to the scan output. The SRAMs are not in the chains and have no bypass,
 so their outputs are unknown to pattern generation.
 
-The chains of run 21 are given in the following table, as the shift of
+The chains of run 24 are given in the following table, as the shift of
 every chain through the final netlist found them.
 
 =====  ===========  =====================================  ======  ===========
@@ -445,48 +447,52 @@ Chain  Clock        Ports                                  Flops   Polarity
 7      ``reg_clk``  ``scan_in[7]``, ``scan_out[7]``        72      direct
 =====  ===========  =====================================  ======  ===========
 
-9. Figures of run 21
+9. Figures of run 24
 ====================
 
 The figures that depend on the layout are given in the following table for
-run 21, ``make signoff`` of release 1.1. Power and IR
-drop rest on the SRAMs' typical, abstract models and are estimates, as are
-timing figures on paths through the SRAMs.
+run 24, ``make signoff`` of release 1.2, with those of run 21, release 1.1.
+Power and IR drop rest on the SRAMs' typical, abstract models and are
+estimates, as are timing figures on paths through the SRAMs.
 
-=============================================  ====================================  ==========================
-Figure                                         Run 21                                Source
-=============================================  ====================================  ==========================
-``rx_valid`` to ``out_valid``                  22 cycles (limit 24)                  sign-off ``bench``
-Setup slack, functional mode, SS               +33.7 ps                              sign-off ``slack``
-Hold slack, FF                                 +9.3 ps                               sign-off ``slack``
-Port register clock after the mean, SS         27.6 ps at ``rx_reg[6]``              sign-off ``clocks``
-                                               (limit 62.5 ps), 0 of 145 over
-Mean ``clk`` arrival at the registers          SS 431.4 ps, TT 325.5 ps, FF 264.2    sign-off ``clocks``
-                                               ps
-Largest ``clk`` latency, functional mode       SS 500.6 ps, TT 375.4 ps, FF 305.7    clock report
-                                               ps
-Mean ``reg_clk`` arrival at the registers      SS 125.7 ps, TT 94.1 ps, FF 76.1 ps   sign-off ``clocks``
-Power at full load, TT                         45.3 mW, of which 29.0 mW in the      sign-off ``power``
-                                               SRAMs, 13.0 mW of it the
-                                               specification's fixed SRAM figures
-                                               (estimate)
-Supply current at full load                    65 mA a copy at 0.70 V (estimate)     from the power above
-Standard-cell power of the three workloads     full load 17.40 mW, partial load      power report, gate-level
-                                               6.81 mW, idle 1.94 mW                 activity
-Static IR drop                                 section 4.3 (estimate)                sign-off ``ir``
-Scan flops                                     10,697                                scan chain report
-=============================================  ====================================  ==========================
+=============================================  ========================  ========================  ==========================
+Figure                                         Run 21 (release 1.1)      Run 24 (release 1.2)      Source
+=============================================  ========================  ========================  ==========================
+``rx_valid`` to ``out_valid``                  22 cycles (limit 24)      22 cycles                 sign-off ``bench``
+Setup slack, functional mode, SS               +33.7 ps                  +33.6 ps                  sign-off ``slack``
+Hold slack, FF                                 +9.3 ps                   +9.7 ps                   sign-off ``slack``
+Port register clock after the mean, SS         27.6 ps at ``rx_reg[6]``  27.8 ps at ``rx_reg[6]``  sign-off ``clocks``
+                                               (limit 62.5 ps)
+Mean ``clk`` arrival at the registers          SS 431.4, TT 325.5,       SS 431.3, TT 325.4,       sign-off ``clocks``
+                                               FF 264.2 ps               FF 264.1 ps
+Largest ``clk`` latency, functional mode       SS 500.6, TT 375.4,       SS 500.6, TT 384.2,       clock report
+                                               FF 305.7 ps               FF 318.3 ps
+Mean ``reg_clk`` arrival at the registers      SS 125.7, TT 94.1,        unchanged                 sign-off ``clocks``
+                                               FF 76.1 ps
+Power at full load, TT, sign-off               45.3 mW, 29.0 mW in the   32.8 mW, 16.5 mW in the   sign-off ``power``
+                                               SRAMs                     SRAMs
+Supply current at full load                    65 mA a copy at 0.70 V    47 mA a copy at 0.70 V    from the power above
+Standard-cell power, full load, partial        17.40, 6.81, 1.94 mW      17.36, 6.81, 1.90 mW      power report, gate-level
+load, idle                                                                                         activity
+SRAM power, full load, partial load, idle      15.64, 0.77, 9.38 mW      3.32, 0.77, 0.77 mW       power report, gate-level
+                                                                                                   activity
+Static IR drop                                 1.69%                     1.06% (section 4.3)       sign-off ``ir``
+Scan flops                                     10,697                    10,697                    scan chain report
+=============================================  ========================  ========================  ==========================
 
-The power activity comes from simulations of the final netlist without
-delays, which leave glitch power out. The standard-cell figures were
-measured by the power report of the same ``make signoff`` run.
+Both sign-off power figures include the specification's fixed 13.0 mW of
+SRAM power on top of their Liberty power. The power activity comes from
+simulations of the final netlist without delays, which leave glitch power
+out. The standard-cell and SRAM figures were measured by the power report
+of the same ``make signoff`` run.
 
 10. Views
 =========
 
-``make views`` writes the views of the finished layout into the ``views``
-folder of the build folder, which is ``build/pimc`` unless ``BUILD`` names
-another. The files are given in the following table.
+``make eco1-views`` writes the views of release 1.2 into
+``build/pimc_eco1/views``, and ``make views`` those of release 1.1's frozen
+layout into ``build/pimc/views``. The files are given in the following
+table.
 
 ========================  ===================================================================
 File                      Content
@@ -507,15 +513,17 @@ The views are rebuilt with the targets in the following table. Each stage
 reruns when the content of its inputs changes. Only a SIGNOFF PASS of the
 sign-off command counts as signed off.
 
-=================  ==========================================================================
-Target             Does
-=================  ==========================================================================
-``make finish``    synthesis through routing, ECO and finishing, about two hours at 4
-                   threads (8 for detailed routing)
-``make views``     the views above from the finished database
-``make signoff``   the views, the sign-off command on the finished layout and the project's
-                   own scripts, about 30 minutes on a finished layout, failing if any fails
-=================  ==========================================================================
+======================  ==========================================================================
+Target                  Does
+======================  ==========================================================================
+``make finish``         synthesis through routing, ECO and finishing of release 1.1, about an
+                        hour at 4 threads (8 for detailed routing)
+``make eco1``           ECO 1 on that database, about 35 minutes
+``make eco1-views``     the views of release 1.2
+``make signoff``        release 1.2: the views, the sign-off command with ``pimc_eco1`` on the
+                        ECO's layout and the project's own scripts, failing if any fails
+``make signoff-frozen`` the same for release 1.1 on the frozen layout
+======================  ==========================================================================
 
 11. SRAM models
 ===============

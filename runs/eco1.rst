@@ -128,3 +128,103 @@ testbench, so only the pulse check sees it, as finding E3 expected. The
 third bad input, a factor bank that reads at its write address, shows the
 check of a read and a write of one 64x64 word in one cycle, which no run of
 the workloads meets otherwise.
+
+3. Release runs
+===============
+
+Run 24 is ``make signoff SIGNOFF_FLAGS=--record`` at 4 threads (8 for
+detailed routing) in a clone with an empty home folder, whose build folder
+was seeded with run 22's frozen stages. make's content sums kept those, and
+everything of ECO 1 ran: the patched copy, the synthesis of the patched
+RTL, the gates, the frozen ECO step, finishing, the views, the sign-off
+command and the own scripts. Its first attempt, at ``8681560``, stopped in
+the release step on a removed buffer that the list of locked cells still
+named. The run was repeated at ``f02f10c``, from the gate step on, and took
+82 minutes.
+
+The frozen ECO step of run 24 began with the following lines, after which
+detailed routing left no violation.
+
+.. code-block:: text
+
+   eco: {setup WNS before (SS)} 33.6 {hold WNS before} -3.0 {slew and cap before} 0
+   [INFO RSZ-0046] Found 70 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 54 hold buffers.
+   eco: 77 instances new, resized or moved, 153 nets to route again
+
+The 77 new cells are HB4xp67 delay cells, of which the resizer's count
+gives 54 insertions. The sign-off command gave
+``SIGNOFF PASS pimc_eco1: 29 passed; not applicable: antenna, rebuilt,
+levels, faults, record`` and renewed ``runs/signoff.csv``. Of the own
+scripts every one passed but the clock report, which missed only the six
+skew and latency targets that release 1.1 missed too (``signoff/pending``).
+
+.. code-block:: text
+
+   func ss clk: skew 130.26 ps above the target of 100.0 ps
+   func ss clk: latency 500.64 ps above the target of 450.0 ps
+   func tt clk: skew 106.95 ps above the target of 76.0 ps
+   func tt clk: latency 384.23 ps above the target of 342.0 ps
+   shift ss clk: latency 472.61 ps above the target of 450.0 ps
+   shift tt clk: latency 352.59 ps above the target of 342.0 ps
+
+The power report of run 24 gave the following lines.
+
+.. code-block:: text
+
+   block idle     / full_load   12.9 %   limit   15 %   PASS
+   block partial  / full_load   36.7 %   recorded
+   macros idle               0.773 mW  limit   1.000 mW   PASS
+   macros full               3.321 mW  below  15.640 mW   PASS
+
+The macro clock test passed at RTL and on run 24's netlist in all three
+workloads: 24,814 reads and 20,723 writes at full load, no macro clock edge
+without its enable, read and write logs equal to those of release 1.1's
+RTL. The mutant check of the sign-off command drew five survivors in
+``pimc_sequencer``, ``pimc_filter``, ``pimc_rotation_cell`` and
+``pimc_capture``, which are release 1.1's survivors by place and change;
+none lies in the patched wrappers. The unit benches that catch the three
+survivors of release 1.1 that are not equivalent were run against them on
+release 1.1's RTL only (``own_checks.rst``), not on the patched copy.
+
+4. Release 1.1 against release 1.2
+==================================
+
+The figures of release 1.1 (run 21) and release 1.2 (run 24) are given in
+the following table. Power is at TT with gate-level activity of the
+power windows, from the power report of each run. Macro power, and so
+whole-block power, is an estimate. Slack is the sign-off command's.
+
+===============================================  =====================  =====================
+Figure                                           Release 1.1 (run 21)   Release 1.2 (run 24)
+===============================================  =====================  =====================
+Macros, full load / partial / idle (mW)          15.640 / 0.773 /       3.321 / 0.773 /
+                                                 9.381                  0.773
+Standard cells, full / partial / idle (mW)       17.404 / 6.809 /       17.363 / 6.809 /
+                                                 1.944                  1.898
+Clock network part of it (mW)                    3.397 / 1.641 / 1.096  3.351 / 1.641 / 1.050
+Standard cells, idle and partial / full          11.2%, 39.1%           10.9%, 39.2%
+Whole block, full / partial / idle (mW)          33.043 / 7.582 /       20.684 / 7.583 /
+                                                 11.326                 2.672
+Whole block, idle and partial / full             34.3%, 22.9%           12.9%, 36.7%
+Frozen check: cells added, removed, resized,                            85, 4, 0, 0, 199
+moved, nets rerouted
+Cells, finished                                  98,558                 98,639
+Setup slack SS / TT / FF (ps)                    +33.7 / +375.2 /       +33.6 / +375.2 /
+                                                 +494.3                 +494.8
+Hold slack SS / TT / FF (ps)                     +20.2 / +15.0 / +9.3   +20.4 / +15.2 / +9.7
+Clock report skew SS / TT, functional (ps)       133.3 / 100.3          130.3 / 107.0
+Clock report latency SS / TT, functional (ps)    500.6 / 375.4          500.6 / 384.2
+Clock report latency SS / TT, shift (ps)         472.6 / 352.6          472.6 / 352.6
+Clock report worst tree pin slew SS / TT (ps)    45.6 / 42.5            54.1 / 42.5
+Port register window, SS (ps)                    26.7                   26.7
+Sign-off power at full load, macros (mW)         45.3, 29.0             32.8, 16.5
+Static IR drop, worst rail                       1.69%                  1.06%
+===============================================  =====================  =====================
+
+The sign-off command's power adds the specification's fixed figures of 13.0
+mW for the six macros to their Liberty power, which the power report does
+not. The worst tree pin slew of release 1.2 at SS is the output of the gate
+of received buffer 0, which stands 28 um from the buffer that it replaces.
+Each SRAM clock pin's arrival at SS and FF is given in section 12.6 of the
+specification.

@@ -15,3 +15,19 @@ pimc,setup_slack_ns,0.033705
 pimc,synth_cells,97201
 pimc,timed_endpoints,44202
 pimc,wire_length_um,505307
+pimc_eco1,bench_adapt_cycles,133
+pimc_eco1,bench_latency_cycles,22
+pimc_eco1,bench_sample_cycles,12
+pimc_eco1,cell_area_um2,14232.7
+pimc_eco1,core_area_um2,32763.1
+pimc_eco1,die_area_um2,34391.2
+pimc_eco1,excepted_endpoints,276
+pimc_eco1,exceptions,26
+pimc_eco1,hold_slack_ns,0.009651
+pimc_eco1,max_delays_ns,1.25
+pimc_eco1,period_ns,1.25
+pimc_eco1,power_mw,32.7662
+pimc_eco1,setup_slack_ns,0.033618
+pimc_eco1,synth_cells,97209
+pimc_eco1,timed_endpoints,44218
+pimc_eco1,wire_length_um,505709
