@@ -174,11 +174,11 @@ E1     high      ``pimc_clock_gate`` is an ICGx1, which drives   ``pimc_macro_cl
                  a 25 fF macro clock pin at about 290 ps of      (40.9 ps at SS into one pin), with its       report (slew at every tree pin)
                  slew at SS, and the flow's slew repair leaves   model in ``sim/``. Its enable setup is in
                  clock nets alone.                               the budget of section 12.2.
-E2     high      An ICGx1 in place of the macro buffer arrives   A strong gate replaces the buffer, and       run 23 clock report (SRAM pin
-                 34 to 52 ps later at FF and removes the SRAMs'  each pin's arrival is measured against      arrivals), ECO hold repair count,
+E2     high      An ICGx1 in place of the macro buffer arrives   A strong gate replaces the buffer, and       run 24 clock report (SRAM pin
+                 34 to 52 ps later at FF and removes the SRAMs'  each pin's arrival is measured against       arrivals), ECO hold repair count,
                  40 ps lead, and the SRAM inputs' hold repair    release 1.1 at SS and FF. The hold cells     sign-off ``slack`` at FF
-                 would exceed the 192 cells left under the       were counted on run 23 before the release
-                 bound.                                          run.
+                 would exceed the 192 cells left under the       were counted on run 24 (77 delay cells)
+                 bound.                                          before run 25 reached the ECO stages.
 E3     medium    A gate whose enable is too wide changes no      A macro clock test checks every macro        ``scripts/eco1_macro_check.py``
                  read data, so the locked testbench passes, the  clock edge against its enable at RTL and     on the ECO netlist and on two
                  64x64 clocks are stopped in idle, and           on the ECO's netlist, and compares read      mutated netlists, release run

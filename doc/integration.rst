@@ -513,17 +513,17 @@ The views are rebuilt with the targets in the following table. Each stage
 reruns when the content of its inputs changes. Only a SIGNOFF PASS of the
 sign-off command counts as signed off.
 
-======================  ==========================================================================
-Target                  Does
-======================  ==========================================================================
-``make finish``         synthesis through routing, ECO and finishing of release 1.1, about an
-                        hour at 4 threads (8 for detailed routing)
-``make eco1``           ECO 1 on that database, about 35 minutes
-``make eco1-views``     the views of release 1.2
-``make signoff``        release 1.2: the views, the sign-off command with ``pimc_eco1`` on the
-                        ECO's layout and the project's own scripts, failing if any fails
-``make signoff-frozen`` the same for release 1.1 on the frozen layout
-======================  ==========================================================================
+========================  ==========================================================================
+Target                    Does
+========================  ==========================================================================
+``make finish``           synthesis through routing, ECO and finishing of release 1.1, about an
+                          hour at 4 threads (8 for detailed routing)
+``make eco1``             ECO 1 on that database, about 35 minutes
+``make eco1-views``       the views of release 1.2
+``make signoff``          release 1.2: the views, the sign-off command with ``pimc_eco1`` on the
+                          ECO's layout and the project's own scripts, failing if any fails
+``make signoff-frozen``    the same for release 1.1 on the frozen layout
+========================  ==========================================================================
 
 11. SRAM models
 ===============

@@ -957,17 +957,18 @@ is due 36 + 92 = 128 ps ahead of the macro pin's edge, where the macro's
 own enable pin needs 50 ps (55 ps with the macros' 10% derate). Each
 enable path loses about 73 ps of setup slack against release 1.1, and
 more if the gate's clock pin arrives earlier than the buffer's did, so
-every enable needs about 85 ps of slack in release 1.1. The smallest is
-517 ps (section 12.6), because every enable is a registered control
-signal a few gates deep.
+every enable needs about 85 ps of slack in release 1.1. Every macro enable
+pin had at least 517 ps there, because every enable is a registered
+control signal a few gates deep, and on the ECO's layout the enables keep
+at least 463 ps at the gates (section 12.6).
 
 The SRAM inputs need 50 ps of hold at every corner, which the lead of
 section 7.1 covers in part. A later SRAM clock takes hold from the SRAM
 inputs and gives setup to them, and the read data, launched later from the
 macro's 218 ps clock to output, gain hold at the registers that capture
-them and lose setup, of which they have more than 800 ps. The arrival of each pin at
-SS and FF against release 1.1 is given in section 12.6. Two effects
-work against the faster cell. The gate's clock pin is 5.7 fF at SS,
+them and lose setup, of which they have more than 800 ps. The arrival of
+each pin at SS and FF against release 1.1 is given in section 12.6. Two
+effects work against the faster cell. The gate's clock pin is 5.7 fF at SS,
 against 1.2 fF for a BUFx12 and 2.3 fF for a BUFx24, so the net that feeds
 it, often a BUFx4 padding buffer, is slower. A gate that cannot be placed
 where the buffer was, because no start cell may move, adds the delay of
@@ -984,9 +985,9 @@ the bound of 200 together with the eight gates.
 The model of the 64x64 returns the old word when a read and a write of the
 same word fall in one cycle, but the macro's abstract view gives no timing
 between its two clocks, so the specification does not rely on it. The
-schedule of section 4.6 never reads a word of a factor bank in the cycle in
-which it writes that word, and an initialization writes while no step
-reads. With its read and write clocks gated apart, the two edges of a
+design must never read a word of a factor bank in the cycle in which it
+writes that word. No cycle of the three workloads does (the macro clock
+test counts them), and an initialization writes while no step reads. With its read and write clocks gated apart, the two edges of a
 64x64 reach the macro a few ps apart in either order, which changes
 nothing as long as that rule holds. In the functional mode a read and a
 write of one word in one cycle is an error of the design whatever the
@@ -1026,18 +1027,18 @@ TT. In idle the capture unit's clock runs but its SRAM enables stay low
 only. Every figure is an estimate, because the macros have an abstract
 view and a typical Liberty only.
 
-==============================  ===========  ===========  =============
-Macro, pins                     Enable share Release 1.1  Expected, 1.2
-                                full load    full (mW)    full (mW)
-==============================  ===========  ===========  =============
-basis buffer 0, clk             2.7%         2.281        0.187
-received buffer 0, clk          0.7%         2.281        0.144
-basis buffer 1, clk             7.0%         2.282        0.280
-received buffer 1, clk          0.5%         2.281        0.140
-factor bank 0, rclk and wclk    30.1%, 26.3% 3.258        1.343
-factor bank 1, rclk and wclk    26.9%, 23.1% 3.257        1.205
-All                                          15.640       3.30
-==============================  ===========  ===========  =============
+==============================  ==============  ===========  =============
+Macro, pins                     Enable share    Release 1.1  Expected, 1.2
+                                full load       full (mW)    full (mW)
+==============================  ==============  ===========  =============
+basis buffer 0, clk             2.7%            2.281        0.187
+received buffer 0, clk          0.7%            2.281        0.144
+basis buffer 1, clk             7.0%            2.282        0.280
+received buffer 1, clk          0.5%            2.281        0.140
+factor bank 0, rclk and wclk    30.1%, 26.3%    3.258        1.343
+factor bank 1, rclk and wclk    26.9%, 23.1%    3.257        1.205
+All                                             15.640       3.30
+==============================  ==============  ===========  =============
 
 With release 1.1's standard-cell figures (17.40 mW at full load, 1.94 mW
 in idle) the whole block would draw 20.7 mW at full load and 2.72 mW in

@@ -36,6 +36,10 @@ Run   Netlist                       Stage       WNS (ps)   TNS (ps)      Hold   
 19    18's netlist, tree trials     clock tree  +9.4       0.0           +10.0 FF  n/a        14,157       clock_tree.rst
 20    release 1.1, clean clone      finished    +29.4 SO   0.0           +9.9 SO   0, 0 DRC   14,174       clock_tree.rst
 21    20 placed, slew repeaters     finished    +33.7 SO   0.0           +9.3 SO   0, 0 DRC   14,220       clock_tree.rst
+22    release 1.1, clean clone      finished    +33.7      0.0           +9.3 FF   0, 0 DRC   14,220       eco1.rst
+23    21 finished, ECO 1 trial      finished    +33.7 SO   0.0           +9.8 SO   0, 0 DRC   14,225       eco1.rst
+24    22 finished, ECO 1            finished    +33.6 SO   0.0           +9.7 SO   0, 0 DRC   14,233       eco1.rst
+25    release 1.2, clean clone      finished    +33.6 SO   0.0           +9.7 SO   0, 0 DRC   14,233       eco1.rst
 ====  ============================  ==========  =========  ============  ========  =========  ===========  ===============================
 
 Run 9 is the first run with the fixed floorplan; its figures are those of
@@ -57,10 +61,16 @@ that led to release 1.1, each judged at the clock tree stage; its figures
 are those of the trial that became the release tree. Run 20 is ``make
 signoff`` from a clean clone with an empty build folder, and run 21 went on
 from run 20's placement with the slew repair's repeaters grouped; run 21 is
-release 1.1. ``pimc_layout.png`` shows run 21's routed layout (``make
-picture``, with ``scripts/layout_picture.py`` in KLayout batch mode), with
-the standard cells coloured by unit, the SRAMs dark and the keep-out
-hatched.
+release 1.1. Run 22 rebuilt release 1.1 from a clean clone with an empty
+build folder, through finishing, and gave run 21's netlists byte for byte.
+Run 23 was the trial of ECO 1 on run 21's finished database, run by hand,
+whose gate outputs were left without wires, so its figures are not the
+ECO's. Run 24 is ``make signoff`` of release 1.2 on run 22's frozen stages,
+and run 25 the same from a clean clone with an empty build folder, which
+gave both finished netlists byte for byte as runs 22 and 24.
+``pimc_layout.png`` shows run 24's finished layout (``make picture-eco1``,
+with ``scripts/layout_picture.py`` in KLayout batch mode), with the
+standard cells coloured by unit, the SRAMs dark and the keep-out hatched.
 
 Runs 1 and 2 were timed without wires. Run 8 is the first back-end trial, from an earlier placement with the same ABC script (94,709 cells), timed with the flow's own extraction, not by sign-off; its area is the figure after the clock tree. Run 6 also had 10,973 slew violations
 on the scan enable. Run 7 is the reference placement of the first netlist.

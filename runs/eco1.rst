@@ -142,6 +142,19 @@ the release step on a removed buffer that the list of locked cells still
 named. The run was repeated at ``f02f10c``, from the gate step on, and took
 82 minutes.
 
+Run 25 is the same ``make signoff`` from a clean clone with an empty build
+and home folder. It was cloned at ``7e04172`` and brought to ``f02f10c``
+while its frozen stages ran, before any ECO stage, and that change touches
+only ``flow/eco1.tcl``. Its routing stage was ended by the kernel for memory
+while run 24 routed beside it, and make went on from that stage. Its
+frozen netlist equals run 22's and its ECO netlist run 24's byte for byte
+(SHA-256 ``2705bbe7`` and ``3e3817a6``), and its sign-off command gave
+SIGNOFF PASS for ``pimc_eco1`` as well, with the same recorded figures. Its
+own scripts gave run 24's results but one: the disk filled while the
+power step traced the full-load workload, the trace stopped, and the step
+failed on it (``FAIL full_load: the bench did not pass``). Space was freed
+and the power step alone was run again in run 25's build folder.
+
 The frozen ECO step of run 24 began with the following lines, after which
 detailed routing left no violation.
 
@@ -177,8 +190,9 @@ The power report of run 24 gave the following lines.
    macros idle               0.773 mW  limit   1.000 mW   PASS
    macros full               3.321 mW  below  15.640 mW   PASS
 
-The macro clock test passed at RTL and on run 24's netlist in all three
-workloads: 24,814 reads and 20,723 writes at full load, no macro clock edge
+The two bad inputs of the macro clock test, made from run 24's netlist
+(SHA-256 ``3e3817a6``), failed with the same lines as on run 23's. The test
+passed at RTL and on run 24's netlist in all three workloads: 24,814 reads and 20,723 writes at full load, no macro clock edge
 without its enable, read and write logs equal to those of release 1.1's
 RTL. The mutant check of the sign-off command drew five survivors in
 ``pimc_sequencer``, ``pimc_filter``, ``pimc_rotation_cell`` and
