@@ -165,7 +165,8 @@ and models and the kit's Liberty (E1 to E3). The second read only the
 requirements and the changed sections of the specification (clocks, power,
 test and section 12), with the kit's Liberty and small OpenSTA cases of its
 own (F1 to F6). The findings are given in the following table. Run 23 is
-the ECO on run 21's routed database (section 12.6 of the specification).
+the trial of the ECO on run 21's routed database, and run 24 the ECO of
+release 1.2 (``runs/eco1.rst``).
 
 =====  ========  ==============================================  ===========================================  ==================================
 Id     Severity  Failing case                                    Fix or reason                                Covered by
@@ -199,9 +200,9 @@ F2     medium    The gate's clock pin is 5.7 fF against 1.2 fF   Section 12.2 st
                                                                  which drives both gates. No start cell
                                                                  moves.
 F3     medium    The enable setup of 82.8 ps is the ideal-clock  Section 12.2 uses 91.6 ps, a loss of about   ``scripts/eco1_timing.tcl`` on
-                 value. With propagated clocks it is 91.6 to     73 ps and a screen of 85 ps. The smallest    run 23, sign-off ``slack``
-                 98.8 ps, so the loss is 73 to 80 ps, not 64.    enable slack at a gate is 463.7 ps at SS
-                                                                 on run 23.
+                 value. With propagated clocks it is 91.6 to     73 ps and a screen of 85 ps. The smallest    run 24, sign-off ``slack``
+                 98.8 ps, so the loss is 73 to 80 ps, not 64.    enable slack at a gate is 463.6 ps at SS
+                                                                 on run 24.
 F4     medium    The idle targets were not derived: writes in    Section 12.5 derives them. The capture       release run power report
                  idle would give 1.6 mW of macro power, and the  enables are low in idle (0.0% in run 21),
                  whole-block ratio needs a full-load macro       the full-load macro power is estimated at
