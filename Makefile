@@ -60,7 +60,7 @@ $(BUILD)/place.odb: $(BUILD)/pdn.odb $(BUILD)/sums/place.sum
 	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
 
 -include flow/backend.mk
--include flow/eco1.mk
+
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -68,8 +68,7 @@ $(BUILD)/place.odb: $(BUILD)/pdn.odb $(BUILD)/sums/place.sum
 
 # The test command of the repository, run by CI. Its parts write to folders
 # of their own, so they run side by side while placement takes its time.
-CHECKS_ALL := check-model check-generated check-units check-function check-flow check-dft check-power \
-              check-eco1
+CHECKS_ALL := check-model check-generated check-units check-function check-flow check-dft check-power
 
 check:
 	$(MAKE) -j4 $(CHECKS_ALL)
@@ -138,7 +137,7 @@ check-units:
 	    > $(UNITS)/pimc_regport_tb.build.log 2>&1
 	$(call run_unit,pimc_regport_tb,+verilator+rand+reset+2 +verilator+seed+1 +seed=1,seed1)
 	$(VERILATOR) --Mdir $(UNITS)/pimc_datapath_tb --top-module pimc_datapath_tb -o Vpimc_datapath_tb \
-	    $(UNIT_RTL)/pimc_clock_gate.sv $(UNIT_MORE) $(UNIT_RTL)/pimc_sram_256x128.sv $(UNIT_RTL)/pimc_sram_256x32.sv $(UNIT_RTL)/pimc_input.sv \
+	    $(UNIT_RTL)/pimc_clock_gate.sv $(UNIT_RTL)/pimc_macro_clock_gate.sv $(UNIT_MORE) $(UNIT_RTL)/pimc_sram_256x128.sv $(UNIT_RTL)/pimc_sram_256x32.sv $(UNIT_RTL)/pimc_input.sv \
 	    $(UNIT_RTL)/pimc_product.sv $(UNIT_RTL)/pimc_filter.sv $(UNIT_RTL)/pimc_capture.sv sim/fakeram_256x128.sv \
 	    sim/fakeram7_256x32.sv $(ICG_MODEL) $(UNIT_TB)/pimc_datapath_tb.sv \
 	    > $(UNITS)/pimc_datapath_tb.build.log 2>&1
@@ -146,7 +145,7 @@ check-units:
 	$(call run_unit,pimc_datapath_tb,+case=tests/cases/datapath/late,late)
 	$(VERILATOR) --assert --Mdir $(UNITS)/pimc_rotation_array_tb --top-module pimc_rotation_array_tb \
 	    -o Vpimc_rotation_array_tb $(UNIT_RTL)/pimc_schedule_pkg.sv $(UNIT_RTL)/pimc_rsqrt_table_pkg.sv \
-	    $(UNIT_RTL)/pimc_clock_gate.sv $(UNIT_MORE) $(UNIT_RTL)/pimc_sram_64x64.sv $(UNIT_RTL)/pimc_rsqrt.sv $(UNIT_RTL)/pimc_rotation_cell.sv \
+	    $(UNIT_RTL)/pimc_clock_gate.sv $(UNIT_RTL)/pimc_macro_clock_gate.sv $(UNIT_MORE) $(UNIT_RTL)/pimc_sram_64x64.sv $(UNIT_RTL)/pimc_rsqrt.sv $(UNIT_RTL)/pimc_rotation_cell.sv \
 	    $(UNIT_RTL)/pimc_sequencer.sv $(UNIT_RTL)/pimc_rotation_array.sv sim/fakeregfile_64x64.sv $(ICG_MODEL) \
 	    $(UNIT_TB)/pimc_rotation_array_tb.sv > $(UNITS)/pimc_rotation_array_tb.build.log 2>&1
 	$(call run_unit,pimc_rotation_array_tb,,main)

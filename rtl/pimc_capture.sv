@@ -253,21 +253,23 @@ module pimc_capture (
     end
 
     pimc_sram_256x128 u_basis (
-      .clk        (clk),
-      .enable     (basis_enable),
-      .write      (basis_we),
-      .address    (basis_address),
-      .write_data ({20'd0, write_word}),
-      .read_data  (basis_data[buffer])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (basis_enable),
+      .write       (basis_we),
+      .address     (basis_address),
+      .write_data  ({20'd0, write_word}),
+      .read_data   (basis_data[buffer])
     );
 
     pimc_sram_256x32 u_sample (
-      .clk        (clk),
-      .enable     (sample_enable),
-      .write      (sample_we),
-      .address    (sample_address),
-      .write_data (slot_sample),
-      .read_data  (sample_data[buffer])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (sample_enable),
+      .write       (sample_we),
+      .address     (sample_address),
+      .write_data  (slot_sample),
+      .read_data   (sample_data[buffer])
     );
   end
 

@@ -292,6 +292,7 @@ module pimc_rotation_cell
 
   pimc_sram_64x64 u_bank (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (bank_read),
     .read_address  (issue.address),
     .read_data     (bank_data),

@@ -4,6 +4,7 @@
 
 module pimc_sram_64x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -16,9 +17,29 @@ module pimc_sram_64x64 (
   // replaces the whole word.
   localparam logic [63:0] WRITE_MASK = '1;
 
+  logic read_clk;
+  logic write_clk;
+
+  // Each port is clocked only in cycles that use it. The schedule never
+  // reads a word in the cycle that writes it, so the two clocks may
+  // arrive a few ps apart.
+  pimc_macro_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  pimc_macro_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .wen_in    (write_enable),
     .raddr_in  (read_address),
