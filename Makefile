@@ -3,7 +3,8 @@
 # ==============================================================================
 
 DESIGN    := pimc
-BUILD     ?= build/$(DESIGN)
+RELEASE   := pimc_v2
+BUILD     ?= build/$(RELEASE)
 THREADS   ?= 4
 PYTHON    := /usr/bin/python3
 RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -12,7 +13,7 @@ export BUILD THREADS RTL_FILES
 
 OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS     := yosys -q
-SIGNOFF   := signoff run signoff/pimc.toml
+SIGNOFF   := signoff run signoff/$(RELEASE).toml
 CONFIG    := flow/config.tcl
 SDC_FUNC  := constraints/pimc_func.sdc
 

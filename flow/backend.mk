@@ -7,7 +7,7 @@ BACKEND       := flow/backend.tcl
 
 export ROUTE_THREADS
 
-.PHONY: cts route eco finish views signoff-frozen clock-report clock-analysis
+.PHONY: cts route eco finish views signoff clock-report clock-analysis
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -99,17 +99,21 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(BUILD)/sums/views.sum
 
 # The power report simulates the final netlist in the three bench workloads,
 # about 13 minutes at 4 threads. It is written beside the analysis and copied
-# into the views only when every step passed and both ratios are met. A
-# sign-off report is read only if it judged the same database.
-POWER_BUILD  := $(BUILD)/power
-INPUTS_power := scripts/power_workloads.py scripts/power_report.py scripts/scan_shift.py \
-                tb/pimc_tb.sv tb/power/pimc_power_top.sv design.json $(wildcard sim/*.sv) \
-                $(wildcard tests/cases/full_load/* tests/cases/partial_load/* tests/cases/idle/*) \
-                $(CONFIG) $(SDC_FUNC) signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml
+# into the views only when every step passed and every target is met: both
+# standard-cell ratios, the whole block in idle at most 15% of its own full
+# load and the macros at most 1.0 mW in idle. A sign-off report is read only
+# if it judged the same database.
+POWER_BUILD   := $(BUILD)/power
+POWER_TARGETS := --block-idle 0.15 --macro-idle-mw 1.0
+INPUTS_power  := scripts/power_workloads.py scripts/power_report.py scripts/scan_shift.py \
+                 tb/pimc_tb.sv tb/power/pimc_power_top.sv design.json $(wildcard sim/*.sv) \
+                 $(wildcard tests/cases/full_load/* tests/cases/partial_load/* tests/cases/idle/*) \
+                 $(CONFIG) $(SDC_FUNC) signoff/$(RELEASE).toml signoff/$(RELEASE).limits.toml
 
 $(VIEWS)/$(DESIGN)_power.rst: $(BUILD)/final.v $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/sums/power.sum
 	$(PYTHON) scripts/power_workloads.py --netlist $(BUILD)/final.v --odb $(BUILD)/final.odb \
 	    --spef $(BUILD)/final.spef --build $(POWER_BUILD) --report $(POWER_BUILD) --jobs 2 --threads 2 \
+	    --config signoff/$(RELEASE).toml $(POWER_TARGETS) \
 	    $(if $(wildcard $(SIGNOFF_OUT)/report.json),--signoff $(SIGNOFF_OUT)/report.json)
 	@mkdir -p $(VIEWS)
 	cp $(POWER_BUILD)/$(DESIGN)_power.rst $@
@@ -118,16 +122,15 @@ $(VIEWS)/$(DESIGN)_power.rst: $(BUILD)/final.v $(BUILD)/final.odb $(BUILD)/final
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The sign-off command judges the finished layout of release 1.1, and the
-# project's own scripts the targets that it does not measure. Every step
-# runs even after a failure, so that one run gives the whole picture, and
-# the target fails if any of them failed. Release 1.2 is signed off by the
-# signoff target of eco1.mk.
-SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
+# The sign-off command judges the finished layout, and the project's own
+# scripts the targets that it does not measure. Every step runs even after a
+# failure, so that one run gives the whole picture, and the target fails if
+# any of them failed.
+SIGNOFF_OUT   ?= build/signoff/$(RELEASE)
 SIGNOFF_FLAGS ?=
 CHECKS        := build/checks
 
-signoff-frozen: $(BUILD)/final.odb $(BUILD)/final.gds $(addprefix $(VIEWS)/,$(filter-out $(DESIGN)_power.rst,$(VIEW_FILES)))
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(addprefix $(VIEWS)/,$(filter-out $(DESIGN)_power.rst,$(VIEW_FILES)))
 	@mkdir -p $(CHECKS)
 	@failed=""; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
@@ -139,6 +142,8 @@ signoff-frozen: $(BUILD)/final.odb $(BUILD)/final.gds $(addprefix $(VIEWS)/,$(fi
 	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/final.v --build $(CHECKS)/scan_final \
 	    --threads $(THREADS) || failed="$$failed scan"; \
 	$(PYTHON) scripts/four_state.py --build $(CHECKS)/four_state || failed="$$failed four_state"; \
+	$(PYTHON) scripts/macro_clock_check.py --netlist $(BUILD)/final.v --build $(CHECKS)/macro_clocks \
+	    || failed="$$failed macro_clocks"; \
 	$(MAKE) $(VIEWS)/$(DESIGN)_power.rst || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

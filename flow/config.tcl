@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set design      pimc
-set build_dir   [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/pimc"}]
+set build_dir   [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/pimc_v2"}]
 set report_dir  $build_dir/reports
 file mkdir $report_dir
 

@@ -34,8 +34,9 @@ hierarchy -check -top $design
 # count can be read. No adder map: FAx1 and HAxp5 were slow at this clock.
 # The schedule tables' output registers stay registers (-nordff), since
 # merged into the tables' read ports they lose their names and equivalence
-# and the register check cannot match them.
-synth -top $design -nordff -run :fine
+# and the register check cannot match them. Multipliers that the RTL leaves
+# to synthesis get radix-4 Booth recoding.
+synth -top $design -nordff -booth -run :fine
 synth -top $design -run fine:check -noabc
 opt_clean -purge
 
@@ -77,7 +78,8 @@ foreach lib $macro_libs {
 }
 # Yosys's own script for -D runs dc2, which rebuilds the parallel-prefix
 # carry trees of the wide adders as ripple chains (a 56-bit add took 1.54 ns
-# with it and 0.44 ns without). This script is the same without dc2.
+# with it and 0.44 ns without). This script is the same without dc2 and
+# without ABC's buffering, which placement's repair does on placed wires.
 abc -script flow/abc_delay.script {*}$liberty_args {*}$dont_use_args -constr $constraints
 opt_clean -purge
 

@@ -581,7 +581,7 @@ def write_text(design, summary, workloads, reference, units, by_load, order, spl
 
     # Sign-off figure
     lines += heading("6. Sign-off macro figure", "=")
-    config = read_config(ROOT / "signoff" / f"{design}.toml")
+    config = read_config(ROOT / summary.get("config", "signoff/pimc_v2.toml"))
     fixed = config.get("power", {}).get("macro_mw", {})
     masters = collections.Counter(reference[macro][0] for macro in macros)
     fixed_sum = sum(fixed.get(master, 0.0) * count for master, count in masters.items())

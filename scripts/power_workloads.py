@@ -576,6 +576,8 @@ def main():
                         help="sign-off report whose full-load macro figure the power report explains")
     parser.add_argument("--design", default="design.json", metavar="FILE",
                         help="design file with the RTL list and the top")
+    parser.add_argument("--config", default="signoff/pimc_v2.toml", metavar="FILE",
+                        help="sign-off configuration whose fixed macro power the report names")
     parser.add_argument("--block-idle", type=float, metavar="LIMIT",
                         help="whole-block idle power, macros included, as a share of its full-load power")
     parser.add_argument("--macro-idle-mw", type=float, metavar="LIMIT", help="macro power in idle, mW")
@@ -679,6 +681,7 @@ def main():
             "spef": arguments.spef,
             "label": arguments.label or arguments.odb,
             "design": arguments.design,
+            "config": arguments.config,
             "workloads": results,
             "ratios": ratios,
             "nets": "nets.tsv",

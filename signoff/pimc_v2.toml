@@ -1,8 +1,8 @@
 # ==============================================================================
-# pimc.toml  Sign-off configuration of the pimc block
+# pimc_v2.toml  Sign-off configuration of pimc release 2.0
 # ==============================================================================
 
-include  = "signoff/pimc.limits.toml"
+include  = "signoff/pimc_v2.limits.toml"
 design   = "design.json"
 
 # Gate-level runs and the timing sessions of 110,000 cells outlast the
@@ -11,7 +11,7 @@ patience = 4
 
 # The build folder can be moved to judge another run's layout
 [vars]
-build = "build/pimc"
+build = "build/pimc_v2"
 
 [files]
 synth = "$build/synth.v"
@@ -110,19 +110,3 @@ reason = "read data is held while the acknowledge is high and sampled on the syn
 module = "pimc_rotation_cell"
 text   = ["assign cl_next = (cl_sum[20] == cl_sum[19])", "(cl_sum[20] ? 20'h80000 : 20'h7ffff)"]
 reason = "cl = u + floor((128 - u) / 256) lies between -522,240 and 522,239 for every 20-bit u, so the saturation of cl_next is never selected"
-
-# ------------------------------------------------------------------------------
-# Frozen outline
-# ------------------------------------------------------------------------------
-
-# Core of the frozen netlist at 54% utilization inside a 1.6:1 die of
-# 234.576 x 146.61 um (the die's area is a goal of the limits file)
-[[goal]]
-figure = "core_width_um"
-min    = 230.25
-max    = 230.27
-
-[[goal]]
-figure = "core_height_um"
-min    = 142.28
-max    = 142.30
