@@ -11,9 +11,10 @@ Design review record
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second set of cases was worked from the
-plan and the requirements later, and the changed clock plan of release 1.1
-and the macro clock gating of release 1.2 had reviews of their own
-(sections 3 and 4). Every finding that held is listed below
+plan and the requirements later, and the changed clock plan of release 1.1,
+the macro clock gating of release 1.2 and the area recovery of release 2.0
+had reviews of their own (sections 3 to 5). Every finding that held is
+listed below
 with the fix that the specification now carries and the test or run that
 covers it. Severity is high where a wrong output or a lost transfer follows,
 and medium where a figure or a rule is at risk.
@@ -223,3 +224,60 @@ hold at the gates, the read data hold at FF, the timing of the first
 access after a reset, the count of eight gates with ``scan_en`` on their
 test enables, or the order of a read and a write of one 64x64 word under
 the schedule rule.
+
+5. Area recovery of release 2.0
+===============================
+
+The plan of release 2.0, which keeps the function, ports, clocks, modes,
+memories and targets of release 1.2 on a smaller outline, was reviewed
+against the requirements, the specification, the RTL of the changed units,
+the schedule generator and the synthesis records. The review ran a copy of
+the schedule generator with the shared unit's occupancy and latency as
+parameters, and no flow. The findings are given in the following table.
+
+=====  ========  ==============================================  ===========================================  ==================================
+Id     Severity  Failing case                                    Fix or reason                                Covered by
+=====  ========  ==============================================  ===========================================  ==================================
+A1     high      Rows are 24 cycles apart and the closest DIAG   Latency exactly 14 and K = 6, more than 4    schedule checker with K cycles of
+                 phases 8, so at a latency of 14 the schedule    and at most 8. The squares of D stay         the shared unit for each DIAG
+                 holds for an operand spacing K of 1 to 8 and    squarers, and H, Y1 and RN share one         step; rsqrt unit bench at one
+                 fails at 9. At a latency of 15 no K gives a     multiplier at offsets 7, 9 and 11, which     operand every K cycles
+                 schedule at P = 128 (P = 131 is the first),     meet only at spacings of 2 and 4. An RTL
+                 and seven products on two shared multipliers    assertion holds the spacing (section 4.4).
+                 take 15 cycles.
+A2     high      With t5b ready in cycle 14, the basis history   Rank 2's sum and narrowing are merged, so    locked testbench run full_load
+                 and the capture's tap-0 word, written in cycle  t3 is ready in cycle 9, t5a in 12 and t5b    (bit-exact outputs, every weight
+                 13, take t5b of the previous sample. Slots n+1  in 13. The latency stays 22 cycles (section  nonzero); datapath unit bench's
+                 to n+3 then weight a stale term, and every      3.4).                                        capture words
+                 captured t5b is one sample late, while slot
+                 n's own output is right.
+A3     high      Release 1.1's tree script takes one root for    Every macro clock pin keeps its own gate,    macro clock test on the 2.0
+                 each macro from its first clock pin. For a      which stands beside the pin as a leaf of     netlist; clock report with each
+                 64x64 that is the write gate's output, so one   the tree and is padded as that macro's       gate as a tree pin
+                 buffer drives both pins and the read clock      group (section 7.1).
+                 pulses only in write cycles (release 1.2's
+                 netlist mutated with its read gate on the
+                 write enable lost 43,395 of 45,537 accesses).
+A4     high      A die of 30,000 um2 leaves about 2,300 um2      Both items dropped. Booth recoding, the      unit reports before and after each
+                 less cell area than release 1.2 used. s.re as   product array, the shared unit and ABC's     change; die of the 2.0 floorplan
+                 (a + b)(a - b) adds a multiplier, because p1    buffers left to placement give about 2,200
+                 still needs both squares, and the full-adder    um2, each priced by a trial synthesis of
+                 map cost 20% of area and 211 ps on the product  its unit. The rotation cells'
+                 array.                                          three-multiplier complex products are a
+                                                                 candidate. Die bound 31,000 um2 (section
+                                                                 10).
+A5     medium    Release 1.2's tree scaled by the linear shrink  The tree is restructured with the macro      clock report of each tree build
+                 (0.934) still gives 467.5 ps of latency and     gates as leaves and fewer levels under the
+                 121.7 ps of skew at SS against 450 and 100 ps,  unit gates, and judged from its first
+                 because the deepest register sits behind two    build. A target still missed after three
+                 gates and about 13 buffered stages.             different attempts is listed with its cause
+                                                                 (section 7.2).
+=====  ========  ==============================================  ===========================================  ==================================
+
+The review found no fault in the cell area that the floorplan allows under
+the die bound with row snapping, a 22-cycle latency with t3 on three
+multipliers and its pre-additions in stage 6, the 25-cycle diagonal loop
+at a latency of 14, the west and south pin pitches and the macros'
+clearance from the smaller keep-out on the new outline, the idle macro
+power of 6 x 0.129 mW, the rotation cells' own Booth recoding, which Yosys's
+``booth`` leaves alone, or BLOCK_CYCLES of 8,458 at P = 128.

@@ -25,17 +25,24 @@ rotation cells and is 2. The first synthesis gave 97,480 cells with two
 cells and about 115,000 with three, so two comes nearest the planned
 50,000. A block then finishes in 8,458 cycles, well within its 734 slots.
 
+Release 2.0 keeps the function, ports, clocks, modes, memories and targets
+of release 1.2 and recovers area for a smaller outline. The reciprocal
+square root shares one multiplier among the three general products of its
+Newton step (section 4.4), the product array forms t3 with three
+multipliers and both fifth-order terms on one pair (section 3.2), and the
+SRAM clock gates of release 1.2 are part of the RTL (section 4.7).
+
 ========================  =======================  ==============================================
 Unit                      Module                   Function
 ========================  =======================  ==============================================
 Input stage               ``pimc_input``           port registers, transmit histories, alignment,
                                                    slot timing, overrun and idle detection
-Product array             ``pimc_product``         13 multipliers in three ranks, basis history
+Product array             ``pimc_product``         10 multipliers in three ranks, basis history
 Estimate filter           ``pimc_filter``          complex multiply-accumulate, weights, subtract
 Capture unit              ``pimc_capture``         ping-pong buffers and their control
 Rotation array            ``pimc_rotation_array``  sequencer, shared unit and rotation cells
 Rotation cell             ``pimc_rotation_cell``   six 24 x 20 multipliers, factor bank, hand-off
-Reciprocal square root    ``pimc_rsqrt``           shared, pipelined
+Reciprocal square root    ``pimc_rsqrt``           shared, pipelined, one operand every 6 cycles
 Adaptation sequencer      ``pimc_sequencer``       modulo schedule, block events, back-substitution
 Register port             ``pimc_regport``         four-phase handshake on ``reg_clk``
 Configuration             ``pimc_config``          registers and status on ``clk``
@@ -124,8 +131,7 @@ never shifts the pairing.
 -----------------
 
 Let x1 = a + jb and x2 = c + jd be the paired transmit samples (Q1.15). The
-product array computes the following quantities in three ranks, with one
-multiplier for each product.
+product array computes the following quantities in three ranks.
 
 =======  ===============  ==========================================================
 Rank     Quantity         Formula
@@ -142,6 +148,24 @@ Rank     Quantity         Formula
 The fifth-order terms carry a gain of 4, which brings them nearer the
 third-order term at usual signal levels. If x1 or x2 is zero, every term is
 exactly zero.
+
+The array has ten multipliers, as the following table gives. Every product
+and every sum is exact up to the one narrowing of its quantity, so the
+formulas above hold bit for bit.
+
+=====  ===========  ============================================================
+Rank   Multipliers  Products
+=====  ===========  ============================================================
+1      4 squarers   a*a, b*b, c*c, d*d
+1      1            a*b
+2      3            k1 = c*(s.re + s.im), k2 = s.re*(-d - c), k3 = s.im*(c - d)
+3      2            t3.re*p1 and t3.im*p1, then t3.re*p2 and t3.im*p2 in the
+                    next cycle
+=====  ===========  ============================================================
+
+The third-order term is t3.re = k1 - k3 and t3.im = k1 + k2 before its
+narrowing. The pre-additions s.re + s.im, -d - c and c - d are registered
+with rank 1's narrowed results in stage 6.
 
 The basis history keeps the three terms of the last four numbered or arming
 samples. Tap 0 is the newest sample and tap 3 the oldest. Basis term j,
@@ -182,11 +206,14 @@ Cycle       Event
 1           received sample in the input register, slot tick
 2           a transmit sample that arrived one cycle late is in its register
 3           history lookup, alignment check, operands registered
-4 to 6      rank 1 (two multiplier stages, narrowing)
-7 to 9      rank 2, t3 ready in cycle 10
-10 to 12    rank 3, t5a and t5b ready in cycle 13
+4 to 6      rank 1 (two multiplier stages, narrowing), t3's pre-additions
+7 to 8      rank 2 (products, then sum and narrowing), t3 ready in cycle 9
+9 to 11     rank 3 for t5a (products, sum, narrowing), t5a ready in cycle 12
+10 to 12    rank 3 for t5b on the same multipliers, t5b ready in cycle 13
 3 to 14     twelve multiply-accumulate issues (taps 3, 2, 1, then t3, t5a, t5b
             of tap 0 in cycles 12, 13 and 14)
+13          tap 0 from the rank registers into the basis history and, while
+            a block is filled, the capture buffer
 15 to 17    multiplier and accumulator drain
 18 to 19    subtract, round and saturate
 20 to 21    output registers, the second one near the east edge
@@ -195,8 +222,11 @@ Cycle       Event
 
 The latency from ``rx_valid`` to ``out_valid`` is 22 cycles, against the
 specification's limit of 24. The product array takes 9 cycles from its
-operand registers (cycle 4) to t5 (cycle 13). Cancelled samples leave at
-the spacing at which received samples were accepted.
+operand registers (cycle 4) to t5b (cycle 13). A rank register keeps its
+term until the next sample's term replaces it, at least 12 cycles later,
+so t3, t5a and t5b of one sample are all in place when tap 0 is written in
+cycle 13. Cancelled samples leave at the spacing at which received samples
+were accepted.
 
 3.5 Idle
 --------
@@ -349,8 +379,52 @@ The unit computes q and r' from D with a table seed and one Newton step.
 7. r' = min(2^23 - 1, rnd(RN, 2 - E)), or RN * 2^(E - 2) when 2 - E is not
    positive.
 
-The unit accepts one operand pair in each cycle and returns its result 14
-cycles later.
+The unit accepts one operand pair every K = 6 cycles (``RSQRT_SPACING``)
+and returns q and r' exactly 14 cycles after it. Its stages are given in
+the following table, where stage k is registered k cycles after the
+operand. The three squares of D have squarers of their own, and the three
+general products of the Newton step share one multiplier of two pipeline
+stages.
+
+========  ==================================================================
+Stage     Work
+========  ==================================================================
+1         r and x as sign and magnitude
+2         square rows of r, x.re and x.im in two partial sums
+3         D
+4         leading zero bit pairs of D
+5         normalization, m24
+6         Y0 and S24 from the table
+7 to 8    H = (m24 * S24) >> 24 on the shared multiplier
+9 to 10   Y1 = (Y0 * G) >> 21 on the shared multiplier
+11 to 12  RN = (m24 * Y1) >> 24 on the shared multiplier, q
+13 to 14  r' rounded and saturated, q and r' at the output
+========  ==================================================================
+
+A product takes the multiplier's first stage at offset 7, 9 or 11 from its
+operand and its second stage in the next cycle. At the full rate, with
+operand n presented in cycle 6n, the multiplier is used as the following
+table gives.
+
+=========  ==================  ==================
+Cycle      First stage         Second stage
+=========  ==================  ==================
+6n                             RN of operand n-2
+6n + 1     H of operand n-1
+6n + 2                         H of operand n-1
+6n + 3     Y1 of operand n-1
+6n + 4                         Y1 of operand n-1
+6n + 5     RN of operand n-1
+=========  ==================  ==================
+
+Two operands meet on the multiplier only if they are a difference of two
+offsets apart, 2 or 4 cycles. K must therefore exceed 4, so that operands
+K or more cycles apart never meet, and must be at most 8, because the
+closest DIAG phases of the schedule are 8 cycles apart (section 4.6). An
+RTL assertion holds that no two operands are closer than K cycles. The
+schedule takes the result in a fixed cycle, and at a latency of 15 no
+schedule exists at P = 128 (P = 131 is the first), so the latency is
+exactly 14 cycles.
 
 4.5 Back-substitution and weights
 ---------------------------------
@@ -405,7 +479,15 @@ Cells  Rows of busiest cell    Multiplier cycles  P      Load
 =====  ======================  =================  =====  =====
 
 No schedule exists at P = 86 to 92 with three cells, so three cells would
-take 94 cycles a sample, not the 86 that the plan estimated.
+take 94 cycles a sample, not the 86 that the plan estimated. That row
+holds for a shared unit that takes a new operand in every cycle. With K = 6
+the generator finds no three-cell schedule below P = 102.
+
+The checker gives each DIAG step K cycles of the shared unit, from the
+cycle in which it presents its operands. With two cells the closest DIAG
+phases are 8 cycles apart, so the schedule passes unchanged for K from 1
+to 8 and fails at 9. The schedule, P = 128, the diagonal loop and
+BLOCK_CYCLES are therefore those of release 1.2.
 
 The diagonal loop is given in the following table. Its limit is 26 cycles,
 because the row interleave assumes it.
@@ -422,10 +504,10 @@ Total                                               25
 ==================================================  ======
 
 Consecutive diagonal reads of one sample are 24 cycles apart. The shared
-unit needs no arbitration, because the static schedule gives it to one
-cell in each cycle. The hand-off file of each cell holds 12 entries of 48
-bits. The rotation uses 9 of them, and back-substitution keeps the 12
-weights there.
+unit needs no arbitration, because the static schedule presents its
+operands at least 8 cycles apart. The hand-off file of each cell holds 12
+entries of 48 bits. The rotation uses 9 of them, and back-substitution
+keeps the 12 weights there.
 
 With two cells one sample spans 295 cycles from its first issue to its last
 write, so the rotation drains 63 P + 295 = 8,359 cycles after the first
@@ -441,6 +523,34 @@ block can start at the first slot tick after that. A restart during an
 initialization starts it again. The generator replays a restart in every
 cycle of one period and of back-substitution, and an RTL assertion holds
 that no cancelled step writes a bank after the initialization has started.
+
+4.7 Memories
+------------
+
+The six memories are kit macros, each behind a wrapper of its own, as the
+following table gives. Every SRAM clock pin has its own clock gate inside
+its wrapper, which is enabled by that port's access in the same cycle and
+has ``scan_en`` on its test enable. The gate is ``pimc_macro_clock_gate``,
+an ICGx8DC, because the ICGx1 of ``pimc_clock_gate`` cannot drive the
+25 fF of a macro clock pin (section 12.1).
+
+====================  =====================  =====================  ======  ==============================
+Instances             Macro                  Wrapper                Pin     Gate, enable
+====================  =====================  =====================  ======  ==============================
+basis buffer 0, 1     ``fakeram_256x128``    ``pimc_sram_256x128``  clk     ``u_gate``, enable
+received buffer 0, 1  ``fakeram7_256x32``    ``pimc_sram_256x32``   clk     ``u_gate``, enable
+factor bank 0, 1      ``fakeregfile_64x64``  ``pimc_sram_64x64``    rclk    ``u_read_gate``, read_enable
+factor bank 0, 1      ``fakeregfile_64x64``  ``pimc_sram_64x64``    wclk    ``u_write_gate``, write_enable
+====================  =====================  =====================  ======  ==============================
+
+A macro is clocked only in the cycles that access it. The gate's latch is
+open while its clock is low, so an access is clocked in the cycle that
+asserts its enable, and every enable is cleared by the core reset. In scan
+shift ``scan_en`` holds every gate open, and the macro contents are
+undefined after a shift. The design must never read a word of a factor
+bank in the cycle in which it writes that word. The schedule never does,
+and an initialization writes while no step reads, so the read and write
+clocks of a 64x64 can be gated apart.
 
 5. Registers
 ============
@@ -563,18 +673,18 @@ is written this way.
 Each clock enters through a BUFx24 just inside its pin, so that the port's
 driving cell sees one short wire. Below it, unit-level clock gates near the
 root stop the product array, the filter datapath, the capture datapath and
-the rotation array, and 191 leaf gates clock the register groups. The tree
-is built in two parts. The port nets, which clock the unit gates, the leaf
-gates of the ungated units and the ungated registers, get clustered trunks
-of their own. The tree builder gets every gate's output net and builds an
-H-tree of BUFx12 with sink clustering on each, without balancing a net
-against the insertion delay of the gates that it clocks. The branches are
-then padded to one arrival. The SRAM clock pins hang on register leaves,
-each behind a clock gate of its own that is enabled by the pin's access
-(section 12).
-The tree has no non-default rule, because timing repair after a tree with
-one stopped with ODB-0445. It is routed on M4 to M7, and its wires are
-estimated with the M5 resistance.
+the rotation array. Below them, leaf gates clock the register groups, and a
+macro clock gate beside each SRAM clock pin clocks that pin (section 4.7).
+The macro gates are leaves of the tree like the register leaf gates.
+
+The tree is built in two parts. The port nets, which clock the unit gates,
+the leaf gates of the ungated units and the ungated registers, get
+clustered trunks of their own. The tree builder gets every gate's output
+net and builds an H-tree of BUFx12 with sink clustering on each, without
+balancing a net against the insertion delay of the gates that it clocks.
+The branches are then padded to one arrival. The tree has no non-default
+rule, because timing repair after a tree with one stopped with ODB-0445. It
+is routed on M4 to M7, and its wires are estimated with the M5 resistance.
 
 The tree builder's own handling of the cascaded gates set the depth of
 release 1.0. It gave the port net an H-tree of four levels before the
@@ -582,14 +692,22 @@ array gate, gave each gated net a separate H-tree, and padded every
 shallow branch to the deepest one with chains of delay buffers (up to 24 in
 a row), so that a rotation cell register sat 17 buffers and two gates from
 the port, at 650 ps at SS. The analysis is in the clock tree record of
-``runs/``.
+``runs/``. In release 1.2 the deepest register still sat behind two gates
+and about 13 buffered stages. Release 2.0 builds its tree for its own
+outline with fewer levels under the unit gates, so that the deepest
+register sits fewer stages from the port, and the figures of that tree are
+given by the clock report of its build (section 7.2).
 
 The tree is built and corrected in the following order.
 
 1. The scan enable tree is built (section 7.3).
 2. Every clock gate further than 20 um from the centre of its loads is
    moved there, leaf gates first and then the unit gates that drive them.
-3. The SRAM clock pins are taken off.
+3. Every SRAM clock pin stays on its own gate, and each macro gate is put
+   beside its pin. No macro gets one root from its first clock pin, as in
+   the tree script of release 1.1, because for a 64x64 that pin is the
+   write gate's output, and both pins would then be clocked from the write
+   gate.
 4. Each port net gets a trunk. Its leaf gates and its registers are
    clustered apart, BUFx12 for at most 12 sinks within 40 um of
    half-perimeter, and those buffers are clustered by BUFx24, at most 8
@@ -600,11 +718,9 @@ The tree is built and corrected in the following order.
    splitting a net at 15 sinks a region, and the array gate's 58 leaf gates
    and 58 registers took four levels, against two for the leaf gates
    alone.
-6. The tree builder builds every gate's output net and those register nets.
-   A BUFx24 is put inside each clock pin, and each macro gets a BUFx12 beside
-   its clock pins, fed at the depth of the registers behind the same gate.
-   The slew repair of step 8 makes the 64x64 buffers BUFx24. ECO 1
-   replaces each of these buffers by the clock gates of its pins.
+6. The tree builder builds every gate's output net and those register nets,
+   with the macro gates among the sinks of their unit's net, and a BUFx24 is
+   put inside each clock pin.
 7. A sink further than 20 um from the median of its leaf gets a BUFx12 of
    its own beside it, fed from the leaf buffer's input, so that it stays at
    the leaf's depth. Every leaf buffer further than 20 um from the centre of
@@ -626,22 +742,22 @@ The tree is built and corrected in the following order.
     the finished tree.
 
 A group is the registers of one leaf gate, the registers of a unit gate
-that step 5 moved, or those of one leaf buffer where no gate is above
-them, and each SRAM's clock pins form a group of their own. The target is
-the latest median arrival of a register group at SS. Every group is
-brought to it by a chain of BUFx4, 26 ps each at SS, at the highest cell
-input whose whole branch is early, so that one chain serves every group
-below it. A branch is as late as the latest median of the part of each
-group below it, because a unit gate's registers share tree buffers with
-its leaf gates. Most chains sit above the gates and toggle in every
-workload, and a BUFx4 draws about a third of a BUFx12 for the same delay.
-The SRAMs are brought to 40 ps before the target, because their inputs
-need 50 ps of hold at every corner. A macro buffer that already sits later
-than that keeps its place, because padding only adds delay, and hold
-repair covers its inputs. Chain lengths are rounded down, and a second pass
-adds what the first lacked, towards the same target. A chain's delay is
-not timed after insertion, so a long chain can end up to a buffer's
-variation times its length past the target.
+that step 5 moved, or those of one leaf buffer where no gate is above them,
+and each SRAM's clock gates form a group of their own. The target is the
+latest median arrival of a register group at SS. Every group is brought to
+it by a chain of BUFx4, 26 ps each at SS, at the highest cell input whose
+whole branch is early, so that one chain serves every group below it. A
+branch is as late as the latest median of the part of each group below it,
+because a unit gate's registers share tree buffers with its leaf gates.
+Most chains sit above the gates and toggle in every workload, and a BUFx4
+draws about a third of a BUFx12 for the same delay. The SRAMs are brought
+to 40 ps before the target at their clock pins, the gates' delay included,
+because their inputs need 50 ps of hold at every corner. A macro gate that
+already sits later than that keeps its place, because padding only adds
+delay, and hold repair covers its inputs. Chain lengths are rounded down,
+and a second pass adds what the first lacked, towards the same target. A
+chain's delay is not timed after insertion, so a long chain can end up to a
+buffer's variation times its length past the target.
 
 Hold repair may use the HB1xp67 to HB4xp67 delay cells, which the flow's
 cell list otherwise bars with the other weak cells. A miss of 30 to 60 ps
@@ -653,7 +769,10 @@ wire of its own, where one delay cell serves.
 
 The targets of the routed tree are given in the following table. They are
 judged by the clock report of ``make signoff`` on the extracted layout, in
-both modes, and a missed target fails it.
+both modes, and a missed target fails it. The restructured tree of release
+2.0 is judged against them from its first build, by the clock report of
+each tree build, and a target still missed after three different attempts
+stands in ``signoff/pending`` with its figure and cause.
 
 =============================  ========  ========  ========  ==================
 Figure                         SS        TT        FF        Sign-off limit
@@ -696,14 +815,18 @@ ps. Timing repair sees every enable with its own gate's arrival.
 
 The latency is the insertion delay that the SoC's tree must balance against
 the block, and 5% OCV on it is paid on every path between branches. A
-register behind two gates needs about 13 buffered stages at 30 to 40 ps
-each at SS (release 1.0: 650 ps over 19 stages, 34 ps a stage), so the
-450 ps target leaves no room for padding overshoot or for the spread within
-a gate's tree. TT follows from SS by the tree's delay ratio, 494.7 ps at TT
-against 650.0 ps at SS on release 1.0's extracted tree (0.76), which gives
-76 ps and 342 ps. The padding chains scale by about 0.71 from SS to TT and
-the wires by less, so a skew made of chains against wire can read a few ps
-above the ratio at TT.
+buffered stage takes 30 to 40 ps at SS (release 1.0: 650 ps over 19 stages,
+34 ps a stage). In release 1.2 a register behind two gates sat about 13
+buffered stages from the port, which left the 450 ps target no room for
+padding overshoot or for the spread within a gate's tree, and the tree read
+500.6 ps of latency and 130.3 ps of skew at SS (run 24). Scaled by the
+linear shrink of a 30,000 um2 die (0.934), these still give 467.5 ps and
+121.7 ps, so release 2.0 takes levels out of the tree (section 7.1) instead
+of relying on the smaller die. TT follows from SS by the tree's delay
+ratio, 494.7 ps at TT against 650.0 ps at SS on release 1.0's extracted
+tree (0.76), which gives 76 ps and 342 ps. The padding chains scale by
+about 0.71 from SS to TT and the wires by less, so a skew made of chains
+against wire can read a few ps above the ratio at TT.
 
 7.3 Scan enable
 ---------------
@@ -747,11 +870,25 @@ when their stage is idle. The slot logic, the input registers and the
 synchronizers are the only flops that are clocked in every cycle.
 
 Each SRAM clock pin has its own gate, enabled by the pin's access in the
-same cycle (section 12), so a macro draws clock energy only in the cycles
+same cycle (section 4.7), so a macro draws clock energy only in the cycles
 that read or write it. Its leakage, 0.129 mW a macro at TT by the macros'
 Liberty, remains. Release 1.2 adds two targets of the whole block at TT,
 standard cells and macros together: the macros draw at most 1.0 mW in
 idle, and the block in idle draws at most 15% of its own full-load power.
+
+Release 2.0 is held to the same targets, and its expected figures at TT
+are given in the following table. Every SRAM enable is low in idle, so the
+six macros draw their leakage only. The macro figure is an estimate,
+because the SRAMs have a typical Liberty and an abstract view only.
+
+==============================================  =====================
+Figure                                          Expected, release 2.0
+==============================================  =====================
+Macros in idle                                  6 x 0.129 = 0.77 mW
+Standard cells in idle, of full load            at most 15%
+Standard cells at partial load, of full load    at most 45%
+Whole block in idle, of full load               at most 15%
+==============================================  =====================
 
 9. Test
 =======
@@ -783,25 +920,48 @@ cut into equal consecutive shares, one a chain, and the seven chains of
 10. Floorplan
 =============
 
-The die, which is the outline that integration sees, is a 1.6:1 rectangle.
-The core lies inside it with a margin of 2.16 um and is sized for 54%
-utilization, which is the synthesized cell area with scan flops plus the
-macro area, over the core area. The floorplan script derives both from the
-synthesized netlist and snaps the core to whole rows and sites, so the core
-itself is about 1.62:1. The cell area is 1.85 times the plan's estimate,
-because the exact 24-bit squares of the shared unit and the six 24 x 20
-multipliers of each rotation cell take more cells than estimated.
+The die, which is the outline that integration sees, is a 1.6:1 rectangle
+that follows the synthesized netlist. The core lies inside it with a margin
+m of 2.16 um and is sized for 54% starting utilization. The floorplan
+script derives the outline from the netlist in the following steps.
 
-The RTL is frozen at commit 12d28c6, the last commit that changed ``rtl/``.
-Synthesis was changed once after the freeze, so that the schedule tables'
-output registers are no longer merged into the tables' read ports, and the
-outline was redrawn with the die at 1.6:1. The frozen outline is given in
-the following table. A later RTL change needs a reason from a report, a
+1. The area A is the synthesized cell area, with every flop counted at the
+   size of its scan twin, plus the macro area.
+2. The core area is A / 0.54.
+3. The die height h solves (1.6 h - 2 m) (h - 2 m) = A / 0.54.
+4. The core height h - 2 m is snapped down to whole rows (0.27 um), and
+   the die height is the core height plus 2 m.
+5. The core width is 1.6 times the die height less 2 m, snapped down to
+   whole sites (0.054 um), and the die width is the core width plus 2 m.
+
+Snapping leaves the utilization as sized slightly above 54%, and the
+floorplan check holds it to 53.5 to 54.5%. The die's width misses 1.6
+times its height by less than one site, and the core itself is about
+1.62:1.
+
+The die of release 2.0 must be at most 31,000 um2. At 54% such a die
+holds about 11,900 um2 of cells with scan flops beside the 3,979.4 um2 of
+macros, 13% less than release 1.2's cell area. Synthesis therefore maps
+the multipliers that the RTL does not recode itself with radix-4 Booth
+recoding (Yosys ``booth``), which leaves the rotation cells' own recoding
+alone. It leaves ABC's own buffering to the repair after placement and
+maps no full adders, because the full-adder map cost 20% of area and
+211 ps on the product array (the synthesis record of the adder map in
+``runs/``). The core and die of release 2.0 are given by its floorplan
+run.
+
+The outline of release 1.2 is given in the following table as a record.
+Its RTL was frozen at commit 12d28c6, and its synthesis was changed once
+after the freeze, so that the schedule tables' output registers are no
+longer merged into the tables' read ports. Its cell area was 1.85 times
+the plan's estimate, because the exact 24-bit squares of the shared unit
+and the six 24 x 20 multipliers of each rotation cell took more cells than
+estimated. A later change of that RTL needs a reason from a report, a
 review finding or a failing test, and is recorded in the run records with
 that reason.
 
 ==========================================  ====================
-Figure                                      Value
+Figure                                      Release 1.2
 ==========================================  ====================
 Synthesized cells                           97,207
 Cell area with scan flops                   13,737.1 um2
@@ -815,8 +975,9 @@ Utilization as sized                        54.1%
 
 The regions follow the data flow from west to east, as the following table
 gives on the plan's 184 x 115 um grid. The floorplan script scales them to
-the real core and reports the cell density of each one from the placed
-netlist. The regions guide macro and pin placement and are not fences.
+the core of each release, and the density report gives the cell density of
+each one from the placed netlist. The regions guide macro and pin placement
+and are not fences.
 
 =============  ==========  ==========  ==============================================
 Region         x (um)      y (um)      Contents
@@ -832,20 +993,37 @@ Keep-out       161 to 184  92 to 115   no cells, no routing or supply below M5
 =============  ==========  ==========  ==============================================
 
 The keep-out is a square at the northeast corner with a side of a fifth of
-the core height, rounded up to whole rows (28.62 um on the frozen core), and
-it reaches the north and east die edges, so it is 30.78 um square at the
-die's corner, more than a fifth of the die's height. It holds a placement
-blockage and routing obstructions on M1 to M4, and the
-supply grid has no shape below M5 inside it. Each macro has a 4 um channel
-on its pin side for hold buffers. Transmit and received inputs, ``clk`` and
-``rst_n`` are on the west edge, the cancelled output on the east edge, and
-the register port and scan ports on the south edge.
+the core height, the outline's short side, rounded up to whole rows, and it
+reaches the north and east die edges. On release 1.2's core the side was
+28.62 um, so the keep-out was 30.78 um square at the die's corner, more
+than a fifth of the die's height. It holds a placement blockage and routing
+obstructions on M1 to M4, the rows end at its west edge, and the supply
+grid has no shape below M5 inside it.
+
+The macro sites follow from the scaled regions. The two 256x128 stand at
+the north core edge from the west edge of the buffers region, and the two
+256x32 are stacked east of them, a row apart. The 64x64 banks are spread
+evenly along the north edge of the rotation region west of the keep-out.
+Every macro is placed R0 with its pins west, behind a 4 um channel for hold
+buffers, and the script stops if a macro leaves the core, enters the
+keep-out or overlaps another.
+
+Transmit and received inputs, ``clk`` and ``rst_n`` are on the west edge,
+the cancelled output on the east edge, and the register port and scan
+ports on the south edge. The pins of each edge are spread evenly in bus
+order over the edge of the region that uses them, alternating between the
+edge's two layers. The west pins span the input region, the transmit
+streams in the north and the received stream below ``clk`` and ``rst_n``.
+The east pins span the output region, and the south pins the register port
+region.
 
 Signals and clocks use M1 to M7. The supply grid is given in the following
-table. The M9 straps are the block's supply pins. Static IR drop is at most
-3% per rail, with 3 mW per 256x128, 1.5 mW per 256x32 and 2 mW per 64x64.
-M7 straps at the M9 pitch left the factor banks between two of them, at
-3.3% of drop, so M7 has a pitch of 5.4 um and crosses every macro.
+table. Its pitches do not depend on the outline, and the grid script lays
+it over the core and the macro sites that the floorplan derives. The M9
+straps are the block's supply pins. Static IR drop is at most 3% per rail,
+with 3 mW per 256x128, 1.5 mW per 256x32 and 2 mW per 64x64. M7 straps at
+the M9 pitch left the factor banks between two of them, at 3.3% of drop, so
+M7 has a pitch of 5.4 um and crosses every macro.
 
 =====  ===========  ==========  ==========================================
 Layer  Width (um)   Pitch (um)  Role
@@ -886,7 +1064,9 @@ for carriers at these levels.
 12. ECO 1, macro clock gating
 ==============================
 
-Release 1.2 gates each SRAM clock pin by its own access. In release 1.1 a
+Release 1.2 gates each SRAM clock pin by its own access. This section is
+the record of that ECO, and release 2.0 has the same gates in its SRAM
+wrappers (section 4.7). In release 1.1 a
 macro is clocked in every cycle in which its unit's clock runs, and by the
 macros' Liberty every edge of a clock pin costs 1.345 pJ whatever the
 enable, about 2.15 mW a pin at 800 MHz. The capture unit's clock runs in
