@@ -40,7 +40,7 @@ module pimc_product (
   // ==========================================================================
 
   // token[k] is high in slot cycle k of a slot with a live pair.
-  logic [13:5] token;
+  logic [12:5] token;
   logic        token_clk;
 
   pimc_clock_gate u_token_gate (
@@ -54,17 +54,17 @@ module pimc_product (
     if (rst) begin
       token <= '0;
     end else begin
-      token <= {token[12:5], pair_strobe};
+      token <= {token[11:5], pair_strobe};
     end
   end
 
-  logic [12:4] stage_enable;
+  // Ranks 1 and 2
+  logic [8:4] stage_enable;
+  logic [8:4] stage_clk;
 
-  assign stage_enable = {token[12:5], pair_strobe};
+  assign stage_enable = {token[8:5], pair_strobe};
 
-  logic [12:4] stage_clk;
-
-  for (genvar stage = 4; stage <= 12; stage++) begin : g_stage_gate
+  for (genvar stage = 4; stage <= 8; stage++) begin : g_stage_gate
     pimc_clock_gate u_gate (
       .clk         (clk),
       .enable      (stage_enable[stage] | rst),
@@ -72,6 +72,41 @@ module pimc_product (
       .gated_clk   (stage_clk[stage])
     );
   end
+
+  // Rank 3 forms t5a and t5b one cycle apart on the same multipliers and
+  // sums, so those two register groups open in two consecutive stages.
+  logic multiply_clk;
+  logic sum_clk;
+  logic fifth1_clk;
+  logic fifth2_clk;
+
+  pimc_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (token[9] | token[10] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  pimc_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (token[10] | token[11] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  pimc_clock_gate u_fifth1_gate (
+    .clk         (clk),
+    .enable      (token[11] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (fifth1_clk)
+  );
+
+  pimc_clock_gate u_fifth2_gate (
+    .clk         (clk),
+    .enable      (token[12] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (fifth2_clk)
+  );
 
   // ==========================================================================
   // Rank 1: squares and the x1 product
@@ -151,54 +186,65 @@ module pimc_product (
     power2_sum      <= $signed({1'b0, cc_low}) + cc_high + $signed({1'b0, dd_low}) + dd_high + 35'sd4096;
   end
 
+  logic signed [17:0] square_re_next;
+  logic signed [17:0] square_im_next;
+
+  assign square_re_next = saturate18(square_diff_sum >>> 13);
+  assign square_im_next = saturate18(cross_sum >>> 12);
+
+  // The pre-addition s.re + s.im is taken after saturation, because t3 is
+  // defined on the narrowed s.
   logic signed [17:0] square_re;
   logic signed [17:0] square_im;
+  logic signed [18:0] square_sum;
+  logic signed [16:0] x2_sum;
+  logic signed [16:0] x2_difference;
   logic signed [17:0] power1;
   logic signed [17:0] power2;
 
   always_ff @(posedge stage_clk[6]) begin
-    square_re <= saturate18(square_diff_sum >>> 13);
-    square_im <= saturate18(cross_sum >>> 12);
-    power1    <= saturate18(power1_sum >>> 13);
-    power2    <= saturate18(power2_sum >>> 13);
+    square_re     <= square_re_next;
+    square_im     <= square_im_next;
+    square_sum    <= 19'(square_re_next) + 19'(square_im_next);
+    x2_sum        <= 17'(c) + 17'(d);
+    x2_difference <= 17'(c) - 17'(d);
+    power1        <= saturate18(power1_sum >>> 13);
+    power2        <= saturate18(power2_sum >>> 13);
   end
 
   // ==========================================================================
   // Rank 2: third-order term
   // ==========================================================================
 
-  logic signed [26:0] sre_c_low;
-  logic signed [25:0] sre_c_high;
-  logic signed [26:0] sim_d_low;
-  logic signed [25:0] sim_d_high;
-  logic signed [26:0] sim_c_low;
-  logic signed [25:0] sim_c_high;
-  logic signed [26:0] sre_d_low;
-  logic signed [25:0] sre_d_high;
+  // Three products, k1 = c (s.re + s.im), k2 = s.re (c + d) and
+  // k3 = s.im (c - d), give t3.re = k1 - k3 and t3.im = k1 - k2. Each is
+  // split on its x2 operand into an unsigned low byte and a signed high part.
+  logic signed [27:0] k1_low;
+  logic signed [26:0] k1_high;
+  logic signed [26:0] k2_low;
+  logic signed [26:0] k2_high;
+  logic signed [26:0] k3_low;
+  logic signed [26:0] k3_high;
 
   always_ff @(posedge stage_clk[7]) begin
-    sre_c_low  <= square_re * $signed({1'b0, c[7:0]});
-    sre_c_high <= square_re * $signed(c[15:8]);
-    sim_d_low  <= square_im * $signed({1'b0, d[7:0]});
-    sim_d_high <= square_im * $signed(d[15:8]);
-    sim_c_low  <= square_im * $signed({1'b0, c[7:0]});
-    sim_c_high <= square_im * $signed(c[15:8]);
-    sre_d_low  <= square_re * $signed({1'b0, d[7:0]});
-    sre_d_high <= square_re * $signed(d[15:8]);
+    k1_low  <= square_sum * $signed({1'b0, c[7:0]});
+    k1_high <= square_sum * $signed(c[15:8]);
+    k2_low  <= square_re * $signed({1'b0, x2_sum[7:0]});
+    k2_high <= square_re * $signed(x2_sum[16:8]);
+    k3_low  <= square_im * $signed({1'b0, x2_difference[7:0]});
+    k3_high <= square_im * $signed(x2_difference[16:8]);
   end
 
   logic signed [35:0] third_re_sum;
   logic signed [35:0] third_im_sum;
 
-  always_ff @(posedge stage_clk[8]) begin
-    third_re_sum <= (sre_c_high <<< 8) + sre_c_low + (sim_d_high <<< 8) + sim_d_low + 36'sd16384;
-    third_im_sum <= (sim_c_high <<< 8) + sim_c_low - (sre_d_high <<< 8) - sre_d_low + 36'sd16384;
-  end
+  assign third_re_sum = (k1_high <<< 8) + k1_low - (k3_high <<< 8) - k3_low + 36'sd16384;
+  assign third_im_sum = (k1_high <<< 8) + k1_low - (k2_high <<< 8) - k2_low + 36'sd16384;
 
   logic signed [17:0] third_re;
   logic signed [17:0] third_im;
 
-  always_ff @(posedge stage_clk[9]) begin
+  always_ff @(posedge stage_clk[8]) begin
     third_re <= saturate18(third_re_sum >>> 15);
     third_im <= saturate18(third_im_sum >>> 15);
   end
@@ -208,37 +254,30 @@ module pimc_product (
   // ==========================================================================
 
   // The powers are saturated from non-negative sums, so bit 17 is always
-  // zero and the high half is an unsigned eight-bit value.
-  logic signed [27:0] re_p1_low;
-  logic signed [26:0] re_p1_high;
-  logic signed [27:0] im_p1_low;
-  logic signed [26:0] im_p1_high;
-  logic signed [27:0] re_p2_low;
-  logic signed [26:0] re_p2_high;
-  logic signed [27:0] im_p2_low;
-  logic signed [26:0] im_p2_high;
+  // zero and the high half is an unsigned eight-bit value. Slot cycle 9
+  // multiplies t3 by p1 and cycle 10 by p2.
+  logic [16:0] power;
 
-  always_ff @(posedge stage_clk[10]) begin
-    re_p1_low  <= third_re * $signed({1'b0, power1[8:0]});
-    re_p1_high <= third_re * $signed({1'b0, power1[16:9]});
-    im_p1_low  <= third_im * $signed({1'b0, power1[8:0]});
-    im_p1_high <= third_im * $signed({1'b0, power1[16:9]});
-    re_p2_low  <= third_re * $signed({1'b0, power2[8:0]});
-    re_p2_high <= third_re * $signed({1'b0, power2[16:9]});
-    im_p2_low  <= third_im * $signed({1'b0, power2[8:0]});
-    im_p2_high <= third_im * $signed({1'b0, power2[16:9]});
+  assign power = token[10] ? power2[16:0] : power1[16:0];
+
+  logic signed [27:0] fifth_re_low;
+  logic signed [26:0] fifth_re_high;
+  logic signed [27:0] fifth_im_low;
+  logic signed [26:0] fifth_im_high;
+
+  always_ff @(posedge multiply_clk) begin
+    fifth_re_low  <= third_re * $signed({1'b0, power[8:0]});
+    fifth_re_high <= third_re * $signed({1'b0, power[16:9]});
+    fifth_im_low  <= third_im * $signed({1'b0, power[8:0]});
+    fifth_im_high <= third_im * $signed({1'b0, power[16:9]});
   end
 
-  logic signed [36:0] fifth1_re_sum;
-  logic signed [36:0] fifth1_im_sum;
-  logic signed [36:0] fifth2_re_sum;
-  logic signed [36:0] fifth2_im_sum;
+  logic signed [36:0] fifth_re_sum;
+  logic signed [36:0] fifth_im_sum;
 
-  always_ff @(posedge stage_clk[11]) begin
-    fifth1_re_sum <= (re_p1_high <<< 9) + re_p1_low + 37'sd16384;
-    fifth1_im_sum <= (im_p1_high <<< 9) + im_p1_low + 37'sd16384;
-    fifth2_re_sum <= (re_p2_high <<< 9) + re_p2_low + 37'sd16384;
-    fifth2_im_sum <= (im_p2_high <<< 9) + im_p2_low + 37'sd16384;
+  always_ff @(posedge sum_clk) begin
+    fifth_re_sum <= (fifth_re_high <<< 9) + fifth_re_low + 37'sd16384;
+    fifth_im_sum <= (fifth_im_high <<< 9) + fifth_im_low + 37'sd16384;
   end
 
   logic signed [17:0] fifth1_re;
@@ -246,11 +285,14 @@ module pimc_product (
   logic signed [17:0] fifth2_re;
   logic signed [17:0] fifth2_im;
 
-  always_ff @(posedge stage_clk[12]) begin
-    fifth1_re <= saturate18(fifth1_re_sum >>> 15);
-    fifth1_im <= saturate18(fifth1_im_sum >>> 15);
-    fifth2_re <= saturate18(fifth2_re_sum >>> 15);
-    fifth2_im <= saturate18(fifth2_im_sum >>> 15);
+  always_ff @(posedge fifth1_clk) begin
+    fifth1_re <= saturate18(fifth_re_sum >>> 15);
+    fifth1_im <= saturate18(fifth_im_sum >>> 15);
+  end
+
+  always_ff @(posedge fifth2_clk) begin
+    fifth2_re <= saturate18(fifth_re_sum >>> 15);
+    fifth2_im <= saturate18(fifth_im_sum >>> 15);
   end
 
   // ==========================================================================
