@@ -30,7 +30,7 @@ Unit                      Module                   Function
 ========================  =======================  ==============================================
 Input stage               ``pimc_input``           port registers, transmit histories, alignment,
                                                    slot timing, overrun and idle detection
-Product array             ``pimc_product``         13 multipliers in three ranks, basis history
+Product array             ``pimc_product``         ten multipliers in three ranks, basis history
 Estimate filter           ``pimc_filter``          complex multiply-accumulate, weights, subtract
 Capture unit              ``pimc_capture``         ping-pong buffers and their control
 Rotation array            ``pimc_rotation_array``  sequencer, shared unit and rotation cells
@@ -124,8 +124,7 @@ never shifts the pairing.
 -----------------
 
 Let x1 = a + jb and x2 = c + jd be the paired transmit samples (Q1.15). The
-product array computes the following quantities in three ranks, with one
-multiplier for each product.
+product array computes the following quantities in three ranks.
 
 =======  ===============  ==========================================================
 Rank     Quantity         Formula
@@ -138,6 +137,13 @@ Rank     Quantity         Formula
 3        t5a = 4*t3*p1    t5a.re = sat18(rnd(t3.re*p1, 15)), t5a.im likewise
 3        t5b = 4*t3*p2    t5b.re = sat18(rnd(t3.re*p2, 15)), t5b.im likewise
 =======  ===============  ==========================================================
+
+Rank 2 forms t3 from three products, k1 = c * (s.re + s.im),
+k2 = s.re * (c + d) and k3 = s.im * (c - d), as t3.re = k1 - k3 and
+t3.im = k1 - k2. The pre-addition s.re + s.im is taken from the saturated
+values of s. Rank 3 has one multiplier for each component of t3, which
+forms t5a and t5b in consecutive cycles. Each sum is exact before its
+narrowing, so the terms are those of the table.
 
 The fifth-order terms carry a gain of 4, which brings them nearer the
 third-order term at usual signal levels. If x1 or x2 is zero, every term is
@@ -182,9 +188,10 @@ Cycle       Event
 1           received sample in the input register, slot tick
 2           a transmit sample that arrived one cycle late is in its register
 3           history lookup, alignment check, operands registered
-4 to 6      rank 1 (two multiplier stages, narrowing)
-7 to 9      rank 2, t3 ready in cycle 10
-10 to 12    rank 3, t5a and t5b ready in cycle 13
+4 to 6      rank 1 (two multiplier stages, narrowing and the pre-additions
+            of t3)
+7 to 8      rank 2 (multipliers, then sum and narrowing), t3 ready in cycle 9
+9 to 12     rank 3, t5a ready in cycle 12 and t5b in cycle 13
 3 to 14     twelve multiply-accumulate issues (taps 3, 2, 1, then t3, t5a, t5b
             of tap 0 in cycles 12, 13 and 14)
 15 to 17    multiplier and accumulator drain
@@ -195,7 +202,9 @@ Cycle       Event
 
 The latency from ``rx_valid`` to ``out_valid`` is 22 cycles, against the
 specification's limit of 24. The product array takes 9 cycles from its
-operand registers (cycle 4) to t5 (cycle 13). Cancelled samples leave at
+operand registers (cycle 4) to t5b (cycle 13). The basis history and the
+capture unit take tap 0 from the rank registers in cycle 13, so every term
+of the slot must be there by that cycle. Cancelled samples leave at
 the spacing at which received samples were accepted.
 
 3.5 Idle
