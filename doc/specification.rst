@@ -37,7 +37,7 @@ Unit                      Module                   Function
 ========================  =======================  ==============================================
 Input stage               ``pimc_input``           port registers, transmit histories, alignment,
                                                    slot timing, overrun and idle detection
-Product array             ``pimc_product``         10 multipliers in three ranks, basis history
+Product array             ``pimc_product``         ten multipliers in three ranks, basis history
 Estimate filter           ``pimc_filter``          complex multiply-accumulate, weights, subtract
 Capture unit              ``pimc_capture``         ping-pong buffers and their control
 Rotation array            ``pimc_rotation_array``  sequencer, shared unit and rotation cells
@@ -158,14 +158,15 @@ Rank   Multipliers  Products
 =====  ===========  ============================================================
 1      4 squarers   a*a, b*b, c*c, d*d
 1      1            a*b
-2      3            k1 = c*(s.re + s.im), k2 = s.re*(-d - c), k3 = s.im*(c - d)
+2      3            k1 = c*(s.re + s.im), k2 = s.re*(c + d), k3 = s.im*(c - d)
 3      2            t3.re*p1 and t3.im*p1, then t3.re*p2 and t3.im*p2 in the
                     next cycle
 =====  ===========  ============================================================
 
-The third-order term is t3.re = k1 - k3 and t3.im = k1 + k2 before its
-narrowing. The pre-additions s.re + s.im, -d - c and c - d are registered
-with rank 1's narrowed results in stage 6.
+The third-order term is t3.re = k1 - k3 and t3.im = k1 - k2 before its
+narrowing. The pre-additions s.re + s.im, c + d and c - d are registered
+with rank 1's narrowed results in stage 6, and s.re + s.im is taken from
+the saturated values of s.
 
 The basis history keeps the three terms of the last four numbered or arming
 samples. Tap 0 is the newest sample and tap 3 the oldest. Basis term j,
@@ -222,11 +223,10 @@ Cycle       Event
 
 The latency from ``rx_valid`` to ``out_valid`` is 22 cycles, against the
 specification's limit of 24. The product array takes 9 cycles from its
-operand registers (cycle 4) to t5b (cycle 13). A rank register keeps its
-term until the next sample's term replaces it, at least 12 cycles later,
-so t3, t5a and t5b of one sample are all in place when tap 0 is written in
-cycle 13. Cancelled samples leave at the spacing at which received samples
-were accepted.
+operand registers (cycle 4) to t5b (cycle 13). The basis history and the
+capture unit take tap 0 from the rank registers in cycle 13, so every term
+of the slot must be there by that cycle. Cancelled samples leave at
+the spacing at which received samples were accepted.
 
 3.5 Idle
 --------
