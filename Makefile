@@ -17,7 +17,8 @@ CONFIG    := flow/config.tcl
 SDC_FUNC  := constraints/pimc_func.sdc
 
 .PHONY: all synth floorplan pdn place check check-model check-generated \
-        check-units check-function check-flow check-dft check-power check-floorplan picture cases clean FORCE
+        check-units unit-rsqrt unit-regport unit-datapath unit-rotation-array check-mutant-catches \
+        check-function check-flow check-dft check-power check-floorplan picture cases clean FORCE
 
 all: place
 
@@ -68,7 +69,8 @@ $(BUILD)/place.odb: $(BUILD)/pdn.odb $(BUILD)/sums/place.sum
 
 # The test command of the repository, run by CI. Its parts write to folders
 # of their own, so they run side by side while placement takes its time.
-CHECKS_ALL := check-model check-generated check-units check-function check-flow check-dft check-power
+CHECKS_ALL := check-model check-generated check-units check-mutant-catches check-function check-flow \
+              check-dft check-power
 
 check:
 	$(MAKE) -j4 $(CHECKS_ALL)
@@ -118,24 +120,41 @@ UNIT_MORE ?=
 VERILATOR := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 ICG_MODEL := $(wildcard sim/ICG*.sv)
 
-# A unit bench passes when it prints PASS and no FAIL
+# A unit bench passes when it prints PASS and no FAIL. Its exit status is
+# kept beside the log for scripts/mutant_catches.py.
 define run_unit
 	$(UNITS)/$(1)/V$(1) $(2) > $(UNITS)/$(1).$(3).log 2>&1; status=$$?; \
+	echo $$status > $(UNITS)/$(1).$(3).status; \
 	cat $(UNITS)/$(1).$(3).log | tail -3; \
 	test $$status -eq 0 && grep -q "PASS" $(UNITS)/$(1).$(3).log && ! grep -q "FAIL" $(UNITS)/$(1).$(3).log
 endef
 
+# One bench after another, so that no more than THREADS jobs build at once
 check-units:
+	$(MAKE) --no-print-directory unit-rsqrt
+	$(MAKE) --no-print-directory unit-regport
+	$(MAKE) --no-print-directory unit-datapath
+	$(MAKE) --no-print-directory unit-rotation-array
+
+# The reciprocal square root takes an operand every RSQRT_SPACING cycles
+unit-rsqrt:
 	@mkdir -p $(UNITS)
-	$(VERILATOR) --Mdir $(UNITS)/pimc_rsqrt_tb --top-module pimc_rsqrt_tb -o Vpimc_rsqrt_tb \
-	    $(UNIT_RTL)/pimc_rsqrt_table_pkg.sv $(UNIT_RTL)/pimc_clock_gate.sv $(UNIT_RTL)/pimc_rsqrt.sv $(ICG_MODEL) \
-	    $(UNIT_TB)/pimc_rsqrt_tb.sv > $(UNITS)/pimc_rsqrt_tb.build.log 2>&1
-	$(call run_unit,pimc_rsqrt_tb,,main)
+	$(VERILATOR) --assert --Mdir $(UNITS)/pimc_rsqrt_tb --top-module pimc_rsqrt_tb -o Vpimc_rsqrt_tb \
+	    $(UNIT_RTL)/pimc_schedule_pkg.sv $(UNIT_RTL)/pimc_rsqrt_table_pkg.sv $(UNIT_RTL)/pimc_clock_gate.sv \
+	    $(UNIT_RTL)/pimc_rsqrt.sv $(ICG_MODEL) $(UNIT_TB)/pimc_rsqrt_tb.sv > $(UNITS)/pimc_rsqrt_tb.build.log 2>&1
+	$(call run_unit,pimc_rsqrt_tb,+spacing=regular,regular)
+	$(call run_unit,pimc_rsqrt_tb,+spacing=random +seed=1,random)
+
+unit-regport:
+	@mkdir -p $(UNITS)
 	$(VERILATOR) --output-split-cfuncs 0 --Mdir $(UNITS)/pimc_regport_tb --top-module pimc_regport_tb \
 	    -o Vpimc_regport_tb $(UNIT_RTL)/pimc_sync.sv $(UNIT_RTL)/pimc_reset_sync.sv $(UNIT_RTL)/pimc_clock_gate.sv \
 	    $(UNIT_RTL)/pimc_regport.sv $(UNIT_RTL)/pimc_config.sv $(ICG_MODEL) $(UNIT_TB)/pimc_regport_tb.sv \
 	    > $(UNITS)/pimc_regport_tb.build.log 2>&1
 	$(call run_unit,pimc_regport_tb,+verilator+rand+reset+2 +verilator+seed+1 +seed=1,seed1)
+
+unit-datapath:
+	@mkdir -p $(UNITS)
 	$(VERILATOR) --Mdir $(UNITS)/pimc_datapath_tb --top-module pimc_datapath_tb -o Vpimc_datapath_tb \
 	    $(UNIT_RTL)/pimc_clock_gate.sv $(UNIT_RTL)/pimc_macro_clock_gate.sv $(UNIT_MORE) $(UNIT_RTL)/pimc_sram_256x128.sv $(UNIT_RTL)/pimc_sram_256x32.sv $(UNIT_RTL)/pimc_input.sv \
 	    $(UNIT_RTL)/pimc_product.sv $(UNIT_RTL)/pimc_filter.sv $(UNIT_RTL)/pimc_capture.sv sim/fakeram_256x128.sv \
@@ -143,12 +162,20 @@ check-units:
 	    > $(UNITS)/pimc_datapath_tb.build.log 2>&1
 	$(call run_unit,pimc_datapath_tb,+case=tests/cases/datapath/main,main)
 	$(call run_unit,pimc_datapath_tb,+case=tests/cases/datapath/late,late)
+
+unit-rotation-array:
+	@mkdir -p $(UNITS)
 	$(VERILATOR) --assert --Mdir $(UNITS)/pimc_rotation_array_tb --top-module pimc_rotation_array_tb \
 	    -o Vpimc_rotation_array_tb $(UNIT_RTL)/pimc_schedule_pkg.sv $(UNIT_RTL)/pimc_rsqrt_table_pkg.sv \
 	    $(UNIT_RTL)/pimc_clock_gate.sv $(UNIT_RTL)/pimc_macro_clock_gate.sv $(UNIT_MORE) $(UNIT_RTL)/pimc_sram_64x64.sv $(UNIT_RTL)/pimc_rsqrt.sv $(UNIT_RTL)/pimc_rotation_cell.sv \
 	    $(UNIT_RTL)/pimc_sequencer.sv $(UNIT_RTL)/pimc_rotation_array.sv sim/fakeregfile_64x64.sv $(ICG_MODEL) \
 	    $(UNIT_TB)/pimc_rotation_array_tb.sv > $(UNITS)/pimc_rotation_array_tb.build.log 2>&1
 	$(call run_unit,pimc_rotation_array_tb,,main)
+
+# The three power-only mutants of the sign-off list must each fail a unit
+# bench, and the real RTL must pass them
+check-mutant-catches:
+	$(PYTHON) scripts/mutant_catches.py --build build/checks/mutant_catches --threads $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Pictures and test vectors

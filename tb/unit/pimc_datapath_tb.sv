@@ -389,14 +389,16 @@ module pimc_datapath_tb;
   int errors;
   int overruns;
   int last_accept;
+  int older_t5b_weighted;
 
   initial begin
-    now         = 0;
-    outputs     = 0;
-    errors      = 0;
-    overruns    = 0;
-    failures    = 0;
-    last_accept = -1000;
+    now                = 0;
+    outputs            = 0;
+    errors             = 0;
+    overruns           = 0;
+    failures           = 0;
+    last_accept        = -1000;
+    older_t5b_weighted = 0;
   end
 
   always @(negedge clk) begin
@@ -428,6 +430,9 @@ module pimc_datapath_tb;
           failures++;
         end
         check_gating(outputs, sample);
+        if (active_copy[5] != '0 && active_copy[8] != '0 && active_copy[11] != '0) begin
+          older_t5b_weighted++;
+        end
         outputs++;
       end
     end
@@ -453,17 +458,21 @@ module pimc_datapath_tb;
   bit  reading;
   int  pending_index [2];
   bit  pending_valid [2];
+  int  basis_compared;
+  int  received_compared;
 
   initial begin
     for (int index = 0; index < 12; index++) begin
       shadow_copy[index] = '0;
       active_copy[index] = '0;
     end
-    holding          = 1'b0;
-    blocks           = 0;
-    reading          = 1'b0;
-    pending_valid[0] = 1'b0;
-    pending_valid[1] = 1'b0;
+    holding           = 1'b0;
+    blocks            = 0;
+    reading           = 1'b0;
+    pending_valid[0]  = 1'b0;
+    pending_valid[1]  = 1'b0;
+    basis_compared    = 0;
+    received_compared = 0;
   end
 
   assign weight_activate = tick_activate | pause_activate;
@@ -511,23 +520,33 @@ module pimc_datapath_tb;
   endtask
 
   // Reads start in the cycle after the take, one word a cycle, and each
-  // word is checked two cycles after its request.
+  // word is checked two cycles after its request. Word 4s + k holds tap k
+  // of sample s, so tap 0 is the newest terms and taps 1 to 3 come from the
+  // basis history.
   task automatic read_events();
-    for (int stage = 0; stage < 2; stage++) begin
-      if (stage == 1 && pending_valid[1]) begin
-        int     index;
-        logic [127:0] want;
-        index = pending_index[1];
-        want  = capture_words[index];
-        if (index % BLOCK_WORDS < 256) begin
-          if (read_basis != want[107:0]) begin
-            $display("FAIL: basis word %0d of block %0d is %h, expected %h", index % BLOCK_WORDS,
-                     index / BLOCK_WORDS, read_basis, want[107:0]);
+    string term_names [3] = '{"t3", "t5a", "t5b"};
+    if (pending_valid[1]) begin
+      int           index;
+      int           word;
+      logic [127:0] want;
+      index = pending_index[1];
+      word  = index % BLOCK_WORDS;
+      want  = capture_words[index];
+      if (word < 256) begin
+        basis_compared++;
+        for (int term = 0; term < 3; term++) begin
+          if (read_basis[36*term +: 36] != want[36*term +: 36]) begin
+            $display("FAIL: basis word %0d of block %0d (sample %0d tap %0d) has %s %h, expected %h",
+                     word, index / BLOCK_WORDS, word / 4, word % 4, term_names[term],
+                     read_basis[36*term +: 36], want[36*term +: 36]);
             failures++;
           end
-        end else if (read_sample != want[31:0]) begin
-          $display("FAIL: received word %0d of block %0d is %h, expected %h",
-                   index % BLOCK_WORDS - 256, index / BLOCK_WORDS, read_sample, want[31:0]);
+        end
+      end else begin
+        received_compared++;
+        if (read_sample != want[31:0]) begin
+          $display("FAIL: received word %0d of block %0d is %h, expected %h", word - 256,
+                   index / BLOCK_WORDS, read_sample, want[31:0]);
           failures++;
         end
       end
@@ -793,10 +812,24 @@ module pimc_datapath_tb;
       $display("FAIL: %0d blocks taken, expected %0d", blocks, expected_blocks);
       failures++;
     end
+
+    // A stale t5b in the history shows in the output only through weights
+    // 5, 8 and 11, and in the buffers only when every word is read back.
+    if (basis_compared != 256 * expected_blocks || received_compared != 64 * expected_blocks) begin
+      $display("FAIL: %0d basis and %0d received words read back, expected %0d and %0d",
+               basis_compared, received_compared, 256 * expected_blocks, 64 * expected_blocks);
+      failures++;
+    end
+    if (older_t5b_weighted == 0) begin
+      $display("FAIL: no output was weighted by the t5b terms of taps 1 to 3");
+      failures++;
+    end
     $display("%s: %0d outputs, %0d alignment errors, %0d overruns, %0d blocks read back",
              directory, outputs, errors, overruns, blocks);
     $display("%s: gating judged in %0d slots with CANCEL_EN 0 and %0d idle slots, %0d outside a block",
              directory, disabled_slots, idle_slots, idle_outside);
+    $display("%s: %0d basis and %0d received words compared, %0d outputs with weights 5, 8 and 11 set",
+             directory, basis_compared, received_compared, older_t5b_weighted);
     if (failures != 0) begin
       $fatal(1, "FAIL: %0d failures", failures);
     end

@@ -5,6 +5,7 @@
 module pimc_rsqrt_tb;
 
   localparam int LATENCY = 14;
+  localparam int SPACING = pimc_schedule_pkg::RSQRT_SPACING;
   localparam int DEPTH   = 65536;
 
   localparam logic [79:0] IN_END  = '1;
@@ -44,6 +45,8 @@ module pimc_rsqrt_tb;
   // Vectors
   // ==========================================================================
 
+  // Bits 79:72 of an input word hold an idle gap from the generator, which
+  // is not used here, because the spacing mode sets the issue times.
   logic [79:0] in_words  [DEPTH];
   logic [43:0] out_words [DEPTH];
   int          cases;
@@ -62,10 +65,56 @@ module pimc_rsqrt_tb;
     while (cases < DEPTH && in_words[cases] != IN_END)
       cases++;
     if (cases == 0 || cases == DEPTH)
-      $fatal(1, "no vectors read from %s", folder);
+      $fatal(1, "FAIL no vectors read from %s", folder);
     if (out_words[cases] != OUT_END || out_words[cases - 1] == OUT_END)
-      $fatal(1, "in.hex and out.hex differ in length");
+      $fatal(1, "FAIL in.hex and out.hex differ in length");
   end
+
+  // ==========================================================================
+  // Spacing mode
+  // ==========================================================================
+
+  // The short mode issues operands SPACING - 1 apart, which the unit's own
+  // assertion must stop before the end of the run.
+  string       mode;
+  int unsigned random_state;
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("spacing=%s", mode))
+      mode = "regular";
+    if (mode != "regular" && mode != "random" && mode != "short")
+      $fatal(1, "FAIL unknown spacing mode %s", mode);
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'(seed) ^ 32'h9e37_79b9;
+    if (random_state == 0)
+      random_state = 32'h1;
+  end
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // Half the draws sit at the minimum. The long ones let the pipeline
+  // drain and its stage gates close between operands.
+  function automatic int next_spacing();
+    int unsigned draw;
+    if (mode == "short")
+      return SPACING - 1;
+    if (mode == "regular")
+      return SPACING;
+    draw = next_random();
+    case (draw % 8)
+      0, 1, 2, 3: return SPACING;
+      4, 5:       return SPACING + 1 + int'((draw >> 3) % 8);
+      6:          return SPACING + 1 + int'((draw >> 3) % (2 * LATENCY));
+      default:    return SPACING + 1 + int'((draw >> 3) % 128);
+    endcase
+  endfunction
 
   // ==========================================================================
   // Cycle count and issue times
@@ -77,7 +126,10 @@ module pimc_rsqrt_tb;
     cycle <= cycle + 1;
 
   int issue_cycle [DEPTH];
-  int issued = 0;
+  int issued      = 0;
+  int at_minimum  = 0;
+  int closest     = DEPTH;
+  int widest      = 0;
 
   // Inputs change on the falling edge, so the unit sees them for the whole
   // cycle of issue like outputs of the caller's registers.
@@ -92,14 +144,20 @@ module pimc_rsqrt_tb;
     repeat (3) @(negedge clk);
 
     for (int n = 0; n < cases; n++) begin
-      in_valid = 1'b0;
-      repeat (int'(in_words[n][79:72])) @(negedge clk);
-      in_valid          = 1'b1;
-      in_r              = in_words[n][71:48];
-      in_x_i            = in_words[n][47:24];
-      in_x_q            = in_words[n][23:0];
-      issue_cycle[n]    = cycle;
-      issued            = n + 1;
+      if (n > 0) begin
+        int spacing;
+        spacing  = next_spacing();
+        in_valid = 1'b0;
+        repeat (spacing - 1) @(negedge clk);
+      end
+      in_valid       = 1'b1;
+      in_r           = in_words[n][71:48];
+      in_x_i         = in_words[n][47:24];
+      in_x_q         = in_words[n][23:0];
+      issue_cycle[n] = cycle;
+      issued         = n + 1;
+      if (n > 0)
+        count_spacing(issue_cycle[n] - issue_cycle[n - 1]);
       @(negedge clk);
     end
     in_valid = 1'b0;
@@ -107,6 +165,15 @@ module pimc_rsqrt_tb;
     repeat (LATENCY + 20) @(negedge clk);
     finish_run();
   end
+
+  task automatic count_spacing(input int spacing);
+    if (spacing == SPACING)
+      at_minimum++;
+    if (spacing < closest)
+      closest = spacing;
+    if (spacing > widest)
+      widest = spacing;
+  endtask
 
   // ==========================================================================
   // Output check
@@ -145,11 +212,25 @@ module pimc_rsqrt_tb;
                cycle, received, what, out_q, out_r, expected[43:24], expected[23:0]);
   endtask
 
+  // ==========================================================================
+  // Result
+  // ==========================================================================
+
+  // A spacing the mode does not allow is counted as an error, so a change
+  // of the issue loop cannot pass unnoticed.
   task automatic finish_run();
     if (received != cases)
       errors++;
-    $display("pimc_rsqrt_tb: %0d cases, %0d outputs, %0d errors, %0d cycles",
-             cases, received, errors, cycle);
+    if (mode == "regular" && (closest != SPACING || widest != SPACING))
+      errors++;
+    if (mode == "random" && closest < SPACING)
+      errors++;
+    $display("pimc_rsqrt_tb: %0d cases, %0d outputs, %0d errors, %0d cycles", cases, received,
+             errors, cycle);
+    $display("pimc_rsqrt_tb: spacing %s, K %0d, %0d at K, closest %0d, widest %0d", mode, SPACING,
+             at_minimum, closest, widest);
+    if (mode == "short")
+      $fatal(1, "FAIL operands %0d cycles apart passed the unit without an assertion", SPACING - 1);
     if (errors != 0)
       $fatal(1, "FAIL");
     $display("PASS");
