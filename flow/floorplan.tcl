@@ -77,9 +77,11 @@ set scale_y [expr {$core_height / $plan_height}]
 # Keep-out
 # ------------------------------------------------------------------------------
 
-# The square is a whole number of rows high and reaches the die edge, so that
-# nothing of the block lies between it and the monitor that the SoC puts there.
-set keepout_side [expr {ceil($core_height * $keepout_fraction / $row_height) * $row_height}]
+# The square reaches the die edge, so that nothing of the block lies between
+# it and the monitor that the SoC puts there. From the die corner it is a
+# fifth of the die's short side, rounded up to whole rows of the core.
+set die_short_side [expr {min($die_width, $die_height)}]
+set keepout_side [expr {ceil(($die_short_side * $keepout_fraction - $core_margin) / $row_height - 1e-6) * $row_height}]
 set keepout_x [expr {$core_right - $keepout_side}]
 set keepout_y [expr {$core_top - $keepout_side}]
 

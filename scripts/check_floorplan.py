@@ -2,7 +2,8 @@
 # check_floorplan.py  Floorplan and scan rules on placed or finished layouts
 # ==============================================================================
 #
-# Run as: openroad -no_init -exit -python scripts/check_floorplan.py DATABASE.odb [--final [--lef ABSTRACT.lef]]
+# Run as: openroad -no_init -exit -python scripts/check_floorplan.py DATABASE.odb [--start FLOORPLAN.odb]
+#         [--final [--lef ABSTRACT.lef]]
 
 import argparse
 import decimal
@@ -20,6 +21,7 @@ import odb
 # Port buffers, ties and electrical repair come on top of the 54% that the
 # floorplan sizes for, so the placed figure may lie a few points above it.
 UTILIZATION_RANGE = (52.0, 58.0)
+START_UTILIZATION_RANGE = (53.5, 54.5)
 ASPECT = 1.6
 KEEPOUT_FRACTION = 0.2
 ROW_HEIGHT = 0.27
@@ -58,6 +60,8 @@ parser = argparse.ArgumentParser(prog="check_floorplan.py")
 parser.add_argument("database")
 parser.add_argument("--final", action="store_true", help="finished layout with its hand-off views")
 parser.add_argument("--lef", help="hand-off abstract, by default views/DESIGN.lef beside the database")
+parser.add_argument("--start", metavar="FLOORPLAN_ODB",
+                    help="floorplan database, whose synthesized cells give the starting utilization")
 arguments = parser.parse_args()
 final = arguments.final
 if arguments.lef and not final:
@@ -121,6 +125,42 @@ for inst in insts:
 utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
 detail = f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)"
 
+# The starting utilization counts the synthesized cells of the floorplan
+# database, every flop at the size of its scan twin, as the floorplan sizes
+# the core. Taps, end caps and ties are left out.
+if arguments.start:
+    swap = dict(re.findall(r"(DFFHQNx\w+)\s+(SDFHx\w+)", open(CONFIG).read()))
+    start_db = odb.dbDatabase.create()
+    if not swap:
+        report("start utilization", False, f"no scan swap table in {CONFIG}")
+    elif not os.path.isfile(arguments.start) or odb.read_db(start_db, arguments.start) is None:
+        report("start utilization", False, f"cannot read {arguments.start}")
+    else:
+        start_block = start_db.getChip().getBlock()
+        start_core = start_block.getCoreArea()
+        start_cells = 0.0
+        start_macros = 0.0
+        missing = set()
+        for inst in start_block.getInsts():
+            master = inst.getMaster()
+            if master.getName() in swap:
+                twin = start_db.findMaster(swap[master.getName()])
+                if twin is None:
+                    missing.add(swap[master.getName()])
+                    continue
+                master = twin
+            area = um(master.getWidth()) * um(master.getHeight())
+            if master.isBlock():
+                start_macros += area
+            elif not is_physical(master) and not master.getName().startswith("TIE"):
+                start_cells += area
+        start_utilization = 100.0 * (start_cells + start_macros) / (um(start_core.dx()) * um(start_core.dy()))
+        report("start utilization", not missing and
+               START_UTILIZATION_RANGE[0] <= start_utilization <= START_UTILIZATION_RANGE[1],
+               f"{start_utilization:.2f}% (cells with scan flops {start_cells:.0f} um2, macros {start_macros:.0f} um2), "
+               f"range {START_UTILIZATION_RANGE[0]} to {START_UTILIZATION_RANGE[1]}%" +
+               (f", no master {' '.join(sorted(missing))}" if missing else ""))
+
 # The window holds for the starting utilization. The finished layout adds the
 # clock tree and hold buffers, so its figure is reported and not judged.
 if final:
@@ -153,8 +193,12 @@ report("slvt share", cells > 0 and slvt_cells <= slvt_allowed,
 
 # The square is kept in database units, so that it compares exactly with the
 # blockage and the rows.
-side = round(math.ceil(min(core_width, core_height) * KEEPOUT_FRACTION / ROW_HEIGHT - 1e-6) * ROW_HEIGHT * dbu)
+# From the die corner it is a fifth of the die's short side, rounded up to
+# whole rows of the core.
 core_box = block.getCoreArea()
+die_corner_box = block.getDieArea()
+margin = um(die_corner_box.yMax() - core_box.yMax())
+side = round(math.ceil((min(die_width, die_height) * KEEPOUT_FRACTION - margin) / ROW_HEIGHT - 1e-6) * ROW_HEIGHT * dbu)
 keepout_dbu = (core_box.xMax() - side, core_box.yMax() - side, core_box.xMax(), core_box.yMax())
 keepout = tuple(um(value) for value in keepout_dbu)
 side = um(side)
