@@ -127,8 +127,8 @@ endef
 
 check-units:
 	@mkdir -p $(UNITS)
-	$(VERILATOR) --Mdir $(UNITS)/pimc_rsqrt_tb --top-module pimc_rsqrt_tb -o Vpimc_rsqrt_tb \
-	    $(UNIT_RTL)/pimc_rsqrt_table_pkg.sv $(UNIT_RTL)/pimc_clock_gate.sv $(UNIT_RTL)/pimc_rsqrt.sv $(ICG_MODEL) \
+	$(VERILATOR) --assert --Mdir $(UNITS)/pimc_rsqrt_tb --top-module pimc_rsqrt_tb -o Vpimc_rsqrt_tb \
+	    $(UNIT_RTL)/pimc_schedule_pkg.sv $(UNIT_RTL)/pimc_rsqrt_table_pkg.sv $(UNIT_RTL)/pimc_clock_gate.sv $(UNIT_RTL)/pimc_rsqrt.sv $(ICG_MODEL) \
 	    $(UNIT_TB)/pimc_rsqrt_tb.sv > $(UNITS)/pimc_rsqrt_tb.build.log 2>&1
 	$(call run_unit,pimc_rsqrt_tb,,main)
 	$(VERILATOR) --output-split-cfuncs 0 --Mdir $(UNITS)/pimc_regport_tb --top-module pimc_regport_tb \

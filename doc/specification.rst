@@ -349,8 +349,37 @@ The unit computes q and r' from D with a table seed and one Newton step.
 7. r' = min(2^23 - 1, rnd(RN, 2 - E)), or RN * 2^(E - 2) when 2 - E is not
    positive.
 
-The unit accepts one operand pair in each cycle and returns its result 14
-cycles later.
+The unit returns its result exactly 14 cycles after the operand pair. The
+three squares of D have squarers of their own, while H, Y1 and RN share one
+multiplier, so the unit accepts an operand pair only every RSQRT_SPACING = 6
+cycles. The shared multiplier takes a 24-bit unsigned and a 27-bit signed
+operand, and forms two partial products split at bit 13 of the signed one.
+Y1 is formed as Y0 * 2^25 + Y0 + Y0 * ~h with h = H - 2^24, so the
+multiplier needs no negated operand. An RTL assertion holds that no two
+operand pairs are closer than RSQRT_SPACING cycles.
+
+The stages of the unit are given in the following table. The multiplier
+stages 7, 9 and 11 lie within four cycles of each other, so operand pairs
+RSQRT_SPACING or more cycles apart never meet on the multiplier.
+
+=====  ===================================================================
+Stage  Work
+=====  ===================================================================
+1      r, x.re and x.im as sign and magnitude
+2      square rows in two partial sums
+3      D
+4      leading zero bit pairs
+5      m24, D normalized
+6      Y0, S24 and the index part i * S[i] from the seed tables
+7      multiplier, m24 * S24
+8      sum, H
+9      multiplier, Y0 * ~h
+10     sum, Y1
+11     multiplier, m24 * Y1, and Y1 scaled for q
+12     sum, RN, and q rounded and limited
+13     RN scaled for r'
+14     r' rounded and limited, outputs registered
+=====  ===================================================================
 
 4.5 Back-substitution and weights
 ---------------------------------
@@ -401,11 +430,12 @@ diagonal groups need slack above the lower bound.
 Cells  Rows of busiest cell    Multiplier cycles  P      Load
 =====  ======================  =================  =====  =====
 2      0, 2, 4, 6, 8, 10       96                 128    75%
-3      0, 3, 6, 9              68                 94     72%
+3      0, 3, 6, 9              68                 102    67%
 =====  ======================  =================  =====  =====
 
-No schedule exists at P = 86 to 92 with three cells, so three cells would
-take 94 cycles a sample, not the 86 that the plan estimated.
+With three cells the generator finds no schedule below P = 102 while it
+holds the shared unit for RSQRT_SPACING cycles. At P = 94 it finds one only
+for a spacing of at most 2, which a shared multiplier cannot give.
 
 The diagonal loop is given in the following table. Its limit is 26 cycles,
 because the row interleave assumes it.
@@ -422,10 +452,12 @@ Total                                               25
 ==================================================  ======
 
 Consecutive diagonal reads of one sample are 24 cycles apart. The shared
-unit needs no arbitration, because the static schedule gives it to one
-cell in each cycle. The hand-off file of each cell holds 12 entries of 48
-bits. The rotation uses 9 of them, and back-substitution keeps the 12
-weights there.
+unit needs no arbitration, because the static schedule gives it to one cell
+at a time. The generator holds the unit for RSQRT_SPACING cycles from the
+operand cycle of every DIAG step, and with two cells the closest diagonal
+operands are 8 cycles apart. The hand-off file of each cell holds 12
+entries of 48 bits. The rotation uses 9 of them, and back-substitution
+keeps the 12 weights there.
 
 With two cells one sample spans 295 cycles from its first issue to its last
 write, so the rotation drains 63 P + 295 = 8,359 cycles after the first

@@ -18,7 +18,7 @@ SLACK_CYCLES = 600
 TRIALS = 200
 SEARCH_WINDOW = 512
 
-PERIODS = {2: 128, 3: 94}
+PERIODS = {2: 128, 3: 102}
 
 # ----------------------------------------------------------------------------
 # Pipeline offsets
@@ -29,6 +29,7 @@ PERIODS = {2: 128, 3: 94}
 # multiplier stages in t + 2 and t + 3, saturation in t + 4.
 OPERAND = 2
 RSQRT_LATENCY = 14
+RSQRT_SPACING = 6
 PARAM_A_AFTER_DIAG = RSQRT_LATENCY
 PARAM_B_AFTER_DIAG = PARAM_A_AFTER_DIAG + 3
 ELEMENT_AFTER_DIAG = PARAM_B_AFTER_DIAG + 3
@@ -97,8 +98,11 @@ def usage(step, cells):
         used.append((("x_read", cell), t + 1))
         if step.row == 0 and step.kind in (DIAG, PARAM_A, ELEMENT):
             used.append((("buffer",), t - 1))
+    # The Newton step products of the shared unit use one multiplier, so an
+    # operand holds the unit for RSQRT_SPACING cycles.
     if step.kind == DIAG:
-        used.append((("rsqrt",), t + OPERAND))
+        for busy in range(RSQRT_SPACING):
+            used.append((("rsqrt",), t + OPERAND + busy))
     if step.kind in (PARAM_A, PARAM_B, ELEMENT, ZLOAD, MAC, WEIGHT):
         used.append((("mult", cell), t + OPERAND))
     if step.kind == PARAM_A:
@@ -584,6 +588,8 @@ def inject(kind, rotation, backsub):
         weight.time -= 3
     elif kind == "rsqrt":
         rotation[(DIAG, 1, 1)].time = rotation[(DIAG, 0, 0)].time
+        rotation[(DIAG, 3, 3)].time = rotation[(DIAG, 2, 2)].time + \
+            RSQRT_SPACING - 1
 
 
 # ----------------------------------------------------------------------------
@@ -652,6 +658,8 @@ def emit(results):
     put("  // " + "=" * 74)
     put("  // Sizes")
     put("  // " + "=" * 74)
+    put("")
+    put("  localparam int RSQRT_SPACING = %d;" % RSQRT_SPACING)
     put("")
     for name, field in (("period", "period"), ("lag_max", "lag_max"),
                         ("backsub_start", "backsub_start"),

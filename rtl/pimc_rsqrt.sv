@@ -4,6 +4,7 @@
 
 module pimc_rsqrt
   import pimc_rsqrt_table_pkg::*;
+  import pimc_schedule_pkg::RSQRT_SPACING;
 (
   input  logic        clk,
   input  logic        rst,
@@ -205,15 +206,30 @@ module pimc_rsqrt
   end
 
   // ==========================================================================
-  // Stages 7 and 8: H = (m24 * S24) >> 24
+  // Stages 7 to 12: Newton step on one shared multiplier
   // ==========================================================================
 
-  // H lies within 2^18 of 2^24 for every seed, so h = H - 2^24 is read from
-  // product bits 42:24 and the higher product bits are never formed. The
-  // seed index part of m24 * S24 comes from a table, which leaves a 17-bit
-  // multiplier.
-  logic [29:0] h_low_7;
-  logic [29:0] h_high_7;
+  // H, Y1 and RN take the multiplier in stages 7, 9 and 11 and its sum in
+  // stages 8, 10 and 12. Operands RSQRT_SPACING or more cycles apart never
+  // meet there, because these stages lie within four cycles of each other.
+  logic multiply_clk;
+  logic sum_clk;
+
+  pimc_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (valid[6] | valid[8] | valid[10] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  pimc_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (valid[7] | valid[9] | valid[11] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  // Stage registers
   logic [25:0] offset_7;
   logic [23:0] m24_7;
   logic [20:0] y0_7;
@@ -221,8 +237,6 @@ module pimc_rsqrt
   logic        zero_7;
 
   always_ff @(posedge stage_clk[7]) begin
-    h_low_7  <= m24_6[16:0] * s24_6[12:0];
-    h_high_7 <= m24_6[16:0] * s24_6[25:13];
     offset_7 <= offset_6;
     m24_7    <= m24_6;
     y0_7     <= y0_6;
@@ -230,97 +244,120 @@ module pimc_rsqrt
     zero_7   <= zero_6;
   end
 
-  logic [42:0] h_product;
-
-  assign h_product = 43'(h_low_7)
-                   + (43'(h_high_7) << 13)
-                   + (43'(offset_7) << 17);
-
-  logic signed [18:0] h_8;
-  logic        [23:0] m24_8;
-  logic        [20:0] y0_8;
-  logic        [4:0]  pairs_8;
-  logic               zero_8;
+  logic [23:0] m24_8;
+  logic [20:0] y0_8;
+  logic [4:0]  pairs_8;
+  logic        zero_8;
 
   always_ff @(posedge stage_clk[8]) begin
-    h_8     <= h_product[42:24];
     m24_8   <= m24_7;
     y0_8    <= y0_7;
     pairs_8 <= pairs_7;
     zero_8  <= zero_7;
   end
 
-  // ==========================================================================
-  // Stages 9 and 10: Y1 = (Y0 * (3 * 2^24 - H)) >> 21
-  // ==========================================================================
-
-  // Y0 * G = Y0 * 2^25 - Y0 * h, with the small product split at bit 10.
-  logic        [30:0] y1_low_9;
-  logic signed [29:0] y1_high_9;
-  logic        [23:0] m24_9;
-  logic        [20:0] y0_9;
-  logic        [4:0]  pairs_9;
-  logic               zero_9;
+  logic [23:0] m24_9;
+  logic [20:0] y0_9;
+  logic [4:0]  pairs_9;
+  logic        zero_9;
 
   always_ff @(posedge stage_clk[9]) begin
-    y1_low_9  <= y0_8 * h_8[9:0];
-    y1_high_9 <= $signed({1'b0, y0_8}) * $signed(h_8[18:10]);
-    m24_9     <= m24_8;
-    y0_9      <= y0_8;
-    pairs_9   <= pairs_8;
-    zero_9    <= zero_8;
+    m24_9   <= m24_8;
+    y0_9    <= y0_8;
+    pairs_9 <= pairs_8;
+    zero_9  <= zero_8;
   end
 
-  logic [45:0] y1_product;
-
-  assign y1_product = (46'(y0_9) << 25)
-                    - 46'(y1_low_9)
-                    - (46'(y1_high_9) << 10);
-
-  logic [24:0] y1_10;
   logic [23:0] m24_10;
   logic [4:0]  pairs_10;
   logic        zero_10;
 
   always_ff @(posedge stage_clk[10]) begin
-    y1_10    <= y1_product[45:21];
     m24_10   <= m24_9;
     pairs_10 <= pairs_9;
     zero_10  <= zero_9;
   end
 
-  // ==========================================================================
-  // Stages 11 and 12: RN = (m24 * Y1) >> 24 and q
-  // ==========================================================================
+  // Results in the shared sum register
+  // H lies within 2^18 of 2^24 for every seed, so h = H - 2^24 is read from
+  // product bits 42:24 alone.
+  logic [47:21] product_result;
+  logic [18:0]  h_8;
+  logic [24:0]  y1_10;
+  logic [23:0]  rn_12;
 
-  // q = rnd(Y1, 15 - w) is taken as (Y1 >> (14 - w) + 1) >> 1. From w = 15
-  // on the shift turns left and q always saturates, because Y1 > 2^23.
-  logic [35:0] rn_low_11;
-  logic [35:0] rn_high_11;
+  assign h_8   = product_result[42:24];
+  assign y1_10 = product_result[45:21];
+  assign rn_12 = product_result[47:24];
+
+  // Operand select
+  // Y0 * G = Y0 * 2^25 - Y0 * h = Y0 * 2^25 + Y0 + Y0 * ~h, so the multiplier
+  // takes the inverted h and the sum adds Y0 twice, without a negation.
+  logic        [23:0] operand_a;
+  logic signed [26:0] operand_b;
+
+  always_comb begin
+    operand_a = ({24{valid[6]}}  & 24'(m24_6[16:0]))
+              | ({24{valid[8]}}  & 24'(y0_8))
+              | ({24{valid[10]}} & m24_10);
+    operand_b = ({27{valid[6]}}  & 27'(s24_6))
+              | ({27{valid[8]}}  & {{8{~h_8[18]}}, ~h_8})
+              | ({27{valid[10]}} & 27'(y1_10));
+  end
+
+  // Partial products, operand_b split at bit 13
+  logic        [36:0] low_product;
+  logic signed [38:0] high_product;
+
+  assign low_product  = operand_a * operand_b[12:0];
+  assign high_product = $signed({1'b0, operand_a}) * $signed(operand_b[26:13]);
+
+  logic [36:0] product_low;
+  logic [34:0] product_high;
+
+  always_ff @(posedge multiply_clk) begin
+    product_low  <= low_product;
+    product_high <= high_product[34:0];
+  end
+
+  // Sum
+  // The seed index part of m24 * S24 comes from the table as the addend of
+  // H, which leaves 17 bits of m24 for the multiplier.
+  logic [47:0] addend;
+  logic [47:0] product_sum;
+
+  always_comb begin
+    addend      = ({48{valid[7]}} & (48'(offset_7) << 17))
+                | ({48{valid[9]}} & 48'({y0_9, 4'd0, y0_9}));
+    product_sum = addend
+                + 48'(product_low)
+                + (48'(product_high) << 13);
+  end
+
+  always_ff @(posedge sum_clk)
+    product_result <= product_sum[47:21];
+
+  // Stage 11: q = rnd(Y1, 15 - w)
+  // Taken as (Y1 >> (14 - w) + 1) >> 1. From w = 15 on the shift turns left
+  // and q always saturates, because Y1 > 2^23.
   logic [24:0] q_scaled_11;
   logic        q_saturate_11;
   logic [4:0]  pairs_11;
 
   always_ff @(posedge stage_clk[11]) begin
-    rn_low_11     <= m24_10 * y1_10[11:0];
-    rn_high_11    <= 36'(m24_10 * y1_10[24:12]);
     q_scaled_11   <= y1_10 >> (4'd14 - pairs_10[3:0]);
     q_saturate_11 <= zero_10 | (pairs_10 > 5'd14);
     pairs_11      <= pairs_10;
   end
 
-  logic [47:0] rn_product;
   logic [19:0] q_rounded;
 
-  assign rn_product = 48'(rn_low_11) + (48'(rn_high_11) << 12);
-  assign q_rounded  = (q_scaled_11[19:0] + 20'd1) >> 1;
+  assign q_rounded = (q_scaled_11[19:0] + 20'd1) >> 1;
 
-  logic [23:0] rn_12;
   logic [19:0] q_12;
   logic [4:0]  pairs_12;
 
   always_ff @(posedge stage_clk[12]) begin
-    rn_12    <= rn_product[47:24];
     q_12     <= (q_saturate_11 || q_scaled_11 >= 25'h0fffff) ? Q_MAX : q_rounded;
     pairs_12 <= pairs_11;
   end
@@ -346,6 +383,16 @@ module pimc_rsqrt
   always_ff @(posedge stage_clk[14]) begin
     out_r <= (r_scaled_13 >= 25'h0ffffff) ? R_MAX : r_rounded;
     out_q <= q_13;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(in_valid && |valid[RSQRT_SPACING-1:1]))
+        else $error("pimc_rsqrt: operands closer than %0d cycles", RSQRT_SPACING);
   end
 
 endmodule
