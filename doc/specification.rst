@@ -379,27 +379,36 @@ The unit computes q and r' from D with a table seed and one Newton step.
 7. r' = min(2^23 - 1, rnd(RN, 2 - E)), or RN * 2^(E - 2) when 2 - E is not
    positive.
 
-The unit accepts one operand pair every K = 6 cycles (``RSQRT_SPACING``)
-and returns q and r' exactly 14 cycles after it. Its stages are given in
-the following table, where stage k is registered k cycles after the
-operand. The three squares of D have squarers of their own, and the three
-general products of the Newton step share one multiplier of two pipeline
-stages.
+The unit returns its result exactly 14 cycles after the operand pair. The
+three squares of D have squarers of their own, while H, Y1 and RN share one
+multiplier, so the unit accepts an operand pair only every K = 6 cycles
+(``RSQRT_SPACING``). The shared multiplier takes a 24-bit unsigned and a 27-bit signed
+operand, and forms two partial products split at bit 13 of the signed one.
+Y1 is formed as Y0 * 2^25 + Y0 + Y0 * ~h with h = H - 2^24, so the
+multiplier needs no negated operand. An RTL assertion holds that no two
+operand pairs are closer than RSQRT_SPACING cycles.
 
-========  ==================================================================
-Stage     Work
-========  ==================================================================
-1         r and x as sign and magnitude
-2         square rows of r, x.re and x.im in two partial sums
-3         D
-4         leading zero bit pairs of D
-5         normalization, m24
-6         Y0 and S24 from the table
-7 to 8    H = (m24 * S24) >> 24 on the shared multiplier
-9 to 10   Y1 = (Y0 * G) >> 21 on the shared multiplier
-11 to 12  RN = (m24 * Y1) >> 24 on the shared multiplier, q
-13 to 14  r' rounded and saturated, q and r' at the output
-========  ==================================================================
+The stages of the unit are given in the following table, where stage k is
+registered k cycles after the operand.
+
+=====  ===================================================================
+Stage  Work
+=====  ===================================================================
+1      r, x.re and x.im as sign and magnitude
+2      square rows in two partial sums
+3      D
+4      leading zero bit pairs
+5      m24, D normalized
+6      Y0, S24 and the index part i * S[i] from the seed tables
+7      multiplier, m24 * S24
+8      sum, H
+9      multiplier, Y0 * ~h
+10     sum, Y1
+11     multiplier, m24 * Y1, and Y1 scaled for q
+12     sum, RN, and q rounded and limited
+13     RN scaled for r'
+14     r' rounded and limited, outputs registered
+=====  ===================================================================
 
 A product takes the multiplier's first stage at offset 7, 9 or 11 from its
 operand and its second stage in the next cycle. At the full rate, with
@@ -420,8 +429,7 @@ Cycle      First stage         Second stage
 Two operands meet on the multiplier only if they are a difference of two
 offsets apart, 2 or 4 cycles. K must therefore exceed 4, so that operands
 K or more cycles apart never meet, and must be at most 8, because the
-closest DIAG phases of the schedule are 8 cycles apart (section 4.6). An
-RTL assertion holds that no two operands are closer than K cycles. The
+closest DIAG phases of the schedule are 8 cycles apart (section 4.6). The
 schedule takes the result in a fixed cycle, and at a latency of 15 no
 schedule exists at P = 128 (P = 131 is the first), so the latency is
 exactly 14 cycles.
@@ -475,13 +483,13 @@ diagonal groups need slack above the lower bound.
 Cells  Rows of busiest cell    Multiplier cycles  P      Load
 =====  ======================  =================  =====  =====
 2      0, 2, 4, 6, 8, 10       96                 128    75%
-3      0, 3, 6, 9              68                 94     72%
+3      0, 3, 6, 9              68                 102    67%
 =====  ======================  =================  =====  =====
 
-No schedule exists at P = 86 to 92 with three cells, so three cells would
-take 94 cycles a sample, not the 86 that the plan estimated. That row
-holds for a shared unit that takes a new operand in every cycle. With K = 6
-the generator finds no three-cell schedule below P = 102.
+With three cells and a shared unit that takes an operand in every cycle,
+no schedule exists below P = 94. With K = 6 the generator finds none
+below P = 102, and at P = 94 one only for a spacing of at most 2, which a
+shared multiplier cannot give.
 
 The checker gives each DIAG step K cycles of the shared unit, from the
 cycle in which it presents its operands. With two cells the closest DIAG
@@ -504,8 +512,10 @@ Total                                               25
 ==================================================  ======
 
 Consecutive diagonal reads of one sample are 24 cycles apart. The shared
-unit needs no arbitration, because the static schedule presents its
-operands at least 8 cycles apart. The hand-off file of each cell holds 12
+unit needs no arbitration, because the static schedule gives it to one cell
+at a time. The generator holds the unit for RSQRT_SPACING cycles from the
+operand cycle of every DIAG step, and with two cells the closest diagonal
+operands are 8 cycles apart. The hand-off file of each cell holds 12
 entries of 48 bits. The rotation uses 9 of them, and back-substitution
 keeps the 12 weights there.
 
