@@ -281,3 +281,58 @@ at a latency of 14, the west and south pin pitches and the macros'
 clearance from the smaller keep-out on the new outline, the idle macro
 power of 6 x 0.129 mW, the rotation cells' own Booth recoding, which Yosys's
 ``booth`` leaves alone, or BLOCK_CYCLES of 8,458 at P = 128.
+
+6. Specification of release 2.0
+================================
+
+The sections of the specification that release 2.0 changed (1, 3.2, 3.4,
+4.4, 4.6, 4.7, 7.1, 7.2, 8, 10 and the opening of 12) were reviewed against
+the requirements alone, with concrete cases worked by small scripts of the
+review's own. The findings are given in the following table.
+
+=====  ========  ==============================================  ===========================================  ==================================
+Id     Severity  Failing case                                    Fix or reason                                Covered by
+=====  ========  ==============================================  ===========================================  ==================================
+F1     medium    The tree pin slew target is 65 ps at SS, so a   No change. Sign-off limits the slew at       clock report of make signoff at
+                 tree at 60.9 ps at SS (run 18) meets it,        register clock pins to 60 ps at TT, which    SS, TT and FF in both modes
+                 although the limit is 60 ps, and FF is not      the TT target holds for every tree pin.
+                 judged.                                         The SDC sets no clock path limit, so no
+                                                                 limit binds at SS, and FF slews lie below
+                                                                 SS and TT (section 7.2).
+F2     medium    A port trunk register padded by 234 ps of       The tree is built to about 80 ps of skew     clock report of each tree build
+                 BUFx4 chains at 350 ps and an unpadded          at SS on placement estimates, which leaves   at TT
+                 register at 450 ps meet 100 ps at SS, but the   room for the chains' lower TT ratio, and
+                 chains scale by 0.71 and the tree by 0.761, so  the TT skew is judged on its own (section
+                 TT reads 88 ps against 76 ps.                   7.2).
+F3     low       With k2 = s.re * (-d - c), x2 = -32768 -        The RTL forms k2 = s.re * (c + d), whose     product array unit bench with
+                 32768j gives -d - c = 65,536, which wraps in    range fits 17 bits, and t3.im = k1 - k2      every combination of -32768,
+                 17 bits and turns t3.im from 32,768 into        (section 3.2).                               -32767, -1, 0, 1 and 32767
+                 -98,304.
+F4     low       The diagonal loop limit is given as 26 cycles,  No change. The limit of 26 cycles is the     schedule checker; the generator
+                 but a loop of 26 (a shared unit latency of 15)  requirements' own. The loop of this          at a latency of 15 finds no
+                 has no schedule at P = 128.                     schedule is 25 cycles, and section 4.4       schedule at P = 128
+                                                                 states that a latency of 15 leaves none.
+F5     low       At 20 mW of full-load standard-cell power and   Section 8 gives the budget of standard       power report of the three
+                 15% of it in idle, the whole block reads        cells in idle that the whole-block target    workloads, which fails on either
+                 3.774 / 23.8 = 15.9% in idle, because the       leaves, about 0.15 S(full) less 0.2 mW.      ratio
+                 macros draw 0.774 mW in idle and about 4 mW
+                 at full load.
+F6     low       The Newton step's shifts truncate, although     No change to the function. The shifts        rsqrt unit bench against the
+                 every narrowing rounds half up by the           inside the Newton step scale an iteration    model's vectors
+                 requirements: D = 13,957,695 gives r' = 233,    and are part of its definition in the
+                 and 234 if every step rounded.                  model. The unit's results q and r' round
+                                                                 half up (section 4.4).
+F7     low       The keep-out side came from the core height,    The side is a fifth of the die's short       floorplan check of the placed
+                 30.78 um from the die corner on release 1.2's   side from the die corner, rounded up to      database
+                 outline against the 29.32 um that a fifth of    whole rows (section 10).
+                 the die's short side gives.
+=====  ========  ==============================================  ===========================================  ==================================
+
+The review found no fault in the three-product identity of t3, the slot
+cycles of t3, t5a and t5b against the filter, the history and the capture,
+the ranges of the Newton step's operands (a 24 x 26 multiplier is enough),
+the shared multiplier's occupancy at the DIAG phases of the schedule and
+after a restart, the schedule's pass counts and BLOCK_CYCLES, the SRAM
+gates' order of a read and a write of one 64x64 word, the port budget and
+enable slack of section 7.2, the macros' idle power, or the outline
+arithmetic, which reproduces release 1.2's die exactly.

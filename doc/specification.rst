@@ -434,6 +434,10 @@ schedule takes the result in a fixed cycle, and at a latency of 15 no
 schedule exists at P = 128 (P = 131 is the first), so the latency is
 exactly 14 cycles.
 
+The shifts inside the Newton step (m24, S24, H, Y1 and RN) truncate. They
+scale the iteration and are part of its definition in the model, and only
+the unit's results q and r' are narrowings, which round half up.
+
 4.5 Back-substitution and weights
 ---------------------------------
 
@@ -795,8 +799,10 @@ Largest latency                450 ps    342 ps
 
 Sign-off limits the slew at register clock pins to 60 ps at TT. The target
 holds every pin of the tree, gates and buffers included, to the same
-figure. The tree's slew is mostly wire, and on run 18's extracted layout
-the worst pin read 60.9 ps at SS against 57.2 ps at TT, 6% above. Placement estimates read a
+figure. The SDC sets no clock path limit, so no limit binds at SS, and
+the SS target keeps the build's margin visible. The tree's slew is mostly
+wire, and on run 18's extracted layout the worst pin read 60.9 ps at SS
+against 57.2 ps at TT, 6% above. Placement estimates read a
 third below the extracted slew (run 11 was built to 45 ps at SS and read up
 to 59.6 ps at TT), so the margin is taken in the build: the tree is built
 to 38 ps at SS on placement parasitics.
@@ -835,8 +841,11 @@ linear shrink of a 30,000 um2 die (0.934), these still give 467.5 ps and
 of relying on the smaller die. TT follows from SS by the tree's delay
 ratio, 494.7 ps at TT against 650.0 ps at SS on release 1.0's extracted
 tree (0.76), which gives 76 ps and 342 ps. The padding chains scale by
-about 0.71 from SS to TT and the wires by less, so a skew made of chains
-against wire can read a few ps above the ratio at TT.
+about 0.71 from SS to TT and the tree by about 0.761, so the TT skew is
+about 0.761 S(SS) + 0.051 C, where C is the chain delay above the early
+pin. With chains of 200 to 340 ps that is 10 to 17 ps above the ratio, so
+the tree is built to about 80 ps of skew at SS on placement parasitics,
+and the TT figure is judged on its own.
 
 7.3 Scan enable
 ---------------
@@ -899,6 +908,13 @@ Standard cells in idle, of full load            at most 15%
 Standard cells at partial load, of full load    at most 45%
 Whole block in idle, of full load               at most 15%
 ==============================================  =====================
+
+The whole-block target binds before the standard-cell one, because the
+macros' idle leakage is a larger share of the block in idle than of the
+block at full load. With M macro power at full load and S standard-cell
+power at full load, both in mW, the standard cells in idle may draw at
+most 0.15 (S + M) - 0.77 mW. At M = 3.3 mW (release 1.2) that is
+0.15 S - 0.27 mW, about 1.3 points of S below the 15% target at 20 mW.
 
 9. Test
 =======
@@ -1002,11 +1018,11 @@ Output         169 to 184  0 to 31     output registers near the east pins
 Keep-out       161 to 184  92 to 115   no cells, no routing or supply below M5
 =============  ==========  ==========  ==============================================
 
-The keep-out is a square at the northeast corner with a side of a fifth of
-the core height, the outline's short side, rounded up to whole rows, and it
-reaches the north and east die edges. On release 1.2's core the side was
-28.62 um, so the keep-out was 30.78 um square at the die's corner, more
-than a fifth of the die's height. It holds a placement blockage and routing
+The keep-out is a square at the northeast corner that reaches the north
+and east die edges. From the die corner its side is a fifth of the die's
+short side, with its west and south edges moved outward to whole rows of
+the core. Release 1.2 took the side from the core height, 30.78 um at the
+die's corner against the 29.32 um that a fifth of its die gives. It holds a placement blockage and routing
 obstructions on M1 to M4, the rows end at its west edge, and the supply
 grid has no shape below M5 inside it.
 
