@@ -17,7 +17,8 @@ CONFIG    := flow/config.tcl
 SDC_FUNC  := constraints/pimc_func.sdc
 
 .PHONY: all synth floorplan pdn place check check-model check-generated \
-        check-units check-function check-flow check-dft check-power check-floorplan picture cases clean FORCE
+        check-units check-function check-flow check-dft check-power check-macro-clocks check-floorplan picture \
+        cases clean FORCE
 
 all: place
 
@@ -68,7 +69,8 @@ $(BUILD)/place.odb: $(BUILD)/pdn.odb $(BUILD)/sums/place.sum
 
 # The test command of the repository, run by CI. Its parts write to folders
 # of their own, so they run side by side while placement takes its time.
-CHECKS_ALL := check-model check-generated check-units check-function check-flow check-dft check-power
+CHECKS_ALL := check-model check-generated check-units check-function check-flow check-dft check-power \
+              check-macro-clocks
 
 check:
 	$(MAKE) -j4 $(CHECKS_ALL)
@@ -103,6 +105,11 @@ check-dft: $(BUILD)/place.odb
 # placed netlist
 check-power: $(BUILD)/place.odb
 	$(PYTHON) scripts/power_workloads.py --odb $(BUILD)/place.odb --build build/checks/power
+
+# Macro clock edges and accesses of the RTL in the three workloads, against
+# release 1.2's RTL taken from git
+check-macro-clocks:
+	$(PYTHON) scripts/macro_clock_check.py --build build/checks/macro_clocks --jobs 2
 
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb
