@@ -34,7 +34,7 @@ Product array             ``pimc_product``         13 multipliers in three ranks
 Estimate filter           ``pimc_filter``          complex multiply-accumulate, weights, subtract
 Capture unit              ``pimc_capture``         ping-pong buffers and their control
 Rotation array            ``pimc_rotation_array``  sequencer, shared unit and rotation cells
-Rotation cell             ``pimc_rotation_cell``   six 24 x 20 multipliers, factor bank, hand-off
+Rotation cell             ``pimc_rotation_cell``   five multipliers, factor bank, hand-off
 Reciprocal square root    ``pimc_rsqrt``           shared, pipelined
 Adaptation sequencer      ``pimc_sequencer``       modulo schedule, block events, back-substitution
 Register port             ``pimc_regport``         four-phase handshake on ``reg_clk``
@@ -377,8 +377,11 @@ computed and checked by the model's schedule generator and committed as a
 generated package with its generator.
 
 The steps are given in the following table. Each cell issues at most one
-step a cycle, and each multiplier pass takes the cell's six multipliers for
-one cycle.
+step a cycle, and each multiplier pass takes the cell's five multipliers for
+one cycle. An ELEMENT pass forms its complex product from three real
+products. The sums of the halves of s and sl are formed when the parameters
+are written, and those of r_ij and x_j in the cycle before their pass, all
+exact, so the results are those of section 4.3.
 
 ==========  =========================================================  ======
 Step        Work                                                       Passes

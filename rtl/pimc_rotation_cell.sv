@@ -73,45 +73,26 @@ module pimc_rotation_cell
   // Multiplier arithmetic
   // ==========================================================================
 
-  // Each Booth partial product carries its inverted sign bit, so the sign
-  // extension of all ten collapses into one constant per multiplier.
-  function automatic row_t booth_constant();
-    row_t value;
-    value = '0;
-    for (int k = 0; k < 10; k++)
-      value = value - (row_t'(1) << (24 + 2 * k));
-    return value;
+  // Multiplier 2 takes a pre-added 25-bit data operand, and multipliers 3
+  // and 4 a pre-added 21-bit parameter, which needs an eleventh Booth digit.
+  localparam int MULTIPLIERS = 5;
+
+  function automatic int multiplicand_bits(input int m);
+    return (m == 2) ? 25 : 24;
   endfunction
 
-  localparam row_t BOOTH = booth_constant();
+  function automatic int multiplier_bits(input int m);
+    return (m >= 3) ? 21 : 20;
+  endfunction
 
-  function automatic logic [10:0][WIDTH-1:0] booth_rows(
-    input logic [23:0] a,
-    input logic [19:0] b,
-    input logic        negate
-  );
-    logic [20:0] digits;
-    logic [24:0] magnitude;
-    logic [24:0] product;
-    logic        one;
-    logic        two;
-    logic        negative;
-    row_t        signs;
-    logic [10:0][WIDTH-1:0] rows;
-    digits = {b, 1'b0};
-    signs = '0;
-    for (int k = 0; k < 10; k++) begin
-      one = digits[2 * k + 1] ^ digits[2 * k];
-      two = (digits[2 * k + 2] & ~digits[2 * k + 1] & ~digits[2 * k]) |
-            (~digits[2 * k + 2] & digits[2 * k + 1] & digits[2 * k]);
-      negative = digits[2 * k + 2] ^ negate;
-      magnitude = one ? {a[23], a} : (two ? {a, 1'b0} : '0);
-      product = negative ? ~magnitude : magnitude;
-      rows[k] = row_t'({~product[24], product[23:0]}) << (2 * k);
-      signs[2 * k] = negative;
-    end
-    rows[10] = signs;
-    return rows;
+  // Each Booth partial product carries its inverted sign bit, so the sign
+  // extension of all rows collapses into one constant per multiplier.
+  function automatic row_t booth_constant(input int m);
+    row_t value;
+    value = '0;
+    for (int k = 0; k < (multiplier_bits(m) + 1) / 2; k++)
+      value = value - (row_t'(1) << (multiplicand_bits(m) + 2 * k));
+    return value;
   endfunction
 
   function automatic logic [1:0][WIDTH-1:0] compress(
@@ -137,6 +118,24 @@ module pimc_rotation_cell
     b1 = compress(a1[1], a2[0], a2[1]);
     c0 = compress(b0[0], b0[1], b1[0]);
     c1 = compress(b1[1], rows[9], rows[10]);
+    d0 = compress(c0[0], c0[1], c1[0]);
+    e0 = compress(d0[0], d0[1], c1[1]);
+    return e0;
+  endfunction
+
+  // Twelve rows to a carry-save pair in five levels
+  function automatic logic [1:0][WIDTH-1:0] reduce_twelve(
+    input logic [11:0][WIDTH-1:0] rows
+  );
+    logic [1:0][WIDTH-1:0] a0, a1, a2, a3, b0, b1, c0, c1, d0, e0;
+    a0 = compress(rows[0], rows[1], rows[2]);
+    a1 = compress(rows[3], rows[4], rows[5]);
+    a2 = compress(rows[6], rows[7], rows[8]);
+    a3 = compress(rows[9], rows[10], rows[11]);
+    b0 = compress(a0[0], a0[1], a1[0]);
+    b1 = compress(a1[1], a2[0], a2[1]);
+    c0 = compress(b0[0], b0[1], b1[0]);
+    c1 = compress(b1[1], a3[0], a3[1]);
     d0 = compress(c0[0], c0[1], c1[0]);
     e0 = compress(d0[0], d0[1], c1[1]);
     return e0;
@@ -385,6 +384,33 @@ module pimc_rotation_cell
     x_word    <= x_next;
   end
 
+  // Pre-added operand of the shared product, the sum of the factor element's
+  // halves for the first element pass and of the input's for the second. Each
+  // is added in the cycle before its pass, so no adder stands in front of the
+  // Booth rows.
+  logic        element_first;
+  logic        element_second;
+  logic [23:0] halves_i;
+  logic [23:0] halves_q;
+  logic [24:0] operand_sum;
+  logic        operand_sum_clk;
+
+  assign element_first  = stage1_valid & (stage1.step == STEP_ELEMENT);
+  assign element_second = stage2_valid & (stage2.step == STEP_ELEMENT);
+  assign halves_i       = element_second ? x_word[47:24] : bank_data[47:24];
+  assign halves_q       = element_second ? x_word[23:0] : bank_data[23:0];
+
+  pimc_clock_gate u_operand_sum_gate (
+    .clk         (clk),
+    .enable      (rst | element_first | element_second),
+    .test_enable (scan_en),
+    .gated_clk   (operand_sum_clk)
+  );
+
+  always_ff @(posedge operand_sum_clk) begin
+    operand_sum <= 25'(signed'(halves_i)) + 25'(signed'(halves_q));
+  end
+
   // Reciprocal square root request of a diagonal step
   assign rsqrt_valid = stage2_valid & (stage2.step == STEP_DIAG);
   assign rsqrt_r     = bank_word[47:24];
@@ -395,13 +421,16 @@ module pimc_rotation_cell
   // Rotation parameters
   // ==========================================================================
 
-  logic [19:0] u    [SETS];
-  logic [19:0] cl   [SETS];
-  logic [19:0] c    [SETS];
-  logic [19:0] s_i  [SETS];
-  logic [19:0] s_q  [SETS];
-  logic [19:0] sl_i [SETS];
-  logic [19:0] sl_q [SETS];
+  logic [19:0] u             [SETS];
+  logic [19:0] cl            [SETS];
+  logic [19:0] c             [SETS];
+  logic [19:0] s_i           [SETS];
+  logic [19:0] s_q           [SETS];
+  logic [20:0] s_sum         [SETS];
+  logic [20:0] s_difference  [SETS];
+  logic [19:0] sl_i          [SETS];
+  logic [20:0] sl_sum        [SETS];
+  logic [20:0] sl_difference [SETS];
 
   // ==========================================================================
   // Operand select
@@ -454,12 +483,12 @@ module pimc_rotation_cell
 
   // Operand selects are registered one-hot for each multiplier, so that the
   // multiplexers see a flop instead of the step decode. Synthesis merges the
-  // six copies into one flop with a fanout near 260, which the flow must
-  // buffer or clone, because this stage has the least slack of the cell.
-  logic [5:0][6:0] select;
-  logic [5:0]      select_set;
-  logic [5:0]      negate;
-  logic            lane0_third;
+  // copies into one flop of high fanout, which the flow must buffer or clone,
+  // because this stage has the least slack of the cell.
+  logic [MULTIPLIERS-1:0][6:0] select;
+  logic [MULTIPLIERS-1:0]      select_set;
+  logic [MULTIPLIERS-1:0]      negate;
+  logic                        lane0_third;
 
   always_ff @(posedge control_clk) begin
     if (rst | cancel)
@@ -471,12 +500,12 @@ module pimc_rotation_cell
     kind_epoch  <= epoch_next;
     lane0_third <= !((kind_next == MUL_A) | (kind_next == MUL_B));
     case (kind_next)
-      MUL_X:   negate <= 6'b110010;
-      MUL_R:   negate <= 6'b100000;
-      MUL_MAC: negate <= 6'b011001;
-      default: negate <= 6'b000000;
+      MUL_X:   negate <= 5'b00100;
+      MUL_R:   negate <= 5'b11000;
+      MUL_MAC: negate <= 5'b10011;
+      default: negate <= 5'b00000;
     endcase
-    for (int m = 0; m < 6; m++) begin
+    for (int m = 0; m < MULTIPLIERS; m++) begin
       select[m]     <= multiply_next ? (7'b1 << kind_next) : 7'b0;
       select_set[m] <= step_next.param_set;
     end
@@ -490,80 +519,80 @@ module pimc_rotation_cell
   assign w_i    = x_word[43:24];
   assign w_q    = x_word[19:0];
 
-  // Operands of every step kind
-  logic [6:0][5:0][23:0] wide_by_kind;
-  logic [6:0][5:0][19:0] narrow_by_kind;
-  logic [5:0][23:0]      multiplicand;
-  logic [5:0][19:0]      multiplier;
+  // Operands of every step kind. An element pass forms its complex product
+  // from three real ones, where multiplier 2 gives the term that both lanes
+  // share and multipliers 3 and 4 take the pre-added parameter halves.
+  //   x'.re = c x_i  - sl_i (r_i + r_q) + r_q (sl_i + sl_q)
+  //   x'.im = c x_q  - sl_i (r_i + r_q) + r_i (sl_i - sl_q)
+  //   r'.re = cl r_i + s_i (x_i + x_q)  - x_q (s_i - s_q)
+  //   r'.im = cl r_q + s_i (x_i + x_q)  - x_i (s_i + s_q)
+  logic [6:0][MULTIPLIERS-1:0][24:0] wide_by_kind;
+  logic [6:0][MULTIPLIERS-1:0][20:0] narrow_by_kind;
+  logic [MULTIPLIERS-1:0][24:0]      multiplicand;
+  logic [MULTIPLIERS-1:0][20:0]      multiplier;
 
   always_comb begin
     wide_by_kind   = '0;
     narrow_by_kind = '0;
-    for (int m = 0; m < 6; m++) begin
+    for (int m = 0; m < MULTIPLIERS; m++) begin
       case (m)
         0: begin
-          wide_by_kind[MUL_X][m]     = x_i;
-          narrow_by_kind[MUL_X][m]   = c[select_set[m]];
-          wide_by_kind[MUL_R][m]     = r_i;
-          narrow_by_kind[MUL_R][m]   = cl[select_set[m]];
-          wide_by_kind[MUL_A][m]     = r_i;
-          narrow_by_kind[MUL_A][m]   = rsqrt_q;
-          wide_by_kind[MUL_B][m]     = 24'(signed'(u[select_set[m]]));
-          narrow_by_kind[MUL_B][m]   = SQRTL;
-          wide_by_kind[MUL_Z][m]     = r_i;
-          narrow_by_kind[MUL_Z][m]   = UNIT_Z;
-          wide_by_kind[MUL_MAC][m]   = r_i;
-          narrow_by_kind[MUL_MAC][m] = w_i;
-          wide_by_kind[MUL_W][m]     = a_i;
-          narrow_by_kind[MUL_W][m]   = q_bank;
+          wide_by_kind[MUL_X][m]     = 25'(signed'(x_i));
+          narrow_by_kind[MUL_X][m]   = 21'(signed'(c[select_set[m]]));
+          wide_by_kind[MUL_R][m]     = 25'(signed'(r_i));
+          narrow_by_kind[MUL_R][m]   = 21'(signed'(cl[select_set[m]]));
+          wide_by_kind[MUL_A][m]     = 25'(signed'(r_i));
+          narrow_by_kind[MUL_A][m]   = 21'(signed'(rsqrt_q));
+          wide_by_kind[MUL_B][m]     = 25'(signed'(u[select_set[m]]));
+          narrow_by_kind[MUL_B][m]   = 21'(SQRTL);
+          wide_by_kind[MUL_Z][m]     = 25'(signed'(r_i));
+          narrow_by_kind[MUL_Z][m]   = 21'(UNIT_Z);
+          wide_by_kind[MUL_MAC][m]   = 25'(signed'(r_i));
+          narrow_by_kind[MUL_MAC][m] = 21'(signed'(w_i));
+          wide_by_kind[MUL_W][m]     = 25'(signed'(a_i));
+          narrow_by_kind[MUL_W][m]   = 21'(signed'(q_bank));
         end
         1: begin
-          wide_by_kind[MUL_X][m]     = r_i;
-          narrow_by_kind[MUL_X][m]   = sl_i[select_set[m]];
-          wide_by_kind[MUL_R][m]     = x_i;
-          narrow_by_kind[MUL_R][m]   = s_i[select_set[m]];
-          wide_by_kind[MUL_MAC][m]   = r_q;
-          narrow_by_kind[MUL_MAC][m] = w_q;
+          wide_by_kind[MUL_X][m]     = 25'(signed'(x_q));
+          narrow_by_kind[MUL_X][m]   = 21'(signed'(c[select_set[m]]));
+          wide_by_kind[MUL_R][m]     = 25'(signed'(r_q));
+          narrow_by_kind[MUL_R][m]   = 21'(signed'(cl[select_set[m]]));
+          wide_by_kind[MUL_A][m]     = 25'(signed'(x_i));
+          narrow_by_kind[MUL_A][m]   = 21'(signed'(rsqrt_q));
+          wide_by_kind[MUL_B][m]     = 25'(signed'(s_i[select_set[m]]));
+          narrow_by_kind[MUL_B][m]   = 21'(SQRTL);
+          wide_by_kind[MUL_Z][m]     = 25'(signed'(r_q));
+          narrow_by_kind[MUL_Z][m]   = 21'(UNIT_Z);
+          wide_by_kind[MUL_MAC][m]   = 25'(signed'(r_i));
+          narrow_by_kind[MUL_MAC][m] = 21'(signed'(w_q));
+          wide_by_kind[MUL_W][m]     = 25'(signed'(a_q));
+          narrow_by_kind[MUL_W][m]   = 21'(signed'(q_bank));
         end
         2: begin
-          wide_by_kind[MUL_X][m]     = r_q;
-          narrow_by_kind[MUL_X][m]   = sl_q[select_set[m]];
-          wide_by_kind[MUL_R][m]     = x_q;
-          narrow_by_kind[MUL_R][m]   = s_q[select_set[m]];
-          wide_by_kind[MUL_A][m]     = x_q;
-          narrow_by_kind[MUL_A][m]   = rsqrt_q;
-          wide_by_kind[MUL_B][m]     = 24'(signed'(s_q[select_set[m]]));
-          narrow_by_kind[MUL_B][m]   = SQRTL;
+          wide_by_kind[MUL_X][m]     = operand_sum;
+          narrow_by_kind[MUL_X][m]   = 21'(signed'(sl_i[select_set[m]]));
+          wide_by_kind[MUL_R][m]     = operand_sum;
+          narrow_by_kind[MUL_R][m]   = 21'(signed'(s_i[select_set[m]]));
         end
         3: begin
-          wide_by_kind[MUL_X][m]     = x_q;
-          narrow_by_kind[MUL_X][m]   = c[select_set[m]];
-          wide_by_kind[MUL_R][m]     = r_q;
-          narrow_by_kind[MUL_R][m]   = cl[select_set[m]];
-          wide_by_kind[MUL_A][m]     = x_i;
-          narrow_by_kind[MUL_A][m]   = rsqrt_q;
-          wide_by_kind[MUL_B][m]     = 24'(signed'(s_i[select_set[m]]));
-          narrow_by_kind[MUL_B][m]   = SQRTL;
-          wide_by_kind[MUL_Z][m]     = r_q;
-          narrow_by_kind[MUL_Z][m]   = UNIT_Z;
-          wide_by_kind[MUL_MAC][m]   = r_i;
-          narrow_by_kind[MUL_MAC][m] = w_q;
-          wide_by_kind[MUL_W][m]     = a_q;
-          narrow_by_kind[MUL_W][m]   = q_bank;
-        end
-        4: begin
-          wide_by_kind[MUL_X][m]     = r_q;
-          narrow_by_kind[MUL_X][m]   = sl_i[select_set[m]];
-          wide_by_kind[MUL_R][m]     = x_q;
-          narrow_by_kind[MUL_R][m]   = s_i[select_set[m]];
-          wide_by_kind[MUL_MAC][m]   = r_q;
-          narrow_by_kind[MUL_MAC][m] = w_i;
+          wide_by_kind[MUL_X][m]     = 25'(signed'(r_q));
+          narrow_by_kind[MUL_X][m]   = sl_sum[select_set[m]];
+          wide_by_kind[MUL_R][m]     = 25'(signed'(x_q));
+          narrow_by_kind[MUL_R][m]   = s_difference[select_set[m]];
+          wide_by_kind[MUL_A][m]     = 25'(signed'(x_q));
+          narrow_by_kind[MUL_A][m]   = 21'(signed'(rsqrt_q));
+          wide_by_kind[MUL_B][m]     = 25'(signed'(s_q[select_set[m]]));
+          narrow_by_kind[MUL_B][m]   = 21'(SQRTL);
+          wide_by_kind[MUL_MAC][m]   = 25'(signed'(r_q));
+          narrow_by_kind[MUL_MAC][m] = 21'(signed'(w_q));
         end
         default: begin
-          wide_by_kind[MUL_X][m]     = r_i;
-          narrow_by_kind[MUL_X][m]   = sl_q[select_set[m]];
-          wide_by_kind[MUL_R][m]     = x_i;
-          narrow_by_kind[MUL_R][m]   = s_q[select_set[m]];
+          wide_by_kind[MUL_X][m]     = 25'(signed'(r_i));
+          narrow_by_kind[MUL_X][m]   = sl_difference[select_set[m]];
+          wide_by_kind[MUL_R][m]     = 25'(signed'(x_i));
+          narrow_by_kind[MUL_R][m]   = s_sum[select_set[m]];
+          wide_by_kind[MUL_MAC][m]   = 25'(signed'(r_q));
+          narrow_by_kind[MUL_MAC][m] = 21'(signed'(w_i));
         end
       endcase
     end
@@ -573,10 +602,10 @@ module pimc_rotation_cell
   always_comb begin
     multiplicand = '0;
     multiplier   = '0;
-    for (int m = 0; m < 6; m++) begin
+    for (int m = 0; m < MULTIPLIERS; m++) begin
       for (int k = 0; k < 7; k++) begin
-        multiplicand[m] = multiplicand[m] | (wide_by_kind[k][m] & {24{select[m][k]}});
-        multiplier[m]   = multiplier[m] | (narrow_by_kind[k][m] & {20{select[m][k]}});
+        multiplicand[m] = multiplicand[m] | (wide_by_kind[k][m] & {25{select[m][k]}});
+        multiplier[m]   = multiplier[m] | (narrow_by_kind[k][m] & {21{select[m][k]}});
       end
     end
   end
@@ -585,12 +614,12 @@ module pimc_rotation_cell
   // Multiplier stage 1: Booth rows to carry-save pairs
   // ==========================================================================
 
-  logic [5:0][1:0][WIDTH-1:0] product;
-  multiply_t                  product_kind;
-  step_t                      product_step;
-  logic                       product_epoch;
-  logic                       product_third;
-  logic                       product_clk;
+  logic [1:0][WIDTH-1:0] product [MULTIPLIERS];
+  multiply_t             product_kind;
+  step_t                 product_step;
+  logic                  product_epoch;
+  logic                  product_third;
+  logic                  product_clk;
 
   pimc_clock_gate u_product_gate (
     .clk         (clk),
@@ -599,9 +628,54 @@ module pimc_rotation_cell
     .gated_clk   (product_clk)
   );
 
+  for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
+    localparam int A_BITS = multiplicand_bits(m);
+    localparam int B_BITS = multiplier_bits(m);
+    localparam int DIGITS = (B_BITS + 1) / 2;
+
+    function automatic logic [DIGITS:0][WIDTH-1:0] booth_rows(
+      input logic [A_BITS-1:0] a,
+      input logic [B_BITS-1:0] b,
+      input logic              negate_product
+    );
+      logic [2*DIGITS:0]          digits;
+      logic [A_BITS:0]            magnitude;
+      logic [A_BITS:0]            partial;
+      logic                       one;
+      logic                       two;
+      logic                       negative;
+      row_t                       signs;
+      logic [DIGITS:0][WIDTH-1:0] rows;
+      digits = {(2 * DIGITS)'(signed'(b)), 1'b0};
+      signs = '0;
+      for (int k = 0; k < DIGITS; k++) begin
+        one = digits[2 * k + 1] ^ digits[2 * k];
+        two = (digits[2 * k + 2] & ~digits[2 * k + 1] & ~digits[2 * k]) |
+              (~digits[2 * k + 2] & digits[2 * k + 1] & digits[2 * k]);
+        negative = digits[2 * k + 2] ^ negate_product;
+        magnitude = one ? {a[A_BITS-1], a} : (two ? {a, 1'b0} : '0);
+        partial = negative ? ~magnitude : magnitude;
+        rows[k] = row_t'({~partial[A_BITS], partial[A_BITS-1:0]}) << (2 * k);
+        signs[2 * k] = negative;
+      end
+      rows[DIGITS] = signs;
+      return rows;
+    endfunction
+
+    logic [DIGITS:0][WIDTH-1:0] rows;
+
+    assign rows = booth_rows(multiplicand[m][A_BITS-1:0], multiplier[m][B_BITS-1:0], negate[m]);
+
+    if (DIGITS == 10) begin : g_eleven
+      always_ff @(posedge product_clk)
+        product[m] <= reduce_eleven(rows);
+    end else begin : g_twelve
+      always_ff @(posedge product_clk)
+        product[m] <= reduce_twelve(rows);
+    end
+  end
+
   always_ff @(posedge product_clk) begin
-    for (int m = 0; m < 6; m++)
-      product[m] <= reduce_eleven(booth_rows(multiplicand[m], multiplier[m], negate[m]));
     product_kind  <= kind;
     product_step  <= kind_step;
     product_epoch <= kind_epoch;
@@ -636,16 +710,23 @@ module pimc_rotation_cell
     endcase
   end
 
-  assign third_pair = product_third ? product[2] : '0;
+  // Multiplier 2 adds into both lanes, and multiplier 3 into the first lane
+  // or alone into the third. An idle multiplier leaves only its constant.
+  localparam row_t LANE0_CONSTANT = booth_constant(0) + booth_constant(2);
+  localparam row_t LANE1_CONSTANT = booth_constant(1) + booth_constant(2) + booth_constant(4);
+  localparam row_t THIRD_CONSTANT = booth_constant(3);
+
+  assign third_pair = product_third ? product[3] : '0;
   assign accumulate = product_kind == MUL_MAC;
 
-  assign lane_next[0] = lane_sum(product[0], product[1], third_pair,
+  assign lane_next[0] = lane_sum(product[0], product[2], third_pair,
                                  accumulate ? sum_i : '0,
-                                 round_constant + (product_third ? 3 * BOOTH : 2 * BOOTH));
-  assign lane_next[1] = lane_sum(product[3], product[4], product[5],
+                                 round_constant + LANE0_CONSTANT +
+                                 (product_third ? THIRD_CONSTANT : '0));
+  assign lane_next[1] = lane_sum(product[1], product[2], product[4],
                                  accumulate ? sum_q : '0,
-                                 round_constant + 3 * BOOTH);
-  assign lane_next[2] = lane_sum(product[2], '0, '0, '0, round_constant + BOOTH);
+                                 round_constant + LANE1_CONSTANT);
+  assign lane_next[2] = lane_sum(product[3], '0, '0, '0, round_constant + THIRD_CONSTANT);
 
   pimc_clock_gate u_lane_gate (
     .clk         (clk),
@@ -705,6 +786,13 @@ module pimc_rotation_cell
   assign param_0  = narrow20(lane[0], fine);
   assign param_1  = narrow20(lane[1], fine);
   assign param_2  = narrow20(lane[2], fine);
+
+  // Pre-added halves of s and sl for the element passes
+  logic [20:0] param_sum;
+  logic [20:0] param_difference;
+
+  assign param_sum        = 21'(signed'(param_1)) + 21'(signed'(param_2));
+  assign param_difference = 21'(signed'(param_1)) - 21'(signed'(param_2));
 
   // Rotated input to the next cell
   assign forward_out_write = lane_valid & (lane_kind == MUL_X) & lane_step.forward & !cancel;
@@ -769,17 +857,21 @@ module pimc_rotation_cell
     cl_offset     <= 21'sd128 - 21'(signed'(u[cl_offset_set]));
   end
 
+  // Step B is the last to read u and s.im, so it writes the sums of sl over
+  // them. The schedule writes a set again only after its row's last element
+  // step.
   for (genvar p = 0; p < SETS; p++) begin : g_param
     logic        write_a;
     logic        write_b;
     logic        write_cl;
-    logic [19:0] u_value;
+    logic [20:0] u_value;
     logic [19:0] cl_value;
     logic [19:0] c_value;
     logic [19:0] s_i_value;
-    logic [19:0] s_q_value;
+    logic [20:0] s_q_value;
+    logic [20:0] s_sum_value;
+    logic [20:0] s_difference_value;
     logic [19:0] sl_i_value;
-    logic [19:0] sl_q_value;
 
     assign write_a  = lane_valid & (lane_kind == MUL_A) & (lane_step.param_set == 1'(p));
     assign write_b  = lane_valid & (lane_kind == MUL_B) & (lane_step.param_set == 1'(p));
@@ -796,26 +888,32 @@ module pimc_rotation_cell
 
     always_ff @(posedge param_clk[p]) begin
       if (write_a) begin
-        u_value   <= param_0;
-        s_i_value <= param_1;
-        s_q_value <= param_2;
+        u_value            <= 21'(signed'(param_0));
+        s_i_value          <= param_1;
+        s_q_value          <= 21'(signed'(param_2));
+        s_sum_value        <= param_sum;
+        s_difference_value <= param_difference;
       end
       if (write_b) begin
         c_value    <= param_0;
         sl_i_value <= param_1;
-        sl_q_value <= param_2;
+        u_value    <= param_sum;
+        s_q_value  <= param_difference;
       end
       if (write_cl)
         cl_value <= cl_next;
     end
 
-    assign u[p]    = u_value;
-    assign cl[p]   = cl_value;
-    assign c[p]    = c_value;
-    assign s_i[p]  = s_i_value;
-    assign s_q[p]  = s_q_value;
-    assign sl_i[p] = sl_i_value;
-    assign sl_q[p] = sl_q_value;
+    assign u[p]             = u_value[19:0];
+    assign cl[p]            = cl_value;
+    assign c[p]             = c_value;
+    assign s_i[p]           = s_i_value;
+    assign s_q[p]           = s_q_value[19:0];
+    assign s_sum[p]         = s_sum_value;
+    assign s_difference[p]  = s_difference_value;
+    assign sl_i[p]          = sl_i_value;
+    assign sl_sum[p]        = u_value;
+    assign sl_difference[p] = s_q_value;
   end
 
   // ==========================================================================
