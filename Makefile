@@ -94,7 +94,7 @@ check-function:
 check-flow: $(BUILD)/place.odb
 	$(PYTHON) scripts/check_gating.py $(BUILD)/synth.v
 	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/check-early
-	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb --start $(BUILD)/floorplan.odb
 
 # Scan shift through every chain of the placed netlist, and a four-state
 # reset run of the RTL
@@ -113,7 +113,7 @@ check-macro-clocks:
 	$(PYTHON) scripts/macro_clock_check.py --build build/checks/macro_clocks --jobs 2
 
 check-floorplan: $(BUILD)/place.odb
-	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb --start $(BUILD)/floorplan.odb
 
 # ------------------------------------------------------------------------------
 # Unit benches

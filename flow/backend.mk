@@ -134,7 +134,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(addprefix $(VIEWS)/,$(filter-ou
 	@mkdir -p $(CHECKS)
 	@failed=""; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb || failed="$$failed floorplan"; \
+	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/place.odb --start $(BUILD)/floorplan.odb || failed="$$failed floorplan"; \
 	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/final.odb --final --lef $(VIEWS)/$(DESIGN).lef || failed="$$failed layout"; \
 	$(PYTHON) scripts/check_gating.py $(BUILD)/synth.v || failed="$$failed gating"; \
 	CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef \
