@@ -18,7 +18,8 @@ CONFIG    := flow/config.tcl
 SDC_FUNC  := constraints/pimc_func.sdc
 
 .PHONY: all synth floorplan pdn place check check-model check-generated \
-        check-units unit-rsqrt unit-regport unit-datapath unit-rotation-array check-mutant-catches \
+        check-units unit-rsqrt unit-regport unit-product unit-datapath unit-rotation-array \
+        check-mutant-catches \
         check-function check-flow check-dft check-power check-floorplan picture cases clean FORCE
 
 all: place
@@ -134,6 +135,7 @@ endef
 check-units:
 	$(MAKE) --no-print-directory unit-rsqrt
 	$(MAKE) --no-print-directory unit-regport
+	$(MAKE) --no-print-directory unit-product
 	$(MAKE) --no-print-directory unit-datapath
 	$(MAKE) --no-print-directory unit-rotation-array
 
@@ -153,6 +155,15 @@ unit-regport:
 	    $(UNIT_RTL)/pimc_regport.sv $(UNIT_RTL)/pimc_config.sv $(ICG_MODEL) $(UNIT_TB)/pimc_regport_tb.sv \
 	    > $(UNITS)/pimc_regport_tb.build.log 2>&1
 	$(call run_unit,pimc_regport_tb,+verilator+rand+reset+2 +verilator+seed+1 +seed=1,seed1)
+
+# The product array takes a pair every 12 or more slot cycles
+unit-product:
+	@mkdir -p $(UNITS)
+	$(VERILATOR) --Mdir $(UNITS)/pimc_product_tb --top-module pimc_product_tb -o Vpimc_product_tb \
+	    $(UNIT_RTL)/pimc_clock_gate.sv $(UNIT_RTL)/pimc_product.sv $(ICG_MODEL) $(UNIT_TB)/pimc_product_tb.sv \
+	    > $(UNITS)/pimc_product_tb.build.log 2>&1
+	$(call run_unit,pimc_product_tb,+spacing=regular +seed=1,regular)
+	$(call run_unit,pimc_product_tb,+spacing=random +seed=2,random)
 
 unit-datapath:
 	@mkdir -p $(UNITS)
