@@ -382,11 +382,15 @@ The unit computes q and r' from D with a table seed and one Newton step.
 The unit returns its result exactly 14 cycles after the operand pair. The
 three squares of D have squarers of their own, while H, Y1 and RN share one
 multiplier, so the unit accepts an operand pair only every K = 6 cycles
-(``RSQRT_SPACING``). The shared multiplier takes a 24-bit unsigned and a 27-bit signed
-operand, and forms two partial products split at bit 13 of the signed one.
-Y1 is formed as Y0 * 2^25 + Y0 + Y0 * ~h with h = H - 2^24, so the
-multiplier needs no negated operand. An RTL assertion holds that no two
-operand pairs are closer than RSQRT_SPACING cycles.
+(``RSQRT_SPACING``). The shared multiplier takes a 24-bit unsigned operand A
+and a 27-bit signed operand B from registers of its own, which are loaded in
+stages 6, 8 and 10 from the seed table and the sums. Its cycle therefore
+starts at flops, with the operand select placed behind the logic of the
+stage before. It forms three partial products, with B split at bits 9 and
+18, so that each has five Booth digits, and the sum stage adds them. Y1 is
+formed as Y0 * 2^25 + Y0 + Y0 * ~h with h = H - 2^24, so the multiplier
+needs no negated operand. An RTL assertion holds that no two operand pairs
+are closer than RSQRT_SPACING cycles.
 
 The stages of the unit are given in the following table, where stage k is
 registered k cycles after the operand.
@@ -399,32 +403,33 @@ Stage  Work
 3      D
 4      leading zero bit pairs
 5      m24, D normalized
-6      Y0, S24 and the index part i * S[i] from the seed tables
+6      Y0 and the index part i * S[i] from the seed tables, operands m24
+       and S24 registered
 7      multiplier, m24 * S24
-8      sum, H
+8      sum, H, operands Y0 and ~h registered
 9      multiplier, Y0 * ~h
-10     sum, Y1
+10     sum, Y1, operands m24 and Y1 registered
 11     multiplier, m24 * Y1, and Y1 scaled for q
 12     sum, RN, and q rounded and limited
 13     RN scaled for r'
 14     r' rounded and limited, outputs registered
 =====  ===================================================================
 
-A product takes the multiplier's first stage at offset 7, 9 or 11 from its
-operand and its second stage in the next cycle. At the full rate, with
-operand n presented in cycle 6n, the multiplier is used as the following
-table gives.
+A product loads the operand registers at offset 6, 8 or 10 from its
+operand, takes the multiplier's first stage in the next cycle and its second
+stage in the cycle after. At the full rate, with operand n presented in
+cycle 6n, the multiplier is used as the following table gives.
 
-=========  ==================  ==================
-Cycle      First stage         Second stage
-=========  ==================  ==================
-6n                             RN of operand n-2
-6n + 1     H of operand n-1
-6n + 2                         H of operand n-1
-6n + 3     Y1 of operand n-1
-6n + 4                         Y1 of operand n-1
-6n + 5     RN of operand n-1
-=========  ==================  ==================
+=========  ==================  ==================  ==================
+Cycle      Operand registers   First stage         Second stage
+=========  ==================  ==================  ==================
+6n         H of operand n-1                        RN of operand n-2
+6n + 1                         H of operand n-1
+6n + 2     Y1 of operand n-1                       H of operand n-1
+6n + 3                         Y1 of operand n-1
+6n + 4     RN of operand n-1                       Y1 of operand n-1
+6n + 5                         RN of operand n-1
+=========  ==================  ==================  ==================
 
 Two operands meet on the multiplier only if they are a difference of two
 offsets apart, 2 or 4 cycles. K must therefore exceed 4, so that operands

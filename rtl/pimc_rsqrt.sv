@@ -191,7 +191,6 @@ module pimc_rsqrt
 
   logic [23:0] m24_6;
   logic [20:0] y0_6;
-  logic [25:0] s24_6;
   logic [25:0] offset_6;
   logic [4:0]  pairs_6;
   logic        zero_6;
@@ -199,7 +198,6 @@ module pimc_rsqrt
   always_ff @(posedge stage_clk[6]) begin
     m24_6    <= m24_5;
     y0_6     <= rsqrt_seed(m24_5[23:17]);
-    s24_6    <= rsqrt_seed_square(m24_5[23:17]);
     offset_6 <= rsqrt_square_offset(m24_5[23:17]);
     pairs_6  <= pairs_5;
     zero_6   <= zero_5;
@@ -210,23 +208,24 @@ module pimc_rsqrt
   // ==========================================================================
 
   // H, Y1 and RN take the multiplier in stages 7, 9 and 11 and its sum in
-  // stages 8, 10 and 12. Operands RSQRT_SPACING or more cycles apart never
-  // meet there, because these stages lie within four cycles of each other.
+  // stages 8, 10 and 12. Its operand registers are loaded in stages 6, 8
+  // and 10. Operands RSQRT_SPACING or more cycles apart never meet there,
+  // because these stages lie within four cycles of each other.
+  logic operand_clk;
   logic multiply_clk;
-  logic sum_clk;
+
+  pimc_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (valid[5] | valid[7] | valid[9] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
 
   pimc_clock_gate u_multiply_gate (
     .clk         (clk),
     .enable      (valid[6] | valid[8] | valid[10] | rst),
     .test_enable (scan_en),
     .gated_clk   (multiply_clk)
-  );
-
-  pimc_clock_gate u_sum_gate (
-    .clk         (clk),
-    .enable      (valid[7] | valid[9] | valid[11] | rst),
-    .test_enable (scan_en),
-    .gated_clk   (sum_clk)
   );
 
   // Stage registers
@@ -245,97 +244,109 @@ module pimc_rsqrt
   end
 
   logic [23:0] m24_8;
-  logic [20:0] y0_8;
   logic [4:0]  pairs_8;
   logic        zero_8;
 
   always_ff @(posedge stage_clk[8]) begin
     m24_8   <= m24_7;
-    y0_8    <= y0_7;
     pairs_8 <= pairs_7;
     zero_8  <= zero_7;
   end
 
   logic [23:0] m24_9;
-  logic [20:0] y0_9;
   logic [4:0]  pairs_9;
   logic        zero_9;
 
   always_ff @(posedge stage_clk[9]) begin
     m24_9   <= m24_8;
-    y0_9    <= y0_8;
     pairs_9 <= pairs_8;
     zero_9  <= zero_8;
   end
 
-  logic [23:0] m24_10;
-  logic [4:0]  pairs_10;
-  logic        zero_10;
+  logic [4:0] pairs_10;
+  logic       zero_10;
 
   always_ff @(posedge stage_clk[10]) begin
-    m24_10   <= m24_9;
     pairs_10 <= pairs_9;
     zero_10  <= zero_9;
   end
 
-  // Results in the shared sum register
-  // H lies within 2^18 of 2^24 for every seed, so h = H - 2^24 is read from
-  // product bits 42:24 alone.
-  logic [47:21] product_result;
-  logic [18:0]  h_8;
-  logic [24:0]  y1_10;
-  logic [23:0]  rn_12;
-
-  assign h_8   = product_result[42:24];
-  assign y1_10 = product_result[45:21];
-  assign rn_12 = product_result[47:24];
-
   // Operand select
+  // The select is placed ahead of the operand registers, behind the seed
+  // table and the sums, to keep it out of the multiplier's cycle.
   // Y0 * G = Y0 * 2^25 - Y0 * h = Y0 * 2^25 + Y0 + Y0 * ~h, so the multiplier
   // takes the inverted h and the sum adds Y0 twice, without a negation.
+  logic        [18:0] h;
+  logic        [24:0] y1;
+  logic        [23:0] operand_a_next;
+  logic signed [26:0] operand_b_next;
+
+  always_comb begin
+    operand_a_next = ({24{valid[5]}} & 24'(m24_5[16:0]))
+                   | ({24{valid[7]}} & 24'(y0_7))
+                   | ({24{valid[9]}} & m24_9);
+    operand_b_next = ({27{valid[5]}} & 27'(rsqrt_seed_square(m24_5[23:17])))
+                   | ({27{valid[7]}} & {{8{~h[18]}}, ~h})
+                   | ({27{valid[9]}} & 27'(y1));
+  end
+
   logic        [23:0] operand_a;
   logic signed [26:0] operand_b;
 
-  always_comb begin
-    operand_a = ({24{valid[6]}}  & 24'(m24_6[16:0]))
-              | ({24{valid[8]}}  & 24'(y0_8))
-              | ({24{valid[10]}} & m24_10);
-    operand_b = ({27{valid[6]}}  & 27'(s24_6))
-              | ({27{valid[8]}}  & {{8{~h_8[18]}}, ~h_8})
-              | ({27{valid[10]}} & 27'(y1_10));
+  always_ff @(posedge operand_clk) begin
+    operand_a <= operand_a_next;
+    operand_b <= operand_b_next;
   end
 
-  // Partial products, operand_b split at bit 13
-  logic        [36:0] low_product;
-  logic signed [38:0] high_product;
+  // Operand A keeps Y0 until its reload in stage 10 and operand B keeps Y1
+  // until its reload in the next operand's stage 6, so the Y1 sum and the
+  // scaling for q read them there.
+  logic [20:0] y0_8;
+  logic [24:0] y1_10;
 
-  assign low_product  = operand_a * operand_b[12:0];
-  assign high_product = $signed({1'b0, operand_a}) * $signed(operand_b[26:13]);
+  assign y0_8  = operand_a[20:0];
+  assign y1_10 = operand_b[24:0];
 
-  logic [36:0] product_low;
-  logic [34:0] product_high;
+  // Partial products, operand_b split at bits 9 and 18
+  // Three products of five Booth digits each are one compressor level
+  // shallower than two of seven, and the sum stage has the time for the
+  // extra row.
+  logic        [32:0] low_product;
+  logic        [32:0] middle_product;
+  logic signed [33:0] high_product;
+
+  assign low_product    = operand_a * operand_b[8:0];
+  assign middle_product = operand_a * operand_b[17:9];
+  assign high_product   = $signed({1'b0, operand_a}) * $signed(operand_b[26:18]);
+
+  logic [32:0] product_low;
+  logic [32:0] product_middle;
+  logic [29:0] product_high;
 
   always_ff @(posedge multiply_clk) begin
-    product_low  <= low_product;
-    product_high <= high_product[34:0];
+    product_low    <= low_product;
+    product_middle <= middle_product;
+    product_high   <= high_product[29:0];
   end
 
   // Sum
   // The seed index part of m24 * S24 comes from the table as the addend of
-  // H, which leaves 17 bits of m24 for the multiplier.
+  // H, which leaves 17 bits of m24 for the multiplier. H lies within 2^18 of
+  // 2^24 for every seed, so h = H - 2^24 is read from sum bits 42:24 alone.
   logic [47:0] addend;
   logic [47:0] product_sum;
 
   always_comb begin
     addend      = ({48{valid[7]}} & (48'(offset_7) << 17))
-                | ({48{valid[9]}} & 48'({y0_9, 4'd0, y0_9}));
+                | ({48{valid[9]}} & 48'({y0_8, 4'd0, y0_8}));
     product_sum = addend
                 + 48'(product_low)
-                + (48'(product_high) << 13);
+                + (48'(product_middle) << 9)
+                + (48'(product_high) << 18);
   end
 
-  always_ff @(posedge sum_clk)
-    product_result <= product_sum[47:21];
+  assign h  = product_sum[42:24];
+  assign y1 = product_sum[45:21];
 
   // Stage 11: q = rnd(Y1, 15 - w)
   // Taken as (Y1 >> (14 - w) + 1) >> 1. From w = 15 on the shift turns left
@@ -355,10 +366,12 @@ module pimc_rsqrt
   assign q_rounded = (q_scaled_11[19:0] + 20'd1) >> 1;
 
   logic [19:0] q_12;
+  logic [23:0] rn_12;
   logic [4:0]  pairs_12;
 
   always_ff @(posedge stage_clk[12]) begin
     q_12     <= (q_saturate_11 || q_scaled_11 >= 25'h0fffff) ? Q_MAX : q_rounded;
+    rn_12    <= product_sum[47:24];
     pairs_12 <= pairs_11;
   end
 
