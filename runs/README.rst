@@ -40,6 +40,10 @@ Run   Netlist                       Stage       WNS (ps)   TNS (ps)      Hold   
 23    21 finished, ECO 1 trial      finished    +33.7 SO   0.0           +9.8 SO   0, 0 DRC   14,225       eco1.rst
 24    22 finished, ECO 1            finished    +33.6 SO   0.0           +9.7 SO   0, 0 DRC   14,233       eco1.rst
 25    release 1.2, clean clone      finished    +33.6 SO   0.0           +9.7 SO   0, 0 DRC   14,233       eco1.rst
+26    1.2 RTL, four settings        synthesis   n/a        n/a           n/a       n/a        12,219       area_recovery.rst
+27    1.2 RTL, 2.0 settings         placement   +16.9      0.0           +19.5     n/a        13,330       area_recovery.rst
+28    2.0 RTL without 5-mult cells  placement   -65.5      -795.1        +19.6     n/a        12,312       area_recovery.rst
+29    release 2.0 RTL, 80,119       placement   -51.6      -335.7        +19.7     n/a        12,223       area_recovery.rst
 ====  ============================  ==========  =========  ============  ========  =========  ===========  ===============================
 
 Run 9 is the first run with the fixed floorplan; its figures are those of
