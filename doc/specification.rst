@@ -561,20 +561,64 @@ is written this way.
 --------------
 
 Each clock enters through a BUFx24 just inside its pin, so that the port's
-driving cell sees one short wire. Below it, unit-level clock gates near the
-root stop the product array, the filter datapath, the capture datapath and
-the rotation array, and 191 leaf gates clock the register groups. The tree
-is built in two parts. The port nets, which clock the unit gates, the leaf
-gates of the ungated units and the ungated registers, get clustered trunks
-of their own. The tree builder gets every gate's output net and builds an
-H-tree of BUFx12 with sink clustering on each, without balancing a net
-against the insertion delay of the gates that it clocks. The branches are
-then padded to one arrival. The SRAM clock pins hang on register leaves,
-each behind a clock gate of its own that is enabled by the pin's access
-(section 12).
-The tree has no non-default rule, because timing repair after a tree with
-one stopped with ODB-0445. It is routed on M4 to M7, and its wires are
-estimated with the M5 resistance.
+driving cell sees one short wire. Below it, four unit gates stop the product
+array, the filter datapath, the capture datapath and the rotation array, 191
+leaf gates clock the register groups, and eight macro gates clock the SRAM
+clock pins, each enabled by its pin's access (section 12). Every gate's
+output net and each port net get a clustered trunk of their own, and the
+tree builder is not used. The tree has no non-default rule, because timing
+repair after a tree with one stopped with ODB-0445. It is routed on M4 to
+M7, and its wires are estimated with the M5 resistance.
+
+The cells of the tree are given in the following table.
+
+============  ================  =================================================
+Part          Cell              Rule
+============  ================  =================================================
+Port root     BUFx24            one inside each clock pin
+Port trunk    BUFx12, BUFx24    12 sinks within 40 um, then 8 within 120 um
+Unit gate     ICGx8DC           in place of the ICGx1 of the RTL
+Leaf gate     ICGx5, ICGx8DC    ICGx8DC behind a unit gate where ICGx5 would
+                                need one more level of its trunk
+Gate trunk    BUFx12, BUFx24    every net within 35 ps of estimated slew at SS
+Macro gate    ICGx8DC           beside one BUFx24 at its SRAM clock pin
+Repeater      BUFx24            chains with wires of at most 60 um
+Pad           BUFx4             26 ps at SS
+============  ================  =================================================
+
+The ICGx1 of the RTL cannot drive more than one buffer beside it, so the
+tree builder of release 1.1 put a root buffer behind every gate, and its
+H-trees needed a slew repeater on most long branches. A register behind two
+gates sat 13 buffered stages from the port. ICGx5 has the clock pin and the
+stopped-clock power of ICGx1 with five times its drive, and ICGx8DC drives
+about as much as a BUFx12, so every gate drives the top of its own trunk.
+The clock pin of ICGx8DC (5.7 fF against 2.1 fF) draws power in every cycle
+in which the clock above it runs, so the leaf gates on a port trunk stay
+ICGx5. Their branches are shallower than those behind two gates and are
+padded anyway.
+
+A gate's trunk is clustered from its registers up. Each group is as large as
+a BUFx24 serves and gets a BUFx12 where that serves it, until the gate
+itself serves what is left. A driver serves a net whose estimated slew at SS
+is at most 35 ps, under the 38 ps build target of section 7.2. The estimate
+is a constant, a part for each fF of pin and wire load and a part for the
+square of the farthest sink's distance, fitted for each driver cell on the
+tree stage's nets with a standard deviation of 1.5 ps (3 ps for ICGx8DC). An
+item joins a level only once the level is higher than its own depth in
+cells, so that a leaf gate with hundreds of registers hangs near its unit
+gate and a small one further down. Where the items lie too far apart for the
+gate to serve them all, it takes the deepest that it serves, and a BUFx24
+beside it takes the rest, two cells shallower at least, which the slew
+repair carries on with repeaters. The array gate drives its rotation cells
+and shared unit so, and the sequencer's branch, about 150 um from them,
+through such a buffer.
+
+Each macro gate drives its SRAM clock pin through one BUFx24 just outside the
+SRAM at the pin, and stands beside that buffer. The ICGx8DC alone gives the
+25 fF pin 40.9 ps at SS (section 12.1), over the build target. In its unit
+gate's trunk a macro gate counts as deep as the deepest sink beside it, so
+that the trunk never clocks it later than its registers, because padding
+can only add delay.
 
 The tree builder's own handling of the cascaded gates set the depth of
 release 1.0. It gave the port net an H-tree of four levels before the
@@ -587,61 +631,58 @@ the port, at 650 ps at SS. The analysis is in the clock tree record of
 The tree is built and corrected in the following order.
 
 1. The scan enable tree is built (section 7.3).
-2. Every clock gate further than 20 um from the centre of its loads is
-   moved there, leaf gates first and then the unit gates that drive them.
-3. The SRAM clock pins are taken off.
+2. The unit gates become ICGx8DC and the leaf gates ICGx5. Each macro gate
+   and its BUFx24 are placed at the SRAM clock pin.
+3. Each gate's output net gets its trunk, the leaf gates first and each unit
+   gate once the gates that it drives have theirs. A leaf gate behind a unit
+   gate becomes an ICGx8DC where ICGx5 would need one more level. Each gate
+   is then moved to the centre of what it drives, from where its reach was
+   counted.
 4. Each port net gets a trunk. Its leaf gates and its registers are
    clustered apart, BUFx12 for at most 12 sinks within 40 um of
    half-perimeter, and those buffers are clustered by BUFx24, at most 8
    within 120 um. A level whose sinks fit one group is left out. The unit
    gates lead the deepest branches, so they hang on the port net itself.
-5. The registers of a unit gate that also clocks leaf gates move to a net
-   of their own behind one BUFx12 at their centre. The tree builder stops
-   splitting a net at 15 sinks a region, and the array gate's 58 leaf gates
-   and 58 registers took four levels, against two for the leaf gates
-   alone.
-6. The tree builder builds every gate's output net and those register nets.
-   A BUFx24 is put inside each clock pin, and each macro gets a BUFx12 beside
-   its clock pins, fed at the depth of the registers behind the same gate.
-   The slew repair of step 8 makes the 64x64 buffers BUFx24. ECO 1
-   replaces each of these buffers by the clock gates of its pins.
-7. A sink further than 20 um from the median of its leaf gets a BUFx12 of
-   its own beside it, fed from the leaf buffer's input, so that it stays at
-   the leaf's depth. Every leaf buffer further than 20 um from the centre of
-   its sinks is moved there.
-8. Every clock net whose sinks exceed 38 ps of slew at SS gets a stronger
-   driver, a buffer behind its gate, or BUFx24 repeaters halfway to its
-   sinks beyond 20 um, one for each group of at most 4 within 60 um, in two
-   passes. One repeater for all of them drove seven port trunk sinks up to
-   93 um away at 75.3 ps at SS after extraction (run 20).
-9. The branches are padded (below).
-10. Every port register further than 30 ps at SS from the mean arrival of
-    the port registers is moved up its branch, by its own clock pin or, if
-    its gate clocks port registers alone, by the gate's clock pin, one
-    buffer level for each 24 ps of its excess. No move crosses a clock
-    gate. An early port register gets a 24 ps delay buffer for each 24 ps
-    that it lacks.
-11. The SDC is read again with the tree built, and timing is repaired at SS
-    for setup and at FF for hold, on estimates that include every wire of
-    the finished tree.
+5. A BUFx24 is put inside each clock pin.
+6. Every clock net whose sinks exceed 38 ps of slew at SS gets a stronger
+   driver, a buffer behind its gate, or chains of BUFx24 repeaters to its
+   sinks beyond 20 um, one chain for each group of at most 4 within 60 um,
+   with as few repeaters as keep every wire within 60 um, in two passes. One
+   repeater for all of them drove seven port trunk sinks up to 93 um away at
+   75.3 ps at SS after extraction (run 20).
+7. The branches are padded (below).
+8. Every port register further than 30 ps at SS from the mean arrival of
+   the port registers is moved up its branch, by its own clock pin or, if
+   its gate clocks port registers alone, by the gate's clock pin, one
+   buffer level for each 24 ps of its excess. No move crosses a clock
+   gate. An early port register gets a 24 ps delay buffer for each 24 ps
+   that it lacks.
+9. The SDC is read again with the tree built, and timing is repaired at SS
+   for setup and at FF for hold, on estimates that include every wire of
+   the finished tree.
 
-A group is the registers of one leaf gate, the registers of a unit gate
-that step 5 moved, or those of one leaf buffer where no gate is above
-them, and each SRAM's clock pins form a group of their own. The target is
-the latest median arrival of a register group at SS. Every group is
-brought to it by a chain of BUFx4, 26 ps each at SS, at the highest cell
-input whose whole branch is early, so that one chain serves every group
-below it. A branch is as late as the latest median of the part of each
-group below it, because a unit gate's registers share tree buffers with
-its leaf gates. Most chains sit above the gates and toggle in every
-workload, and a BUFx4 draws about a third of a BUFx12 for the same delay.
-The SRAMs are brought to 40 ps before the target, because their inputs
-need 50 ps of hold at every corner. A macro buffer that already sits later
-than that keeps its place, because padding only adds delay, and hold
-repair covers its inputs. Chain lengths are rounded down, and a second pass
-adds what the first lacked, towards the same target. A chain's delay is
-not timed after insertion, so a long chain can end up to a buffer's
-variation times its length past the target.
+A group is the registers of one leaf gate, those of a unit gate that
+clocks registers itself, or those of one leaf buffer where no gate is above
+them, and each SRAM clock pin forms a group of its own. The target is the
+latest median arrival of a register group at SS. Every group is brought to
+it by a chain of BUFx4, 26 ps each at SS, at the highest input of a gate or
+buffer whose whole branch is early, so that one chain serves every group
+below it. No chain is put at a register or an SRAM pin, nor between a macro
+gate and its pin, and chains at single registers ended up to 25 ps past the
+target. A branch is as late as the latest median of the part of each group
+below it, because a unit gate's registers share trunk buffers with its leaf
+gates. The last buffer of a chain adds 1.6 ps for each fF that its load pin
+has above a BUFx4's own, so that a chain into an ICGx8DC clock pin counts
+its last buffer at 34 ps. Most chains sit above the gates and toggle in
+every workload, and a BUFx4 draws about a third of a BUFx12 for the same
+delay. The SRAMs are brought to 40 ps before the target, because their
+inputs need 50 ps of hold at every corner. Their chains are rounded to the
+nearest pad, so that the lead is 40 ps within half a pad. A macro gate that
+already sits later than that keeps its place, because padding only adds
+delay, and hold repair covers its inputs. The register chains are rounded
+down, and a second pass adds what the first lacked, towards the same
+target. A chain's delay is not timed after insertion, so a long chain can
+end up to a buffer's variation times its length past the target.
 
 Hold repair may use the HB1xp67 to HB4xp67 delay cells, which the flow's
 cell list otherwise bars with the other weak cells. A miss of 30 to 60 ps

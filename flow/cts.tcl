@@ -5,6 +5,37 @@
 source flow/config.tcl
 source flow/backend.tcl
 
+# ------------------------------------------------------------------------------
+# Clock tree settings
+# ------------------------------------------------------------------------------
+
+# Gate cells. The RTL instantiates ICGx1, which cannot drive more than one
+# buffer beside it. ICGx5 has the same clock pin and the same power while it
+# is stopped, with five times the drive, and ICGx8DC drives about as much as
+# a BUFx12.
+set unit_gate_master    ICGx8DC_ASAP7_75t_L
+set leaf_gate_masters   {ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+
+# Slew in ps at SS that each driver of a gate trunk gives its sinks on
+# placement estimates: a constant, a part for each fF of load and a part for
+# each um2 of the farthest sink's distance from the driver. The parts were
+# fitted on the nets of release 2.0's first tree builds, with 25 ps at the
+# driver's input, to a standard deviation of 1.5 ps (ICGx8DC 3 ps). A trunk
+# is built to 35 ps, under the 38 ps build target.
+set trunk_drivers {
+    BUFx12_ASAP7_75t_L   {10.3  1.18  0.0031}
+    BUFx24_ASAP7_75t_L   { 9.0  0.87  0.0031}
+    ICGx5_ASAP7_75t_L    { 8.5  2.84  0.0031}
+    ICGx8DC_ASAP7_75t_L  { 8.8  1.13  0.0078}
+}
+set trunk_slew          35.0
+
+# Clock wire capacitance of the M5 estimate in fF/um
+set clock_wire_cap      0.172
+
+# Clearance of a macro clock buffer from the SRAM's edge in um
+set sram_clearance 1.5
+
 read_db $build_dir/place.odb
 read_corners
 set_backend_parasitics
@@ -117,111 +148,425 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # ------------------------------------------------------------------------------
-# Clock gates with their loads
+# Clock gates
 # ------------------------------------------------------------------------------
 
-# Placement leaves many clock gates near their enable logic, up to 73 um
-# from the registers that they clock (the filter's output stage), and the
-# weak gate then drives the long wire. Each gate further than the leaf reach
-# from the centre of its loads is moved there, leaf gates first, so that a
-# unit-level gate follows the leaf gates that it drives. The enable path
-# grows instead, and setup repair after the tree buffers it.
-proc gate_loads_centre {inst} {
-    set net [[$inst findITerm GCLK] getNet]
+proc gate_output {inst} {
+    return [[$inst findITerm GCLK] getNet]
+}
+
+proc gate_sinks {inst} {
+    set net [gate_output $inst]
     if {$net eq "NULL"} {
         return {}
     }
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set box [$iterm getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr count
-    }
-    if {!$count} {
-        return {}
-    }
-    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
 proc drives_gates {inst} {
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    foreach iterm [gate_sinks $inst] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
             return 1
         }
     }
     return 0
 }
 
-set gate_reach [expr {$clock_leaf_reach * [$block getDbUnitsPerMicron]}]
+proc drives_macro {inst} {
+    foreach iterm [gate_sinks $inst] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A unit gate drives other gates, and a macro gate drives one SRAM clock pin
+set macro_gates {}
 set leaf_gates {}
 set unit_gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    if {[drives_gates $inst]} {
+    if {[drives_macro $inst]} {
+        lappend macro_gates $inst
+    } elseif {[drives_gates $inst]} {
         lappend unit_gates $inst
     } else {
         lappend leaf_gates $inst
     }
 }
-set moved_gates 0
-foreach inst [concat $leaf_gates $unit_gates] {
-    set centre [gate_loads_centre $inst]
-    if {![llength $centre]} continue
-    set master [$inst getMaster]
-    set x [expr {[lindex $centre 0] - [$master getWidth] / 2}]
-    set y [expr {[lindex $centre 1] - [$master getHeight] / 2}]
-    lassign [$inst getLocation] old_x old_y
-    if {abs($x - $old_x) + abs($y - $old_y) <= $gate_reach} continue
-    $inst setLocation $x $y
-    incr moved_gates
+
+foreach inst $unit_gates {
+    $inst swapMaster [[ord::get_db] findMaster $unit_gate_master]
 }
-detailed_placement
-puts "clock gates moved to their loads: $moved_gates of [expr {[llength $leaf_gates] + [llength $unit_gates]}]"
+foreach inst $leaf_gates {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_gate_masters 0]]
+}
+
+# Each macro gate drives its SRAM clock pin through one BUFx24 just outside
+# the SRAM's edge at the pin, and stands beside that buffer. The ICGx8DC
+# gives a 25 fF pin 40.9 ps at SS by the Liberty tables, over the build
+# target, and read up to 44 ps on release 2.0's third tree build once
+# padding had slowed its input.
+set clearance [expr {round($sram_clearance * $dbu)}]
+set sram_master [[ord::get_db] findMaster $strong_clock_buffer]
+set sram_buffers 0
+foreach inst $macro_gates {
+    set pin [lindex [gate_sinks $inst] 0]
+    set box [[$pin getInst] getBBox]
+    set master [$inst getMaster]
+    lassign [pin_xy $pin] pin_x pin_y
+    set west [expr {$pin_x - [$box xMin] <= [$box xMax] - $pin_x}]
+    if {$west} {
+        set buffer_x [expr {[$box xMin] - $clearance - [$sram_master getWidth]}]
+        set gate_x [expr {$buffer_x - [$master getWidth]}]
+    } else {
+        set buffer_x [expr {[$box xMax] + $clearance}]
+        set gate_x [expr {$buffer_x + [$sram_master getWidth]}]
+    }
+    set name sram_clock_buffer_$sram_buffers
+    set buffer [odb::dbInst_create $block $sram_master $name]
+    set net [odb::dbNet_create $block sram_clock_$sram_buffers]
+    $net setSigType CLOCK
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect [gate_output $inst]
+    $buffer setLocation $buffer_x [expr {$pin_y - [$sram_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    $inst setLocation $gate_x [expr {$pin_y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    [gate_output $inst] setSigType CLOCK
+    incr sram_buffers
+}
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# Gate trunks
 # ------------------------------------------------------------------------------
 
-# The tree builder puts macro clock pins on a macro tree of their own, which
-# clocks the SRAMs well ahead of their registers. The pins are taken off
-# before the tree and driven from the register tree after it.
-set sram_pins {}
+# Every gate's output net gets a shallow trunk of its own, in place of the
+# tree builder's H-tree of BUFx12, which put a root buffer behind each gate
+# and a slew repeater on most long branches (release 1.1: 13 buffered stages
+# from the port to a register behind two gates). The sinks are clustered
+# from the registers up, each group as large as a BUFx24 serves and driven by
+# a BUFx12 where that serves it, until the gate itself serves what is left.
+# BUFx24 above the register leaves alone took two more levels in a trial on
+# release 2.0's placement, because its pin is twice as heavy. An item joins
+# a level only once the level is higher than its own depth in cells, so that
+# the deep branches (a leaf gate with hundreds of registers) hang near the
+# gate and the shallow ones further down. A leaf gate becomes an ICGx8DC
+# where ICGx5 would need one more level.
+proc pin_cap {iterm} {
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![info exists ::pin_caps($key)]} {
+        set ::pin_caps($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+    }
+    return $::pin_caps($key)
+}
+
+proc items_span {items} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc items_centre {items} {
+    set count [llength $items]
+    return [list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / $count}] \
+                 [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}]]
+}
+
+# The wire is the half-perimeter with the driver at the centre, times a factor
+# for the sink count. On the nets of up to 14 sinks that release 1.1's tree
+# scripts built on this placement, it came within 5% of the placement
+# estimate in the median.
+proc items_load {items} {
+    set count [llength $items]
+    set pins [tcl::mathop::+ 0.0 {*}[lmap item $items {lindex $item 4}]]
+    set span [items_span [concat $items [list [items_centre $items]]]]
+    set length [expr {double($span) / $::dbu * max(1.0, 0.5 + 0.3 * sqrt($count))}]
+    return [expr {$pins + $length * $::clock_wire_cap}]
+}
+
+proc serves {master items} {
+    lassign [dict get $::trunk_drivers $master] base per_load per_distance
+    lassign [items_centre $items] x y
+    set far [tcl::mathfunc::max {*}[lmap item $items {
+        expr {double(abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)) / $::dbu}
+    }]]
+    set slew [expr {$base + $per_load * [items_load $items] + $per_distance * $far * $far}]
+    return [expr {$slew <= $::trunk_slew}]
+}
+
+proc split_load {master items} {
+    if {[llength $items] == 1 || [serves $master $items]} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_load $master [lrange $sorted 0 [expr {$half - 1}]]] \
+                   [split_load $master [lrange $sorted $half end]]]
+}
+
+# A point inside an SRAM or a blockage, or within the clearance of its edge,
+# is moved out across the nearest side, because the legalizer may find no
+# free site within its reach of the SRAM's middle
+set keep_clear {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin $sram_clock_pins {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        lappend sram_pins $iterm [[$iterm getNet] getName]
-        $iterm disconnect
+    if {[[$inst getMaster] isBlock]} {
+        lappend keep_clear [$inst getBBox]
     }
 }
-puts "SRAM clock pins taken off the tree: [expr {[llength $sram_pins] / 2}]"
+foreach blockage [$block getBlockages] {
+    lappend keep_clear [$blockage getBBox]
+}
+
+proc clear_point {x y} {
+    set margin [expr {round($::sram_clearance * $::dbu)}]
+    foreach box $::keep_clear {
+        set left   [expr {[$box xMin] - $margin}]
+        set bottom [expr {[$box yMin] - $margin}]
+        set right  [expr {[$box xMax] + $margin}]
+        set top    [expr {[$box yMax] + $margin}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set exits [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -integer -index 0 $exits] 0] distance x y
+    }
+    return [list $x $y]
+}
+
+proc connect_items {net items} {
+    foreach item $items {
+        set iterm [lindex $item 2]
+        if {[$iterm getNet] eq $net} continue
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+}
+
+proc trunk_buffer {master items {centre {}}} {
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    set name gate_trunk_[incr ::gate_trunk_buffers]
+    set buffer [odb::dbInst_create $block $cell ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    connect_items $net $items
+    if {![llength $centre]} {
+        set centre [items_centre $items]
+    }
+    lassign [clear_point {*}$centre] x y
+    $buffer setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set input [$buffer findITerm A]
+    set depth [expr {1 + [tcl::mathfunc::max {*}[lmap item $items {lindex $item 3}]]}]
+    return [list $x $y $input $depth [pin_cap $input]]
+}
+
+proc max_depth {items} {
+    return [tcl::mathfunc::max {*}[lmap item $items {lindex $item 3}]]
+}
+
+# The gate takes its deepest items, as many as it serves, and a strong buffer
+# beside it the rest, whose long wires the slew repair splits. A buffer on the
+# gate's output would delay the deep items too (release 2.0's first tree: the
+# array gate drove its sequencer and its rotation cells, 152 um apart, at
+# 69 ps).
+proc split_deepest {master items} {
+    set near {}
+    set rest {}
+    foreach item [lsort -integer -decreasing -index 3 $items] {
+        if {[serves $master [concat $near [list $item]]]} {
+            lappend near $item
+        } else {
+            lappend rest $item
+        }
+    }
+    return [list $near $rest]
+}
+
+proc finish_trunk {net near rest master} {
+    if {[llength $rest]} {
+        lappend near [trunk_buffer $::strong_clock_buffer $rest [items_centre $near]]
+    }
+    connect_items $net $near
+    return [list [max_depth $near] $master]
+}
+
+# Returns the depth below the net and the first of the drivers that serves it.
+# The trunk ends early where the items that the gate cannot take are two cells
+# shallower than those it takes, and where what is left lies too far apart to
+# merge.
+proc build_trunk {net items drivers} {
+    set strongest [lindex $drivers end]
+    set height 1
+    while {$height <= 16} {
+        foreach master $drivers {
+            if {[serves $master $items]} {
+                return [finish_trunk $net $items {} $master]
+            }
+        }
+        lassign [split_deepest $strongest $items] near rest
+        if {[max_depth $rest] + 2 <= [max_depth $near]} {
+            return [finish_trunk $net $near $rest $strongest]
+        }
+        set eligible {}
+        set next {}
+        foreach item $items {
+            if {[lindex $item 3] < $height} {
+                lappend eligible $item
+            } else {
+                lappend next $item
+            }
+        }
+        set built 0
+        if {[llength $eligible]} {
+            foreach group [split_load $::strong_clock_buffer $eligible] {
+                if {[llength $group] == 1 && $height > 1} {
+                    lappend next [lindex $group 0]
+                    continue
+                }
+                set master [expr {[serves $::clock_buffer $group] ? $::clock_buffer : $::strong_clock_buffer}]
+                lappend next [trunk_buffer $master $group]
+                incr built
+            }
+        }
+        set items $next
+        if {!$built && [llength $eligible] == [llength $items]} break
+        incr height
+    }
+    lassign [split_deepest $strongest $items] near rest
+    return [finish_trunk $net $near $rest $strongest]
+}
+
+# A gate counts its own trunk's depth and one more. A macro gate counts as
+# deep as the deepest sink beside it, so that the trunk never leaves it to a
+# later branch than its registers, because padding can only add delay.
+# Counted by its own depth, release 2.0's first tree clocked a factor bank
+# 40 ps after its registers' target.
+proc sink_items {net} {
+    set items {}
+    set macro_items {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set depth 0
+        if {[info exists ::gate_depth([$inst getName])]} {
+            set depth $::gate_depth([$inst getName])
+        }
+        set item [concat [pin_xy $iterm] [list $iterm $depth [pin_cap $iterm]]]
+        if {$inst in $::macro_gates} {
+            lappend macro_items $item
+        } else {
+            lappend items $item
+        }
+    }
+    set deepest [tcl::mathfunc::max 1 {*}[lmap item $items {lindex $item 3}]]
+    foreach item $macro_items {
+        lappend items [lreplace $item 3 3 $deepest]
+    }
+    return $items
+}
+
+# Each gate is moved to the centre of what it drives, from where its reach was
+# counted. Placement leaves many gates near their enable logic, up to 73 um
+# from their registers, and setup repair after the tree buffers the longer
+# enable path instead.
+proc move_gate {inst} {
+    set sinks [gate_sinks $inst]
+    set xs [lmap iterm $sinks {lindex [pin_xy $iterm] 0}]
+    set ys [lmap iterm $sinks {lindex [pin_xy $iterm] 1}]
+    set master [$inst getMaster]
+    lassign [clear_point [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                         [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] x y
+    set x [expr {$x - [$master getWidth] / 2}]
+    set y [expr {$y - [$master getHeight] / 2}]
+    $inst setLocation $x $y
+}
+
+# Only a leaf gate behind a unit gate may become an ICGx8DC, because the
+# branches of two gates set the tree's latency. A shallower branch is padded
+# anyway, and the larger gate's clock pin would draw power in every cycle.
+proc driven_by_unit {inst} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    return [expr {$driver ne "NULL" && [$driver getInst] in $::unit_gates}]
+}
+
+foreach inst $macro_gates {
+    set gate_depth([$inst getName]) 2
+}
+
+# Leaf gates first, then each unit gate once the gates that it drives have
+# their trunks
+set gate_trunk_buffers 0
+set strong_gates 0
+set pending [concat $leaf_gates $unit_gates]
+while {[llength $pending]} {
+    set waiting {}
+    foreach inst $pending {
+        set ready 1
+        foreach iterm [gate_sinks $inst] {
+            set sink [$iterm getInst]
+            if {[string match ICG* [[$sink getMaster] getName]] && ![info exists gate_depth([$sink getName])]} {
+                set ready 0
+            }
+        }
+        if {!$ready} {
+            lappend waiting $inst
+            continue
+        }
+        set net [gate_output $inst]
+        set items [expr {$net eq "NULL" ? {} : [sink_items $net]}]
+        set drivers [lrange $leaf_gate_masters 0 0]
+        if {$inst in $unit_gates} {
+            set drivers [list $unit_gate_master]
+        } elseif {[driven_by_unit $inst]} {
+            set drivers $leaf_gate_masters
+        }
+        set depth 0
+        if {[llength $items]} {
+            $net setSigType CLOCK
+            lassign [build_trunk $net $items $drivers] depth master
+            if {$master ne [[$inst getMaster] getName]} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                incr strong_gates
+            }
+            move_gate $inst
+        }
+        set gate_depth([$inst getName]) [expr {$depth + 1}]
+    }
+    if {[llength $waiting] == [llength $pending]} {
+        error "clock gates drive each other in a loop: [lmap inst $waiting {$inst getName}]"
+    }
+    set pending $waiting
+}
+set deepest [lindex [lsort -integer -decreasing [lmap inst $unit_gates {set gate_depth([$inst getName])}]] 0]
+puts "gate trunks: $gate_trunk_buffers buffers, [llength $unit_gates] unit, [llength $leaf_gates] leaf and\
+      [llength $macro_gates] macro gates, $strong_gates leaf gates strengthened,\
+      deepest unit gate $deepest cells"
 
 # ------------------------------------------------------------------------------
 # Port trunks
 # ------------------------------------------------------------------------------
 
-# The tree builder gives the port net an H-tree of its own and pads its
-# shallow branches to the deepest one (run 18: about 17 buffers from the port
-# to a rotation cell register, 20 delay buffers in a row to the reset
-# synchronizers, 650 ps at SS). The port nets are built here instead, as
-# shallow clustered trees, and the tree builder gets the gates' nets alone,
-# without balancing against their insertion delay. Leaf gates and registers
-# are clustered apart, so that the padding after the tree can delay one
-# kind alone. The unit gates lead the deepest branches, so they hang on the
-# port's own net and the trunk levels pass them by.
+# The port nets get shallow clustered trunks of their own. Leaf gates and
+# registers are clustered apart, so that the padding after the tree can
+# delay one kind alone. The unit gates lead the deepest branches, so they
+# hang on the port's own net and the trunk levels pass them by.
+set unit_names [lmap inst $unit_gates {$inst getName}]
 proc sink_kind {iterm} {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        return [expr {[drives_gates $inst] ? "unit" : "gate"}]
+        return [expr {[$inst getName] in $::unit_names ? "unit" : "gate"}]
     }
     return register
 }
@@ -297,70 +642,18 @@ foreach root $trunk_nets {
     }
 }
 
-# Every gate's output net gets its tree from the tree builder
-set leaf_nets {}
-foreach inst [concat $unit_gates $leaf_gates] {
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
-        lappend leaf_nets [$net getName]
-    }
-}
-
-# The tree builder stops splitting a net at 15 sinks a region, so the array
-# gate's 58 leaf gates and 58 registers took four levels. The registers of a
-# unit gate that also clocks leaf gates move to a net of their own behind one
-# buffer at their centre, which leaves the leaf gates two levels. Those
-# registers are early then, and the padding below delays them.
-set register_splits 0
-foreach inst $unit_gates {
-    set net [[$inst findITerm GCLK] getNet]
-    set registers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [sink_kind $iterm] eq "register"} {
-            lappend registers $iterm
-        }
-    }
-    if {[llength $registers] < 2} continue
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $registers {
-        lassign [pin_xy $iterm] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set xy [list [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]]
-    lassign [create_clock_buffer [[ord::get_db] findMaster $clock_buffer] \
-                 clock_registers_[incr register_splits] $net $xy] buffer register_net
-    foreach iterm $registers {
-        $iterm disconnect
-        $iterm connect $register_net
-    }
-    lappend leaf_nets [$register_net getName]
-}
-puts "port trunks: $trunk_buffers buffers, $register_splits unit register nets, [llength $leaf_nets] nets for the tree builder"
+puts "port trunks: $trunk_buffers buffers"
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 global_connect
 detailed_placement
-
-# ------------------------------------------------------------------------------
-# Clock tree
-# ------------------------------------------------------------------------------
-
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-
-# The tree is built without the default rule on its root nets, so that timing
-# repair after it cannot stop on their wires (ODB-0445). Dummy loads are left
-# out, because the builder finds no physical master for them (CTS-0118).
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -clk_nets [join $leaf_nets " "] \
-    -sink_clustering_enable -apply_ndr none -dont_use_dummy_load -no_insertion_delay
 
 # ------------------------------------------------------------------------------
 # Root buffers at the clock ports
 # ------------------------------------------------------------------------------
 
-# The tree builder puts its root buffer at the centre of the sinks, 65 um from
-# the clk pin, and a latency buffer on the same port net, so the port's
-# driving cell would see that whole wire. A strong buffer just inside each
-# clock pin takes the wire instead.
+# The port net runs from the pin to the trunk's top buffers and the unit gates
+# across the die, so the port's driving cell would see that whole wire. A
+# strong buffer just inside each clock pin takes the wire instead.
 set core [$block getCoreArea]
 foreach port {clk reg_clk} {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -376,262 +669,6 @@ foreach port {clk reg_clk} {
     set root_output [[[lindex $loads 0] getInst] findITerm Y]
     [$root_output getNet] setSigType CLOCK
 }
-
-# ------------------------------------------------------------------------------
-# SRAM clock pins onto register leaves
-# ------------------------------------------------------------------------------
-
-proc register_leaves {net} {
-    set leaves {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match {SDF*} $master] || [string match {DFF*} $master]} {
-            set leaves [list $net]
-            break
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match BUFx* [[$inst getMaster] getName]]} continue
-        if {![string match clkbuf* [$inst getName]] && ![string match clock_trunk_* [$inst getName]] &&
-            ![string match clock_registers_* [$inst getName]]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend leaves {*}[register_leaves [$output getNet]]
-            }
-        }
-    }
-    return $leaves
-}
-
-proc buffered_nets {net} {
-    set nets {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match BUFx* [[$inst getMaster] getName]]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend nets [$output getNet] {*}[buffered_nets [$output getNet]]
-            }
-        }
-    }
-    return $nets
-}
-
-proc net_driver_xy {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [pin_xy $iterm]
-        }
-    }
-    return {0 0}
-}
-
-proc driver_input_net {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        foreach input [[$iterm getInst] getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                return [$input getNet]
-            }
-        }
-    }
-    return $net
-}
-
-# Each macro gets its own buffer beside its clock pins, fed from the net that
-# feeds the nearest register leaf buffer, so that it sits at the depth of the
-# registers of its gate. Leaves of the tree that drives clock gates are
-# earlier and are left out. A gate that drives only gates and macros gives
-# its nearest buffered net instead, because a clock gate output is too weak
-# for the macro wires.
-foreach {iterm root} $sram_pins {
-    set inst [$iterm getInst]
-    lassign [pin_xy $iterm] pin_x pin_y
-    if {![info exists sram_root([$inst getName])]} {
-        set root_net [$block findNet $root]
-        set leaves [register_leaves $root_net]
-        set parent 1
-        if {![llength $leaves]} {
-            set leaves [buffered_nets $root_net]
-            set parent 0
-        }
-        set feed $root
-        set best_distance inf
-        foreach leaf $leaves {
-            lassign [net_driver_xy $leaf] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set feed [$leaf getName]
-                if {$parent && $leaf ne $root_net} {
-                    set feed [[driver_input_net $leaf] getName]
-                }
-            }
-        }
-        set sram_root([$inst getName]) $feed
-        set sram_xy([$inst getName]) [list $pin_x $pin_y]
-    }
-    lappend sram_loads([$inst getName]) $iterm
-}
-
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
-set index 0
-foreach name [lsort [array names sram_loads]] {
-    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-    set net [odb::dbNet_create $block sram_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $sram_root($name)]
-    [$buffer findITerm Y] connect $net
-    foreach iterm $sram_loads($name) {
-        $iterm connect $net
-    }
-    lassign $sram_xy($name) pin_x pin_y
-    $buffer setLocation [expr {$pin_x - 3 * [$block getDbUnitsPerMicron]}] $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "%-52s %-40s" $name $sram_root($name)]
-    incr index
-}
-
-global_connect
-
-# ------------------------------------------------------------------------------
-# Outlying sinks
-# ------------------------------------------------------------------------------
-
-# A sparse tree, such as the rotation array's few ungated registers, has
-# large leaf regions, and a register placed far from its unit joins the
-# nearest leaf anyway (run 11: the sequencer's block_time[0] 60 um from the
-# other four sinks of its leaf, 69.9 ps of slew at TT). A sink further than
-# the leaf reach from the median of its leaf is moved to a buffer of its own
-# beside it, fed from the leaf buffer's input so that it sits at the same
-# depth.
-proc median {values} {
-    set sorted [lsort -real $values]
-    return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
-set leaf_reach [expr {$clock_leaf_reach * $dbu}]
-set clock_master [[ord::get_db] findMaster $clock_buffer]
-set outlier_groups 0
-set outlier_sinks 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set sinks {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[string match BUFx* [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} {
-            set leaf 0
-            break
-        }
-        lappend sinks [concat [pin_xy $iterm] [list $iterm]]
-    }
-    if {!$leaf || [llength $sinks] < 2} continue
-    set centre_x [median [lmap item $sinks {lindex $item 0}]]
-    set centre_y [median [lmap item $sinks {lindex $item 1}]]
-    set far {}
-    foreach item $sinks {
-        lassign $item x y
-        if {abs($x - $centre_x) + abs($y - $centre_y) > $leaf_reach} {
-            lappend far $item
-        }
-    }
-    if {![llength $far]} continue
-
-    set feed $net
-    set driver_inst [$driver getInst]
-    if {[string match BUFx* [[$driver_inst getMaster] getName]]} {
-        set feed [[$driver_inst findITerm A] getNet]
-    }
-    while {[llength $far]} {
-        lassign [lindex $far 0] seed_x seed_y
-        set group {}
-        set rest {}
-        foreach item $far {
-            lassign $item x y
-            if {abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_reach} {
-                lappend group $item
-            } else {
-                lappend rest $item
-            }
-        }
-        set far $rest
-        set name clock_outlier_$outlier_groups
-        set buffer [odb::dbInst_create $block $clock_master ${name}_buffer]
-        set output [odb::dbNet_create $block $name]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $output
-        set sum_x 0
-        set sum_y 0
-        foreach item $group {
-            set iterm [lindex $item 2]
-            $iterm disconnect
-            $iterm connect $output
-            incr sum_x [lindex $item 0]
-            incr sum_y [lindex $item 1]
-        }
-        set x [expr {$sum_x / [llength $group] - [$clock_master getWidth] / 2}]
-        set y [expr {$sum_y / [llength $group] - [$clock_master getHeight] / 2}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr outlier_groups
-        incr outlier_sinks [llength $group]
-    }
-}
-puts "outlying clock sinks: $outlier_sinks on $outlier_groups buffers of their own"
-
-
-# ------------------------------------------------------------------------------
-# Leaf buffers with their loads
-# ------------------------------------------------------------------------------
-
-# The tree builder can leave a leaf buffer far from its registers (the
-# sequencer's block time count sat 35 um west and 45 um south of its
-# buffer), and that leaf wire then sets the clock slew at the registers.
-# Such a buffer is moved to the centre of its sinks, so that the long wire
-# moves up to the buffer's own input, which a stronger buffer drives.
-set moved 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {![string match BUFx* [[$inst getMaster] getName]]} continue
-    set sinks {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
-            set leaf 0
-            break
-        }
-        lappend sinks [pin_xy $iterm]
-    }
-    if {!$leaf || ![llength $sinks]} continue
-    set sum_x 0
-    set sum_y 0
-    foreach xy $sinks {
-        incr sum_x [lindex $xy 0]
-        incr sum_y [lindex $xy 1]
-    }
-    set master [$inst getMaster]
-    set x [expr {$sum_x / [llength $sinks] - [$master getWidth] / 2}]
-    set y [expr {$sum_y / [llength $sinks] - [$master getHeight] / 2}]
-    lassign [$inst getLocation] old_x old_y
-    if {abs($x - $old_x) + abs($y - $old_y) <= $leaf_reach} continue
-    $inst setLocation $x $y
-    incr moved
-}
-puts "leaf buffers moved to their sinks: $moved"
 
 # ------------------------------------------------------------------------------
 # Checkpoint

@@ -5,6 +5,17 @@
 source flow/config.tcl
 source flow/backend.tcl
 
+# Longest wire in um between the repeaters that the slew repair puts in a
+# chain. A BUFx24 drives one sink 60 um away at about 33 ps at SS on
+# placement estimates.
+set clock_repeater_hop  60.0
+
+# Delay in ps at SS that the last padding buffer of a chain adds for each fF
+# of its load pin above a BUFx4's own (Liberty, 20 ps input slew). A BUFx4
+# into an ICGx8DC clock pin took 35 to 38 ps in release 2.0's third tree
+# build against the 26 ps of a chain's inner buffers.
+set clock_pad_load_delay 1.6
+
 read_db $build_dir/cts_built.odb
 read_corners
 set_backend_parasitics
@@ -41,12 +52,13 @@ estimate_parasitics -placement
 # the database, so gate outputs are found by their driver. Where a clock
 # net's sinks exceed the slew limit at SS, a tree buffer is upsized, a gate
 # output gets a strong buffer of its own, and a strong buffer's sinks beyond
-# the leaf reach get repeaters halfway to them (the factor banks' clock
-# buffers and the far sinks given buffers of their own above). The far sinks
-# are grouped, a repeater for each group, because one repeater for all of
-# the port trunk's far sinks drove seven of them up to 93 um away and read
-# 75 ps at SS after extraction (run 20), where the estimate had read it under
-# 38 ps. A second pass catches the nets that the first one made heavier.
+# the leaf reach get repeaters (the unit gates on the port nets and the far
+# sinks of a gate trunk's side buffer). The far sinks are grouped, a chain of
+# repeaters for each group, because one repeater for all of the port trunk's
+# far sinks drove seven of them up to 93 um away and read 75 ps at SS after
+# extraction (run 20), where the estimate had read it under 38 ps. A chain
+# has as few repeaters as keep its wires within the hop. A second pass
+# catches the nets that the first one made heavier.
 # Splitting a strong buffer's sinks over a second one fed from its input was
 # tried and overloaded the gates above it.
 set strong_master [[ord::get_db] findMaster $strong_clock_buffer]
@@ -94,7 +106,7 @@ foreach pass {1 2} {
         set location [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
         set edits {}
         if {[string match ICG* $master]} {
-            lappend edits clock_slew_$buffered $location $loads
+            lappend edits clock_slew_$buffered [list $location] $loads
             incr buffered
         } elseif {$master eq $strong_clock_buffer} {
             lassign [pin_xy $driver] driver_x driver_y
@@ -109,30 +121,44 @@ foreach pass {1 2} {
             foreach group [split_groups $far $clock_repeater_sinks [expr {$clock_repeater_span * $dbu}]] {
                 set far_x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
                 set far_y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
-                lappend edits clock_repeater_$repeated \
-                    [list [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]] $group
+                set distance [expr {double(abs($far_x - $driver_x) + abs($far_y - $driver_y)) / $dbu}]
+                set count [expr {max(1, int(ceil($distance / $clock_repeater_hop)) - 1)}]
+                set places {}
+                for {set step 1} {$step <= $count} {incr step} {
+                    set part [expr {double($step) / ($count + 1)}]
+                    lappend places [list [expr {round($driver_x + ($far_x - $driver_x) * $part)}] \
+                                         [expr {round($driver_y + ($far_y - $driver_y) * $part)}]]
+                }
+                lappend edits clock_repeater_$repeated $places $group
                 incr repeated
             }
         } else {
             continue
         }
-        foreach {name location moved} $edits {
-            set buffer [odb::dbInst_create $block $strong_master ${name}_buffer]
-            set output [odb::dbNet_create $block $name]
-            $output setSigType CLOCK
+        foreach {name places moved} $edits {
+            set feed $net
+            set step 0
+            foreach location $places {
+                set label [expr {$step ? "${name}_$step" : $name}]
+                incr step
+                set buffer [odb::dbInst_create $block $strong_master ${label}_buffer]
+                set output [odb::dbNet_create $block $label]
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $feed
+                [$buffer findITerm Y] connect $output
+                $buffer setLocation {*}$location
+                $buffer setPlacementStatus PLACED
+                set feed $output
+            }
             foreach item $moved {
                 set iterm [lindex $item 2]
                 $iterm disconnect
-                $iterm connect $output
+                $iterm connect $feed
             }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $output
-            $buffer setLocation {*}$location
-            $buffer setPlacementStatus PLACED
         }
     }
 }
-puts "clock slew: $upsized buffers upsized, $buffered gate outputs buffered, $repeated repeaters"
+puts "clock slew: $upsized buffers upsized, $buffered gate outputs buffered, $repeated repeater chains"
 
 # ------------------------------------------------------------------------------
 # Branch padding
@@ -141,8 +167,8 @@ puts "clock slew: $upsized buffers upsized, $buffered gate outputs buffered, $re
 # The port trunks and the gates' trees are not balanced against each other, so
 # a gate near the port with a small tree clocks its registers far earlier
 # than a rotation cell gate behind the array gate. A group is the registers
-# of one leaf gate, or of one leaf buffer where no gate is above them, and
-# each SRAM's clock pins form a group of their own. Every group is brought
+# of one gate, or of one leaf buffer where no gate is above them, and each
+# SRAM clock pin forms a group of its own. Every group is brought
 # to the latest group's median arrival at SS by buffers at the highest cell
 # input whose whole branch is early, top-down, so that one chain serves every
 # group below it. A branch is as late as the latest median of the part of
@@ -150,8 +176,8 @@ puts "clock slew: $upsized buffers upsized, $buffered gate outputs buffered, $re
 # tree's buffers with its leaf gates. The SRAMs are brought to a lead before
 # the target instead, because their inputs need about 50 ps of hold at every
 # corner, and aligned with the registers they took 365 hold endpoints (trial
-# on run 18's netlist). The chain lengths are rounded down, and a second pass
-# on the padded tree adds what the first one lacked, towards the first
+# on run 18's netlist). The register chains are rounded down, and a second
+# pass on the padded tree adds what the first one lacked, towards the first
 # pass's target.
 proc median {values} {
     set sorted [lsort -real $values]
@@ -172,11 +198,37 @@ proc clock_path_inputs {iterm} {
     return $inputs
 }
 
+proc pin_cap {iterm} {
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![info exists ::pin_caps($key)]} {
+        set ::pin_caps($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+    }
+    return $::pin_caps($key)
+}
+
+proc takes_chain {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        return 1
+    }
+    if {![string match BUF* $master]} {
+        return 0
+    }
+    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isBlock]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc iterm_key {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 set pad_master [[ord::get_db] findMaster $clock_pad_buffer]
+set pad_input_cap [get_property [lindex [get_lib_pins */$clock_pad_buffer/A] 0] capacitance]
 set pad_report [open $report_dir/cts_padding.txt w]
 set pad_buffers 0
 foreach pass {1 2} {
@@ -229,14 +281,26 @@ foreach pass {1 2} {
         puts $pad_report [format "pass %d latest group %-56s %7.1f ps" $pass {*}$entry]
     }
 
-    # Nodes are visited parents first, in the order that the walks met them
+    # Nodes are visited parents first, in the order that the walks met them. A
+    # chain goes only at the input of a gate or a buffer, so never at a register
+    # or an SRAM pin, nor between a macro gate and its pin. Chains at a
+    # register of their own ended up to 25 ps past the target in release 2.0's
+    # second tree build. A node above SRAM pins alone is brought to the
+    # nearest whole number of pads, which centres the pins on their lead.
     array unset assigned
     set edits {}
     foreach key $order {
         set late [tcl::mathfunc::max {*}[lmap arrivals [dict values $node_groups($key)] {median $arrivals}]]
         set above [expr {$node_parent($key) eq "" ? 0.0 : $assigned($node_parent($key))}]
-        set count [expr {max(0, int(($target - $late - $above) / $clock_pad_delay_ss))}]
-        set assigned($key) [expr {$above + $count * $clock_pad_delay_ss}]
+        set count 0
+        set last 0.0
+        if {[takes_chain $node_iterm($key)]} {
+            set last [expr {$clock_pad_load_delay * max(0.0, [pin_cap $node_iterm($key)] - $pad_input_cap)}]
+            set pads [expr {($target - $late - $above - $last) / $clock_pad_delay_ss}]
+            set registers [lmap group [dict keys $node_groups($key)] {set group_register($group)}]
+            set count [expr {max(0, 1 in $registers ? int($pads) : round($pads))}]
+        }
+        set assigned($key) [expr {$above + ($count ? $count * $clock_pad_delay_ss + $last : 0.0)}]
         if {$count} {
             lappend edits $key $count
         }
