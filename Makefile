@@ -188,7 +188,7 @@ unit-rotation-array:
 	    $(UNIT_TB)/pimc_rotation_array_tb.sv > $(UNITS)/pimc_rotation_array_tb.build.log 2>&1
 	$(call run_unit,pimc_rotation_array_tb,,main)
 
-# The three power-only mutants of the sign-off list must each fail a unit
+# The five power-only mutants of the sign-off list must each fail a unit
 # bench, and the real RTL must pass them
 check-mutant-catches:
 	$(PYTHON) scripts/mutant_catches.py --build build/checks/mutant_catches --threads $(THREADS)

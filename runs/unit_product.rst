@@ -29,6 +29,8 @@ history flags                  2 to 13         set exactly for a nonzero tap
 ``tap_live``                   2 to 13         nonzero tap and refill count above the tap number
 ``terms_nonzero``              13              any live tap or nonzero newest terms
 whole history                  end of run      taps 1 to 4 of a following slot
+rank and token gate enables    every cycle     open exactly in the slot cycles of a live pair
+                                               that load the gate's registers
 =============================  ==============  ===================================================
 
 The slots come in three groups. The corner group is every combination of

@@ -30,10 +30,11 @@ class Mutant:
     mutated: str
 
 
-# Mutant 22 is applied to cell 0 only, as in the sign-off list, by a
-# condition on the CELL parameter.
+# Numbers are those of the release 2.0 draw. Mutants 22 and 96 are applied
+# to one cell only, as in the sign-off list, by a condition on the CELL
+# parameter, and 96 to parameter set 0 and the c register alone.
 MUTANTS = [
-    Mutant(20, "pimc_filter.sv", "slot_cancel stuck at 1 in slot_live",
+    Mutant(21, "pimc_filter.sv", "slot_cancel stuck at 1 in slot_live",
            "unit-datapath", "pimc_datapath_tb",
            "assign slot_live = slot_cancel & ((|tap_live) | pair_live);",
            "assign slot_live = 1'b1 & ((|tap_live) | pair_live);"),
@@ -42,10 +43,19 @@ MUTANTS = [
            "assign control_enable = rst | cancel | issue_valid | stage1_valid | stage2_valid |",
            "assign control_enable = ((CELL == 0) ? 1'b1 : (rst | cancel | issue_valid)) | stage1_valid | "
            "stage2_valid |"),
-    Mutant(94, "pimc_capture.sv", "|tap_live stuck at 1 in write_slot",
+    Mutant(93, "pimc_product.sv", "enable of the rank 3 sum gate stuck at 1",
+           "unit-product", "pimc_product_tb",
+           ".enable      (token[10] | token[11] | rst),",
+           ".enable      (1'b1),"),
+    Mutant(95, "pimc_capture.sv", "|tap_live stuck at 1 in write_slot",
            "unit-datapath", "pimc_datapath_tb",
            "assign write_slot   = capture_slot & (~starting | (|tap_live) | pair_live);",
            "assign write_slot   = capture_slot & (~starting | 1'b1 | pair_live);"),
+    Mutant(96, "pimc_rotation_cell.sv", "write_b stuck at 1 for c of parameter set 0 in cell 1",
+           "unit-rotation-array", "pimc_rotation_array_tb",
+           "      if (write_b) begin\n        c_value    <= param_0;\n",
+           "      if (((CELL == 1) && (p == 0)) || write_b)\n        c_value <= param_0;\n"
+           "      if (write_b) begin\n"),
 ]
 
 # ----------------------------------------------------------------------------

@@ -399,6 +399,57 @@ module pimc_product_tb;
   endtask
 
   // ==========================================================================
+  // Stage gates
+  // ==========================================================================
+
+  // Each rank register group is clocked only in the slot cycles of a live
+  // pair that load it. The history gates also depend on the history and
+  // are left to the value checks.
+  localparam int GATES = 10;
+
+  string gate_names [GATES] = '{"token", "rank 1 product", "rank 1 sum", "rank 1 narrowing",
+                                "rank 2 product", "t3", "rank 3 product", "rank 3 sum", "t5a",
+                                "t5b"};
+  int    gate_first [GATES] = '{4, 4, 5, 6, 7, 8, 9, 10, 11, 12};
+  int    gate_last  [GATES] = '{12, 4, 5, 6, 7, 8, 10, 11, 11, 12};
+  int    gate_open  [GATES] = '{default: 0};
+  int    gate_shut  [GATES] = '{default: 0};
+
+  logic [GATES-1:0] gate_enable;
+
+  assign gate_enable = {u_product.u_fifth2_gate.enable, u_product.u_fifth1_gate.enable,
+                        u_product.u_sum_gate.enable, u_product.u_multiply_gate.enable,
+                        u_product.g_stage_gate[8].u_gate.enable,
+                        u_product.g_stage_gate[7].u_gate.enable,
+                        u_product.g_stage_gate[6].u_gate.enable,
+                        u_product.g_stage_gate[5].u_gate.enable,
+                        u_product.g_stage_gate[4].u_gate.enable, u_product.u_token_gate.enable};
+
+  // live_offset is the slot cycle of the live pair under way, or -1
+  task automatic check_gates(int live_offset, int number);
+    for (int gate = 0; gate < GATES; gate++) begin
+      bit    want;
+      string state;
+      want = live_offset >= gate_first[gate] && live_offset <= gate_last[gate];
+      if (gate_enable[gate] != want) begin
+        state = "closed";
+        if (gate_enable[gate])
+          state = "open";
+        if (live_offset < 0)
+          report($sformatf("%s gate %s in cycle %0d without a live pair in its stage",
+                           gate_names[gate], state, cycle));
+        else
+          report($sformatf("%s gate %s in slot cycle %0d of live slot %0d", gate_names[gate],
+                           state, live_offset, number));
+      end
+      if (want)
+        gate_open[gate]++;
+      else
+        gate_shut[gate]++;
+    end
+  endtask
+
+  // ==========================================================================
   // Input stage
   // ==========================================================================
 
@@ -420,6 +471,8 @@ module pimc_product_tb;
   always @(negedge clk) begin
     if (running) begin
       logic [21:2] stage;
+      int          live_offset;
+      int          live_number;
 
       if (planning && cycle == next_start) begin
         slots.push_back(plan_slot(issued, cycle));
@@ -461,8 +514,18 @@ module pimc_product_tb;
       // Checks wait for the unit's combinational outputs to follow the
       // inputs just driven. Registered outputs hold until the rising edge.
       #0.1;
-      foreach (slots[index])
+      live_offset = -1;
+      live_number = 0;
+      foreach (slots[index]) begin
+        int offset;
         check_slot(slots[index], cycle - slots[index].start);
+        offset = cycle - slots[index].start;
+        if (slots[index].live && offset >= 4 && offset <= 12) begin
+          live_offset = offset;
+          live_number = slots[index].number;
+        end
+      end
+      check_gates(live_offset, live_number);
 
       while (slots.size() != 0 && cycle - slots[0].start >= LAST_STAGE)
         void'(slots.pop_front());
@@ -526,6 +589,13 @@ module pimc_product_tb;
              at_minimum, SPACING, widest, cycle);
     $display("pimc_product_tb: clipped s %0d, p1 and p2 %0d, t3 %0d, t5a and t5b %0d",
              clipped[CLIP_SQUARE], clipped[CLIP_POWER], clipped[CLIP_THIRD], clipped[CLIP_FIFTH]);
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gate_open[gate] == 0 || gate_shut[gate] == 0)
+        report($sformatf("%s gate judged open in %0d and closed in %0d cycles", gate_names[gate],
+                         gate_open[gate], gate_shut[gate]));
+    end
+    $display("pimc_product_tb: rank 3 sum gate judged open in %0d and closed in %0d cycles",
+             gate_open[7], gate_shut[7]);
     if (failures != 0)
       $fatal(1, "FAIL: %0d failures", failures);
     $display("PASS");

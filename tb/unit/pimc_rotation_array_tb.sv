@@ -430,6 +430,73 @@ module pimc_rotation_array_tb;
   end
 
   // ==========================================================================
+  // Rotation parameters
+  // ==========================================================================
+
+  // A parameter register changes only at the edge that ends a cycle with
+  // its own write. PARAM_A writes u and s, PARAM_B writes c and sl and puts
+  // the sums of sl into the registers of u and s.im, and cl follows step A
+  // by two cycles. Reset cycles are left out.
+  int parameter_writes [ROT_CELLS][2];
+
+  for (genvar k = 0; k < ROT_CELLS; k++) begin : g_parameters
+    for (genvar p = 0; p < 2; p++) begin : g_set
+      logic        write_a;
+      logic        write_b;
+      logic        write_cl;
+      logic        judged = 1'b0;
+      logic [19:0] c;
+      logic [19:0] sl_i;
+      logic [19:0] cl;
+      logic [20:0] u;
+      logic [19:0] s_i;
+      logic [20:0] s_q;
+      logic [20:0] s_sum;
+      logic [20:0] s_difference;
+
+      task automatic judge(input string name, input logic changed, input logic written,
+                           input string step);
+        if (changed && !written) begin
+          $display("FAIL cell %0d set %0d %s changed at cycle %0d without a %s write", k, p, name,
+                   cycle, step);
+          errors++;
+        end
+      endtask
+
+      always @(negedge clk) begin
+        if (judged && !rst) begin
+          judge("c", dut.g_cell[k].u_cell.g_param[p].c_value != c, write_b, "PARAM_B");
+          judge("sl.re", dut.g_cell[k].u_cell.g_param[p].sl_i_value != sl_i, write_b, "PARAM_B");
+          judge("cl", dut.g_cell[k].u_cell.g_param[p].cl_value != cl, write_cl, "cl");
+          judge("u", dut.g_cell[k].u_cell.g_param[p].u_value != u, write_a | write_b,
+                "PARAM_A or PARAM_B");
+          judge("s.re", dut.g_cell[k].u_cell.g_param[p].s_i_value != s_i, write_a, "PARAM_A");
+          judge("s.im", dut.g_cell[k].u_cell.g_param[p].s_q_value != s_q, write_a | write_b,
+                "PARAM_A or PARAM_B");
+          judge("s.re + s.im", dut.g_cell[k].u_cell.g_param[p].s_sum_value != s_sum, write_a,
+                "PARAM_A");
+          judge("s.re - s.im", dut.g_cell[k].u_cell.g_param[p].s_difference_value != s_difference,
+                write_a, "PARAM_A");
+          if (write_b)
+            parameter_writes[k][p]++;
+        end
+        judged       = !rst;
+        write_a      = dut.g_cell[k].u_cell.g_param[p].write_a;
+        write_b      = dut.g_cell[k].u_cell.g_param[p].write_b;
+        write_cl     = dut.g_cell[k].u_cell.g_param[p].write_cl;
+        c            = dut.g_cell[k].u_cell.g_param[p].c_value;
+        sl_i         = dut.g_cell[k].u_cell.g_param[p].sl_i_value;
+        cl           = dut.g_cell[k].u_cell.g_param[p].cl_value;
+        u            = dut.g_cell[k].u_cell.g_param[p].u_value;
+        s_i          = dut.g_cell[k].u_cell.g_param[p].s_i_value;
+        s_q          = dut.g_cell[k].u_cell.g_param[p].s_q_value;
+        s_sum        = dut.g_cell[k].u_cell.g_param[p].s_sum_value;
+        s_difference = dut.g_cell[k].u_cell.g_param[p].s_difference_value;
+      end
+    end
+  end
+
+  // ==========================================================================
   // End of run
   // ==========================================================================
 
@@ -443,6 +510,14 @@ module pimc_rotation_array_tb;
       if (quiet_cycles[k] == 0) begin
         $display("FAIL cell %0d was never quiet while the array clock ran", k);
         errors++;
+      end
+      for (int p = 0; p < 2; p++) begin
+        $display("cell %0d: parameter set %0d judged over %0d PARAM_B writes", k, p,
+                 parameter_writes[k][p]);
+        if (parameter_writes[k][p] == 0) begin
+          $display("FAIL cell %0d parameter set %0d: no PARAM_B write judged", k, p);
+          errors++;
+        end
       end
     end
     if (errors != 0)

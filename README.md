@@ -67,7 +67,7 @@ Release 1.1 and 1.2 are compared in `runs/eco1.rst`, section 4.
 
 The tools are the installed `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, GNU patch, and Debian's Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make check`, which CI runs through `.ci/run` with 8 threads. It runs the model tests and the schedule checker, compares the generated packages with their generators, runs the four unit benches, repeats the three enable mutants of the sign-off list on copies of the RTL against their unit benches, runs `signoff run signoff/pimc.toml --only lock,design,bench,mutants,coverage`, builds the flow through placement, runs `signoff run --early` on the placed database, holds the placed design to the floorplan, scan and clock-gating targets, shifts a pattern through every scan chain of the placed netlist, runs the RTL from an all-unknown state through both resets in Icarus, and estimates the workload power on the placed netlist. For ECO 1 it applies the patches to a copy, runs `signoff run signoff/pimc_eco1.toml --only lock,design,bench` and the four unit benches on the patched RTL. Its parts run four at a time.
+The test command is `make check`, which CI runs through `.ci/run` with 8 threads. It runs the model tests and the schedule checker, compares the generated packages with their generators, runs the four unit benches, repeats the five enable mutants of the sign-off list on copies of the RTL against their unit benches, runs `signoff run signoff/pimc.toml --only lock,design,bench,mutants,coverage`, builds the flow through placement, runs `signoff run --early` on the placed database, holds the placed design to the floorplan, scan and clock-gating targets, shifts a pattern through every scan chain of the placed netlist, runs the RTL from an all-unknown state through both resets in Icarus, and estimates the workload power on the placed netlist. For ECO 1 it applies the patches to a copy, runs `signoff run signoff/pimc_eco1.toml --only lock,design,bench` and the four unit benches on the patched RTL. Its parts run four at a time.
 
 | Target | Does |
 |---|---|
