@@ -614,7 +614,7 @@ module pimc_rotation_cell
   // Multiplier stage 1: Booth rows to carry-save pairs
   // ==========================================================================
 
-  logic [1:0][WIDTH-1:0] product [MULTIPLIERS];
+  logic [MULTIPLIERS-1:0][1:0][WIDTH-1:0] product;
   multiply_t             product_kind;
   step_t                 product_step;
   logic                  product_epoch;
