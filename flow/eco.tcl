@@ -146,8 +146,11 @@ if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
 
     # Both modes hold scan_en by case analysis, and the resizer leaves a
     # constant net alone, so the case is lifted for the electrical repair.
+    # Nets within 5% of a slew limit are repaired too, because the hold
+    # buffers and the new routes after this step can add the last ps (run 33:
+    # 320.01 ps against 320 ps at a placement buffer's input at SS).
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    repair_design -slew_margin 5
     set_case_analysis 0 [get_ports scan_en]
     set_dont_use {*_ASAP7_75t_SL}
     unset_dont_use $hold_delay_cells
