@@ -1020,31 +1020,34 @@ recoding (Yosys ``booth``), which leaves the rotation cells' own recoding
 alone. It leaves ABC's own buffering to the repair after placement and
 maps no full adders, because the full-adder map cost 20% of area and
 211 ps on the product array (the synthesis record of the adder map in
-``runs/``). The core and die of release 2.0 are given by its floorplan
-run.
+``runs/``).
 
-The outline of release 1.2 is given in the following table as a record.
-Its RTL was frozen at commit 12d28c6, and its synthesis was changed once
-after the freeze, so that the schedule tables' output registers are no
-longer merged into the tables' read ports. Its cell area was 1.85 times
+The outline of release 2.0 is given with release 1.2's in the following
+table. The RTL of release 2.0 is frozen at commit 3d36a77, the commit of
+its first full pass (run 33). Release 1.2's RTL was frozen at commit
+12d28c6.
+Release 1.2's synthesis was changed once after its freeze, so that the
+schedule tables' output registers are no longer merged into the tables'
+read ports. Its cell area was 1.85 times
 the plan's estimate, because the exact 24-bit squares of the shared unit
 and the six 24 x 20 multipliers of each rotation cell took more cells than
 estimated. A later change of that RTL needs a reason from a report, a
 review finding or a failing test, and is recorded in the run records with
 that reason.
 
-==========================================  ====================
-Figure                                      Release 1.2
-==========================================  ====================
-Synthesized cells                           97,207
-Cell area with scan flops                   13,737.1 um2
-Macro area                                  3,979.4 um2
-Core                                        230.26 x 142.29 um
-Core area                                   32,763.1 um2
-Die                                         234.58 x 146.61 um
-Die area                                    34,391.2 um2
-Utilization as sized                        54.1%
-==========================================  ====================
+==========================================  ====================  ====================
+Figure                                      Release 1.2           Release 2.0
+==========================================  ====================  ====================
+Synthesized cells                           97,207                80,150
+Cell area with scan flops                   13,737.1 um2          11,923.6 um2
+Macro area                                  3,979.4 um2           3,979.4 um2
+Core                                        230.26 x 142.29 um    218.16 x 134.73 um
+Core area                                   32,763.1 um2          29,392.7 um2
+Die                                         234.58 x 146.61 um    222.48 x 139.05 um
+Die area                                    34,391.2 um2          30,935.8 um2
+Utilization as sized                        54.1%                 54.1%
+Keep-out side at the die corner             30.78 um              27.81 um
+==========================================  ====================  ====================
 
 The regions follow the data flow from west to east, as the following table
 gives on the plan's 184 x 115 um grid. The floorplan script scales them to

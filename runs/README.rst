@@ -44,6 +44,9 @@ Run   Netlist                       Stage       WNS (ps)   TNS (ps)      Hold   
 27    1.2 RTL, 2.0 settings         placement   +16.9      0.0           +19.5     n/a        13,330       area_recovery.rst
 28    2.0 RTL without 5-mult cells  placement   -65.5      -795.1        +19.6     n/a        12,312       area_recovery.rst
 29    release 2.0 RTL, 80,119       placement   -51.6      -335.7        +19.7     n/a        12,223       area_recovery.rst
+30    27 placed, tree builds 0-4    clock tree  +5.6       0.0           +9.1 FF   n/a        13,640       clock_tree_v2.rst
+31    29 placed, release 1.1 tree   routed      +6.0       0.0           +10.0 FF  0, 0 DRC   12,757       release_2_0.rst
+32    release 2.0, clean clone      finished    +24.3 SO   0.0           +9.7 SO   0, 0 DRC   12,573       release_2_0.rst
 ====  ============================  ==========  =========  ============  ========  =========  ===========  ===============================
 
 Run 9 is the first run with the fixed floorplan; its figures are those of
@@ -72,9 +75,19 @@ whose gate outputs were left without wires, so its figures are not the
 ECO's. Run 24 is ``make signoff`` of release 1.2 on run 22's frozen stages,
 and run 25 the same from a clean clone with an empty build folder, which
 gave both finished netlists byte for byte as runs 22 and 24.
-``pimc_layout.png`` shows run 24's finished layout (``make picture-eco1``,
-with ``scripts/layout_picture.py`` in KLayout batch mode), with the
-standard cells coloured by unit, the SRAMs dark and the keep-out hatched.
+
+Runs 26 to 29 are the synthesis and placement trials of release 2.0's
+area recovery, timed with ideal clocks. Run 30 is the set of clock tree
+builds of release 2.0 on run 27's placement, each judged at the clock tree
+stage on estimates; its figures are those of build 4, which became the
+release tree. Run 31 routed run 29's placement with release 1.1's tree
+scripts, as a trial of routing on the smaller die. Runs 32 and 33 are
+``make signoff`` from clean clones with empty build and home folders, and
+their WNS and hold are the sign-off command's (SO). ``pimc_layout.png``
+shows run 33's finished layout and ``pimc_v2_place.png`` run 29's
+placement (``make picture``, with ``scripts/layout_picture.py`` in KLayout
+batch mode), with the standard cells coloured by unit, the SRAMs dark and
+the keep-out hatched.
 
 Runs 1 and 2 were timed without wires. Run 8 is the first back-end trial, from an earlier placement with the same ABC script (94,709 cells), timed with the flow's own extraction, not by sign-off; its area is the figure after the clock tree. Run 6 also had 10,973 slew violations
 on the scan enable. Run 7 is the reference placement of the first netlist.
