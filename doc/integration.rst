@@ -18,27 +18,41 @@ cancelled stream on its east edge. The function and the registers are
 defined in the *Nisida-PIMC block specification* and the *Nisida-PIMC
 interface*.
 
-Every figure in this document comes from run 24, ``make signoff`` of
-release 1.2, which the sign-off command judged SIGNOFF PASS with the
-configuration ``pimc_eco1``, unless a table names release 1.1's run 21.
-The outline, pin and supply tables are the same for both releases.
+Every figure in this document comes from run 34, ``make signoff`` of
+release 2.0, unless a table names an earlier run.
 
-1.1 Release 1.2
+1.1 Release 2.0
 ---------------
 
-Release 1.2 is ECO 1 on the routed database of release 1.1. It gates each
+Release 2.0 is the same function on a smaller outline. The ports, their
+edges, layers and order, the clocks, resets, modes, register map and scan
+ports are those of release 1.2, and the stream outputs are bit-exact to
+release 1.2's. For the SoC the following changes.
+
+=====================  ======================================  ======================================
+Item                   Release 1.2                             Release 2.0
+=====================  ======================================  ======================================
+Die                    234.576 x 146.61 um (34,391 um2)        222.48 x 139.05 um (30,936 um2)
+Keep-out side          30.78 um at the die corner              27.81 um, a fifth of the die's height
+West pins              21.324 to 143.820 um                    20.316 to 136.332 um, same order
+East pins              2.748 to 39.948 um                      2.700 to 37.932 um, same order
+South pins             2.508 to 64.400 um                      2.460 to 61.136 um, same order
+Supply pin straps      11 pairs at 21.6 um                     10 pairs at 21.6 um (section 4.1)
+Clock latency          section 9, run 24                       section 9
+Power                  section 9, run 24                       section 9
+=====================  ======================================  ======================================
+
+The netlist is new throughout, so every view is new and the SoC's floorplan,
+power grid connection and clock balancing must be redone for the new
+outline. Every port keeps its budget.
+
+1.2 Release 1.2
+---------------
+
+Release 1.2 was ECO 1 on the routed database of release 1.1. It gated each
 SRAM clock pin by that pin's access, so the macros draw clock power only in
-the cycles that read or write them. For the SoC nothing at the boundary
-changes: the outline, the keep-out, the pins, the supply pins and grid, the
-ports, their budgets, the clocks, the resets, the modes and the scan chains
-are those of release 1.1, and the LEF view is the same abstract. What
-changes is inside. Eight ICGx8DC clock gates drive the SRAM clock pins,
-four of them in place of the single-port SRAMs' clock buffers, and the
-frozen ECO step added a few hold buffers. No cell of release 1.1 moved.
-The Liberty, SPEF, netlist and GDS views are therefore new, and the power
-figures fall, most of all in idle, where the capture SRAMs were clocked in
-every cycle. The gates' test enables are on ``scan_en``, so in scan shift
-every SRAM is clocked as before.
+the cycles that read or write them. In release 2.0 those gates are part of
+the RTL. Releases 1.0 to 1.2 build from their commits, as the README gives.
 
 2. Outline and keep-out
 =======================
@@ -47,26 +61,26 @@ every SRAM is clocked as before.
 -----------
 
 The die is a 1.6:1 rectangle sized for 54% starting utilization, with the
-same core margin on every edge. The outline of run 24 is given in the
+same core margin on every edge. The outline of run 34 is given in the
 following table.
 
 .. begin table outline (written by scripts/integration_tables.py)
 
-=========================  =========================================
+=========================  =======================================
 Figure                     Value
-=========================  =========================================
-Die                        234.576 x 146.61 um
+=========================  =======================================
+Die                        222.48 x 139.05 um
 Die aspect                 1.600:1
-Core                       230.256 x 142.29 um
+Core                       218.16 x 134.73 um
 Core margin                2.16 um on every edge
-Keep-out, die coordinates  (203.796, 115.83) to (234.576, 146.61) um
-Keep-out side              30.78 um, of which 28.62 um in the core
+Keep-out, die coordinates  (194.67, 111.24) to (222.48, 139.05) um
+Keep-out side              27.81 um, of which 25.65 um in the core
 Keep-out obstructions      placement, M1, M2, M3, M4
-=========================  =========================================
+=========================  =======================================
 
 .. end table outline
 
-The tables of run 24 in sections 2 to 4 are written from its database by
+The tables of run 34 in sections 2 to 4 are written from its database by
 ``scripts/integration_tables.py``, whose ``--check`` option compares them
 with a database.
 
@@ -74,9 +88,10 @@ with a database.
 ------------------------
 
 The keep-out is a square at the northeast corner, reserved for a monitor
-that the SoC places there. Its side within the core is a fifth of the core
-height, rounded up to whole rows, and it extends across the core margin to
-the north and east die edges. No part of the block lies between the
+that the SoC places there. From the die corner its side is a fifth of the
+die's short side, with its inner edges moved outward to whole rows of the
+core, and it extends across the core margin to the north and east die
+edges. No part of the block lies between the
 monitor and the rest of the SoC. Inside the square the block has no cells,
 no rows, and no signal or supply shapes on M1 to M4. Its signal routes on
 M5 to M7 and its supply grid on M5 to M9, including one VDD and one VSS pin
@@ -99,7 +114,7 @@ edge's two layers. The west and east edges use M4 and M6, whose preferred
 direction in ASAP7 is horizontal, and the south edge uses M5 and M7, which
 are vertical. The north edge has no pins.
 
-The edges of run 24 are given in the following table. Positions are pin
+The edges of run 34 are given in the following table. Positions are pin
 centres in die coordinates, y on the west and east edges and x on the south
 edge.
 
@@ -108,14 +123,14 @@ edge.
 =====  ====  ======  =================  ==============  ==============================
 Edge   Pins  Layers  Span (um)          Pitch (um)      Width x depth (um)
 =====  ====  ======  =================  ==============  ==============================
-west   101   M4, M6  21.324 to 143.820  1.172 to 1.276  M4 0.024 x 0.2, M6 0.032 x 0.2
-east   33    M4, M6  2.748 to 39.948    1.116 to 1.204  M4 0.024 x 0.2, M6 0.032 x 0.2
-south  94    M5, M7  2.508 to 64.400    0.620 to 0.708  M5 0.024 x 0.2, M7 0.032 x 0.2
+west   101   M4, M6  20.316 to 136.332  1.108 to 1.212  M4 0.024 x 0.2, M6 0.032 x 0.2
+east   33    M4, M6  2.700 to 37.932    1.060 to 1.148  M4 0.024 x 0.2, M6 0.032 x 0.2
+south  94    M5, M7  2.460 to 61.136    0.580 to 0.676  M5 0.024 x 0.2, M7 0.032 x 0.2
 =====  ====  ======  =================  ==============  ==============================
 
 .. end table edges
 
-The ports of run 24 are given in the following table in the order of their
+The ports of run 34 are given in the following table in the order of their
 position along each edge.
 
 .. begin table ports (written by scripts/integration_tables.py)
@@ -123,31 +138,31 @@ position along each edge.
 =============  ====  =====  ======  =============  ===============
 Port           Bits  Edge   Layers  Bit 0 at (um)  Top bit at (um)
 =============  ====  =====  ======  =============  ===============
-``rx_q``       16    west   M4, M6  39.696         21.324
-``rx_i``       16    west   M4, M6  59.280         40.956
-``rx_valid``   1     west   M4      60.540
-``rst_n``      1     west   M6      61.776
-``clk``        1     west   M4      62.988
-``tx2_q``      16    west   M4, M6  82.572         64.208
-``tx2_i``      16    west   M4, M6  102.204        83.792
-``tx2_valid``  1     west   M6      103.440
-``tx1_q``      16    west   M4, M6  123.024        104.652
-``tx1_i``      16    west   M4, M6  142.608        124.236
-``tx1_valid``  1     west   M4      143.820
-``out_q``      16    east   M4, M6  20.176         2.748
-``out_i``      16    east   M4, M6  38.800         21.324
-``out_valid``  1     east   M4      39.948
-``reg_clk``    1     south  M5      2.508
-``reg_rst_n``  1     south  M7      3.152
-``reg_req``    1     south  M5      3.804
-``reg_write``  1     south  M7      4.496
-``reg_addr``   8     south  M5, M7  5.148          9.808
-``reg_wdata``  32    south  M5, M7  10.476         31.120
-``reg_ack``    1     south  M5      31.788
-``reg_rdata``  32    south  M5, M7  32.464         53.100
-``scan_en``    1     south  M7      53.776
-``scan_in``    8     south  M5, M7  54.396         59.088
-``scan_out``   8     south  M5, M7  59.724         64.400
+``rx_q``       16    west   M4, M6  37.712         20.316
+``rx_i``       16    west   M4, M6  56.272         38.892
+``rx_valid``   1     west   M4      57.420
+``rst_n``      1     west   M6      58.576
+``clk``        1     west   M4      59.772
+``tx2_q``      16    west   M4, M6  78.300         60.944
+``tx2_i``      16    west   M4, M6  96.876         79.504
+``tx2_valid``  1     west   M6      98.000
+``tx1_q``      16    west   M4, M6  116.560        99.180
+``tx1_i``      16    west   M4, M6  135.120        117.756
+``tx1_valid``  1     west   M4      136.332
+``out_q``      16    east   M4, M6  19.216         2.700
+``out_i``      16    east   M4, M6  36.816         20.316
+``out_valid``  1     east   M4      37.932
+``reg_clk``    1     south  M5      2.460
+``reg_rst_n``  1     south  M7      3.088
+``reg_req``    1     south  M5      3.756
+``reg_write``  1     south  M7      4.368
+``reg_addr``   8     south  M5, M7  5.004          9.424
+``reg_wdata``  32    south  M5, M7  10.044         29.584
+``reg_ack``    1     south  M5      30.204
+``reg_rdata``  32    south  M5, M7  30.864         50.412
+``scan_en``    1     south  M7      51.024
+``scan_in``    8     south  M5, M7  51.660         56.080
+``scan_out``   8     south  M5, M7  56.700         61.136
 =============  ====  =====  ======  =============  ===============
 
 .. end table ports
@@ -160,17 +175,17 @@ Port           Bits  Edge   Layers  Bit 0 at (um)  Top bit at (um)
 
 The block has one supply net (``VDD``) and one ground net (``VSS``). Its
 supply pins are the M9 straps of its M8 and M9 mesh, which run north to
-south in pairs, with ``VSS`` 0.4 um west of ``VDD``. The straps of run 24
+south in pairs, with ``VSS`` 0.4 um west of ``VDD``. The straps of run 34
 are given in the following table, with the west edge of strap k.
 
 .. begin table supply (written by scripts/integration_tables.py)
 
-=======  =====  ======  ==========  ==========================  ================
-Net      Layer  Straps  Width (um)  West edge x (um)            y (um)
-=======  =====  ======  ==========  ==========================  ================
-``VDD``  M9     11      1.6         6.36 + 21.6 k, k = 0 to 10  2.151 to 144.459
-``VSS``  M9     11      1.6         4.36 + 21.6 k, k = 0 to 10  2.151 to 144.459
-=======  =====  ======  ==========  ==========================  ================
+=======  =====  ======  ==========  =========================  ================
+Net      Layer  Straps  Width (um)  West edge x (um)           y (um)
+=======  =====  ======  ==========  =========================  ================
+``VDD``  M9     10      1.6         6.36 + 21.6 k, k = 0 to 9  2.151 to 136.899
+``VSS``  M9     10      1.6         4.36 + 21.6 k, k = 0 to 9  2.151 to 136.899
+=======  =====  ======  ==========  =========================  ================
 
 .. end table supply
 
@@ -201,7 +216,7 @@ every one of them.
 
 The specification's limit on static IR drop is 3% per rail, taken here as
 the whole drop from the SoC's supply to the cells. The block's analysis fed
-each rail at its eleven M9 pin straps from an ideal source, with the
+each rail at its ten M9 pin straps from an ideal source, with the
 full-load activity at TT (0.70 V), and applied no bump or pad plan of the
 SoC. Any drop between the SoC's supply and the block's M9 pins therefore
 adds to the block's own and must fit in the remainder of the 3%. The share
@@ -431,19 +446,19 @@ clock, ports, length and polarity, and lists its flops from the scan input
 to the scan output. The SRAMs are not in the chains and have no bypass,
 so their outputs are unknown to pattern generation.
 
-The chains of run 24 are given in the following table, as the shift of
+The chains of run 34 are given in the following table, as the shift of
 every chain through the final netlist found them.
 
 =====  ===========  =====================================  ======  ===========
 Chain  Clock        Ports                                  Flops   Polarity
 =====  ===========  =====================================  ======  ===========
-0      ``clk``      ``scan_in[0]``, ``scan_out[0]``        1,517   inverting
-1      ``clk``      ``scan_in[1]``, ``scan_out[1]``        1,518   direct
-2      ``clk``      ``scan_in[2]``, ``scan_out[2]``        1,518   direct
-3      ``clk``      ``scan_in[3]``, ``scan_out[3]``        1,518   direct
-4      ``clk``      ``scan_in[4]``, ``scan_out[4]``        1,518   direct
-5      ``clk``      ``scan_in[5]``, ``scan_out[5]``        1,518   direct
-6      ``clk``      ``scan_in[6]``, ``scan_out[6]``        1,518   direct
+0      ``clk``      ``scan_in[0]``, ``scan_out[0]``        1,471   inverting
+1      ``clk``      ``scan_in[1]``, ``scan_out[1]``        1,471   inverting
+2      ``clk``      ``scan_in[2]``, ``scan_out[2]``        1,471   inverting
+3      ``clk``      ``scan_in[3]``, ``scan_out[3]``        1,472   direct
+4      ``clk``      ``scan_in[4]``, ``scan_out[4]``        1,471   inverting
+5      ``clk``      ``scan_in[5]``, ``scan_out[5]``        1,471   inverting
+6      ``clk``      ``scan_in[6]``, ``scan_out[6]``        1,472   direct
 7      ``reg_clk``  ``scan_in[7]``, ``scan_out[7]``        72      direct
 =====  ===========  =====================================  ======  ===========
 
@@ -489,10 +504,8 @@ of the same ``make signoff`` run.
 10. Views
 =========
 
-``make eco1-views`` writes the views of release 1.2 into
-``build/pimc_eco1/views``, and ``make views`` those of release 1.1's frozen
-layout into ``build/pimc/views``. The files are given in the following
-table.
+``make views`` writes the views into ``build/pimc_v2/views``. The files are
+given in the following table.
 
 ========================  ===================================================================
 File                      Content
@@ -516,13 +529,11 @@ sign-off command counts as signed off.
 ========================  ==========================================================================
 Target                    Does
 ========================  ==========================================================================
-``make finish``           synthesis through routing, ECO and finishing of release 1.1, about an
-                          hour at 4 threads (8 for detailed routing)
-``make eco1``             ECO 1 on that database, about 35 minutes
-``make eco1-views``       the views of release 1.2
-``make signoff``          release 1.2: the views, the sign-off command with ``pimc_eco1`` on the
-                          ECO's layout and the project's own scripts, failing if any fails
-``make signoff-frozen``    the same for release 1.1 on the frozen layout
+``make finish``           synthesis through routing, ECO and finishing, about 50 minutes at 4
+                          threads (8 for detailed routing)
+``make views``            the views above
+``make signoff``          the views, the sign-off command with ``pimc_v2`` on the finished layout
+                          and the project's own scripts, failing if any fails
 ========================  ==========================================================================
 
 11. SRAM models

@@ -95,17 +95,17 @@ Total                  97,233 12,967.5  80,119 11,157.5
 
 The floorplan of run 29 gives the outline in the following table.
 
-==================================  ==============  ==============
-Figure                              Release 1.2     Release 2.0
-==================================  ==============  ==============
-Cell area with scan flops (um2)     13,737          11,909.0
-Macro area (um2)                    3,979.4         3,979.4
-Core (um)                           230.26 x 142.29 218.16 x 134.73
-Die (um)                            234.576 x 146.61 222.48 x 139.05
-Die area (um2)                      34,391          30,935.8
-Starting utilization                53.8%           54.1%
-Keep-out side at the die corner     30.78 um        27.81 um
-==================================  ==============  ==============
+==================================  ================  ================
+Figure                              Release 1.2       Release 2.0
+==================================  ================  ================
+Cell area with scan flops (um2)     13,737            11,909.0
+Macro area (um2)                    3,979.4           3,979.4
+Core (um)                           230.26 x 142.29   218.16 x 134.73
+Die (um)                            234.576 x 146.61  222.48 x 139.05
+Die area (um2)                      34,391            30,935.8
+Starting utilization                53.8%             54.1%
+Keep-out side at the die corner     30.78 um          27.81 um
+==================================  ================  ================
 
 Placed timing at SS, with scan flops, clock gates, 5% OCV and 40 ps of
 uncertainty and ideal clocks, is given in the following table.
