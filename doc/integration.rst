@@ -220,19 +220,19 @@ each rail at its ten M9 pin straps from an ideal source, with the
 full-load activity at TT (0.70 V), and applied no bump or pad plan of the
 SoC. Any drop between the SoC's supply and the block's M9 pins therefore
 adds to the block's own and must fit in the remainder of the 3%. The share
-of run 24 is given in the following table, with release 1.1's block figure
-of run 21. It is an estimate, because the SRAMs' power comes from their
+of run 34 is given in the following table, with release 1.2's block figure
+of run 24. It is an estimate, because the SRAMs' power comes from their
 typical models.
 
 =====  ===============  ==============  =====================  =====================
-Rail   Limit            Run 21          Block (run 24)         Left for the SoC
+Rail   Limit            Run 24          Block (run 34)         Left for the SoC
 =====  ===============  ==============  =====================  =====================
-VDD    3% (21.0 mV)     1.69%           1.06% (7.4 mV)         1.94% (13.6 mV)
-VSS    3% (21.0 mV)     1.59%           0.98% (6.9 mV)         2.02% (14.1 mV)
+VDD    3% (21.0 mV)     1.06%           0.91% (6.4 mV)         2.09% (14.6 mV)
+VSS    3% (21.0 mV)     0.98%           0.87% (6.1 mV)         2.13% (14.9 mV)
 =====  ===============  ==============  =====================  =====================
 
 The SoC's share covers the supply current of all four copies (section 9).
-The block's peak drop lies at the two factor banks near the north edge.
+The block's peak drop lies at factor bank 0 near the north edge.
 
 5. Placement of the copies
 ==========================
@@ -462,38 +462,31 @@ Chain  Clock        Ports                                  Flops   Polarity
 7      ``reg_clk``  ``scan_in[7]``, ``scan_out[7]``        72      direct
 =====  ===========  =====================================  ======  ===========
 
-9. Figures of run 24
+9. Figures of run 34
 ====================
 
 The figures that depend on the layout are given in the following table for
-run 24, ``make signoff`` of release 1.2, with those of run 21, release 1.1.
+run 34, ``make signoff`` of release 2.0, with those of run 24, release 1.2.
 Power and IR drop rest on the SRAMs' typical, abstract models and are
 estimates, as are timing figures on paths through the SRAMs.
 
-=============================================  ========================  ========================  ==========================
-Figure                                         Run 21 (release 1.1)      Run 24 (release 1.2)      Source
-=============================================  ========================  ========================  ==========================
-``rx_valid`` to ``out_valid``                  22 cycles (limit 24)      22 cycles                 sign-off ``bench``
-Setup slack, functional mode, SS               +33.7 ps                  +33.6 ps                  sign-off ``slack``
-Hold slack, FF                                 +9.3 ps                   +9.7 ps                   sign-off ``slack``
-Port register clock after the mean, SS         27.6 ps at ``rx_reg[6]``  27.8 ps at ``rx_reg[6]``  sign-off ``clocks``
-                                               (limit 62.5 ps)
-Mean ``clk`` arrival at the registers          SS 431.4, TT 325.5,       SS 431.3, TT 325.4,       sign-off ``clocks``
-                                               FF 264.2 ps               FF 264.1 ps
-Largest ``clk`` latency, functional mode       SS 500.6, TT 375.4,       SS 500.6, TT 384.2,       clock report
-                                               FF 305.7 ps               FF 318.3 ps
-Mean ``reg_clk`` arrival at the registers      SS 125.7, TT 94.1,        unchanged                 sign-off ``clocks``
-                                               FF 76.1 ps
-Power at full load, TT, sign-off               45.3 mW, 29.0 mW in the   32.8 mW, 16.5 mW in the   sign-off ``power``
-                                               SRAMs                     SRAMs
-Supply current at full load                    65 mA a copy at 0.70 V    47 mA a copy at 0.70 V    from the power above
-Standard-cell power, full load, partial        17.40, 6.81, 1.94 mW      17.36, 6.81, 1.90 mW      power report, gate-level
-load, idle                                                                                         activity
-SRAM power, full load, partial load, idle      15.64, 0.77, 9.38 mW      3.32, 0.77, 0.77 mW       power report, gate-level
-                                                                                                   activity
-Static IR drop                                 1.69%                     1.06% (section 4.3)       sign-off ``ir``
-Scan flops                                     10,697                    10,697                    scan chain report
-=============================================  ========================  ========================  ==========================
+=========================================  ===============================  ===============================  ====================
+Figure                                     Run 24 (release 1.2)             Run 34 (release 2.0)             Source
+=========================================  ===============================  ===============================  ====================
+``rx_valid`` to ``out_valid``              22 cycles (limit 24)             22 cycles                        sign-off ``bench``
+Setup slack, functional mode, SS           +33.6 ps                         +34.7 ps                         sign-off ``slack``
+Hold slack, FF                             +9.7 ps                          +9.5 ps                          sign-off ``slack``
+Port registers from the mean, SS           27.8 ps                          49.1 ps (limit 62.5 ps)          sign-off ``clocks``
+Mean ``clk`` arrival at the registers      SS 431.3, TT 325.4, FF 264.1 ps  SS 426.7, TT 322.1, FF 261.6 ps  sign-off ``clocks``
+Largest ``clk`` latency, functional mode   SS 500.6, TT 384.2, FF 318.3 ps  SS 500.3, TT 376.4, FF 304.7 ps  clock report
+Mean ``reg_clk`` arrival at the registers  SS 125.7, TT 94.1, FF 76.1 ps    SS 108.2, TT 81.9, FF 67.2 ps    sign-off ``clocks``
+Power at full load, TT, sign-off           32.8 mW, 16.5 mW in the SRAMs    31.8 mW, 16.5 mW in the SRAMs    sign-off ``power``
+Supply current at full load                47 mA a copy at 0.70 V           45 mA a copy at 0.70 V           from the power above
+Standard-cell power, full, partial, idle   17.36, 6.81, 1.90 mW             16.02, 5.90, 1.77 mW             power report
+SRAM power, full, partial, idle            3.32, 0.77, 0.77 mW              3.32, 0.77, 0.77 mW              power report
+Static IR drop                             1.06%                            0.91% (section 4.3)              sign-off ``ir``
+Scan flops                                 10,697                           10,371                           scan chain report
+=========================================  ===============================  ===============================  ====================
 
 Both sign-off power figures include the specification's fixed 13.0 mW of
 SRAM power on top of their Liberty power. The power activity comes from

@@ -47,6 +47,8 @@ Run   Netlist                       Stage       WNS (ps)   TNS (ps)      Hold   
 30    27 placed, tree builds 0-4    clock tree  +5.6       0.0           +9.1 FF   n/a        13,640       clock_tree_v2.rst
 31    29 placed, release 1.1 tree   routed      +6.0       0.0           +10.0 FF  0, 0 DRC   12,757       release_2_0.rst
 32    release 2.0, clean clone      finished    +24.3 SO   0.0           +9.7 SO   0, 0 DRC   12,573       release_2_0.rst
+33    3d36a77, clean clone          finished    +35.4 SO   0.0           +9.0 SO   0, 0 DRC   12,555       release_2_0.rst
+34    7cb7dae, 33's stages          finished    +34.7 SO   0.0           +9.5 SO   0, 0 DRC   12,555       release_2_0.rst
 ====  ============================  ==========  =========  ============  ========  =========  ===========  ===============================
 
 Run 9 is the first run with the fixed floorplan; its figures are those of

@@ -2,86 +2,86 @@
 
 Nisida-PIMC is the passive-intermodulation canceller of one antenna path of an FDD radio SoC. Two downlink carriers leave third- and fifth-order intermodulation in the uplink band, and the block subtracts an estimate of it from every received sample. Twelve complex basis terms are formed from the two transmit streams, weighted by an estimate filter with a 22-cycle latency, and the weights are learned in the background by QR-decomposition RLS with Givens rotations on captured blocks of 64 samples. The block is `pimc`, one flat ASAP7 macro at 800 MHz with six SRAMs, built from SystemVerilog by our own Yosys and OpenROAD Tcl flow.
 
-![Routed pimc of run 24, standard cells coloured by unit, SRAMs dark, the northeast keep-out hatched](runs/pimc_layout.png)
+![Routed pimc of run 34, standard cells coloured by unit, SRAMs dark, the northeast keep-out hatched](runs/pimc_layout.png)
 
-**Release 1.2. Status: signed off by the sign-off command; every target of the release met; the clock tree's skew and latency targets of release 1.1 still open.** Release 1.2 is ECO 1 on the routed database of release 1.1: each SRAM clock pin gets its own clock gate, enabled by that pin's access, so that the SRAMs are clocked only in the cycles that use them. The frozen RTL (`rtl/`, unchanged since `12d28c6`) and the frozen flow rebuild release 1.1's database, and the ECO is a patch of the RTL and of the test in `eco/`, which make applies to a copy, and the stage script `flow/eco1.tcl` on that database. Its sign-off configuration is `signoff/pimc_eco1.toml`. Its figures come from run 24, `make signoff SIGNOFF_FLAGS=--record` of commit `f02f10c` in a clone with an empty home folder, whose build folder held release 1.1's frozen stages from run 22, a clean-clone build of the frozen flow that gave run 21's netlists byte for byte; make's content sums kept those stages, and every stage of the ECO ran. The sign-off command gave SIGNOFF PASS at `pimc_eco1` (29 passed, the frozen check among them; not applicable: antenna, rebuilt, levels, faults, and record, which the run writes) and renewed `runs/signoff.csv`. Every own script of `make signoff` passed except the clock report, which misses the same skew and latency targets as release 1.1, so `make signoff` ends in a failure on that step. Those stand in `signoff/pending` with their figures in both modes. Run 25, the same `make signoff` from a clean clone with an empty build and home folder, rebuilt both layouts byte for byte (release 1.1's netlist `2705bbe7`, release 1.2's `3e3817a6`) and gave the same verdicts and figures; its power step failed once when the disk filled during a trace and was run again alone. Its routing stage was ended once by the kernel for memory while run 24 routed beside it, and make went on from that stage, and its checkout was brought from `7e04172` to `f02f10c` before the ECO stages ran; that change touches only `flow/eco1.tcl`, an input of the ECO stages alone. Later commits hold records, documents and a make target for the layout picture only.
+**Release 2.0. Status: not signed off.** The sign-off command passed 27 checks on run 34 and failed one item of one check: five register clock pins of a rotation cell read 60.6 ps of slew at TT against the limit of 60 ps (`clocks`, pending). The die goal of 31,000 um² is met at 30,936 um², and so are timing at SS and FF, DRC, LVS, equivalence with the RTL, the power targets and every other target of the release, but the clock tree's skew, latency and TT slew targets of the specification. Release 2.0 recovers area from release 1.2 with the same function, ports, clocks, modes, memories and targets: the shared reciprocal square root unit takes one operand every 6 cycles on one Newton multiplier, the product array forms t3 by three multipliers and both fifth-order terms on one pair, each rotation cell has five multipliers, synthesis adds Booth recoding and leaves buffering to placement, and the SRAM clock gates of release 1.2 are in the RTL. The die falls from 34,391 to 30,936 um². The clock tree was restructured with gate trunks of its own and every SRAM pin on its own gate. Its configuration is `signoff/pimc_v2.toml`. The figures come from run 34, `make signoff SIGNOFF_FLAGS=--record` of commit `7cb7dae` in a clean clone with an empty home folder, which renewed `runs/signoff.csv`. Its build folder held the stages of run 33, the same command on commit `3d36a77` from a clean clone with an empty build and home folder; `7cb7dae` changed only the ECO step's script, so make's content sums kept synthesis through routing and reran the ECO, finishing, views, sign-off and own scripts. The sign-off command gave SIGNOFF FAIL at `pimc_v2` with 27 checks passed and `clocks` failed on that slew item alone (not applicable: frozen, antenna, rebuilt, levels, faults, and record, which the run writes); the item now stands in `signoff/pending` with its figure and cause. Every own script of `make signoff` passed except the clock report, which misses the skew and latency targets and the TT slew target, so `make signoff` ends in a failure of those two steps. Later commits hold records and documents only.
 
-Release 1.1 (commit `d439f29`, run 21) and release 1.0 (commit `2daf501`, run 18) stay buildable: `git worktree add ../pimc-1.1 d439f29` (or `../pimc-1.0 2daf501`) and `make signoff` in that tree rebuild and sign off the release in its own build folder. In this tree `make signoff-frozen` signs off release 1.1's layout, which the frozen flow rebuilds exactly (run 22 gave run 21's netlists byte for byte).
+Releases 1.2 (commit `61b373d`, run 24), 1.1 (`d439f29`, run 21) and 1.0 (`2daf501`, run 18) stay buildable: `git worktree add ../pimc-1.2 61b373d` and `make signoff` in that tree rebuild and sign off the release in its own build folder.
 
 ## Targets and results
 
 Figures on paths through the SRAMs, and power and IR drop, are estimates, because the macros have a typical view and an abstract only.
 
-| Target (specification) | Limit | Measured (run 24) | Source |
+| Target (specification) | Limit | Measured (run 34) | Source |
 |---|---|---|---|
-| Sign-off of release 1.2 | SIGNOFF PASS of `pimc_eco1` | PASS, 29 checks, `frozen` included | `signoff run signoff/pimc_eco1.toml` |
-| ECO cells added (locked goal) | <= 200 | 85: 8 clock gates, 77 hold delay cells | sign-off `frozen`, `goals` |
-| ECO cells moved (locked goal) | 0 | 0 (4 clock buffers removed, none resized, 199 nets rerouted) | sign-off `frozen`, `goals` |
-| Macro power in idle, TT | <= 1.0 mW (estimate) | 0.773 mW, leakage only (release 1.1: 9.381 mW) | power report, gate-level activity |
-| Macro power at full load, TT | below release 1.1's 15.640 mW (estimate) | 3.321 mW; partial load 0.773 mW | power report, gate-level activity |
-| Whole block in idle / full load, TT | <= 15% | 12.9% (2.67 of 20.68 mW, estimate); partial load 36.7% | power report |
-| Standard cells in idle / full load, TT | <= 15% | 10.9% (1.90 of 17.36 mW) | power report |
-| Standard cells at partial load / full load, TT | <= 45% | 39.2% (6.81 of 17.36 mW) | power report |
-| Every macro clock edge with its enable, read data as release 1.1 | all three workloads | RTL and run 24's netlist: 0 edges without enable, logs equal | `scripts/eco1_macro_check.py` |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, WNS >= 0 | setup +33.6 ps, both modes | sign-off `slack` |
-| Hold at SS, TT and FF | >= 0 | +9.7 ps at FF, +15.2 ps at TT, +20.4 ps at SS | sign-off `slack` |
-| Clock pin slew at TT | <= 60 ps | 27.9 ps worst register clock pin | sign-off `clocks` |
-| Port registers near the mean clock arrival | <= 62.5 ps | 0 of 145 over | sign-off `clocks` |
-| Clock tree skew and latency (section 7.2) | skew 100/76 ps, latency 450/342 ps at SS/TT | skew 130.3/107.0 ps, latency 500.6/384.2 ps; shift mode latency 472.6/352.6 ps: **open** | `scripts/clock_report.tcl` |
-| Clock tree slew and port window (section 7.2) | slew 65/60 ps at SS/TT at every tree pin, window 40 ps | slew 54.1/42.5 ps, window 26.7 ps | `scripts/clock_report.tcl` |
+| Sign-off of release 2.0 | SIGNOFF PASS of `pimc_v2` | SIGNOFF FAIL: 27 checks passed, `clocks` failed on the TT clock pin slew (pending) | `signoff run signoff/pimc_v2.toml` |
+| Die area (locked goal) | <= 31,000 um² | 30,935.8 um² (222.48 x 139.05 um; release 1.2: 34,391) | sign-off `goals`, floorplan |
+| Starting utilization | 54%, 53.5 to 54.5% | 54.10% | `scripts/check_floorplan.py --start` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, WNS >= 0 | setup +34.7 ps | sign-off `slack` |
+| Hold at SS, TT and FF | >= 0 | +9.5 ps at FF, +15.2 ps at TT, +19.6 ps at SS | sign-off `slack` |
+| Clock pin slew at TT | <= 60 ps | 60.6 ps worst register clock pin | sign-off `clocks` |
+| Port registers near the mean clock arrival | <= 62.5 ps | 49.1 ps | sign-off `clocks` |
+| Clock tree skew and latency (section 7.2) | skew 100/76 ps, latency 450/342 ps at SS/TT | skew 140.9/103.1 ps, latency 500.3/376.4 ps; shift mode latency 476.0/356.2 ps: **open** | `scripts/clock_report.tcl` |
+| Clock tree slew and port window (section 7.2) | slew 65/60 ps at SS/TT at every tree pin, window 40 ps | slew 63.3/60.6 ps (**open** at TT, the same five pins), window 20.3 ps | `scripts/clock_report.tcl` |
+| Standard cells in idle / full load, TT | <= 15% | 11.0% (1.77 of 16.02 mW) | power report |
+| Standard cells at partial load / full load, TT | <= 45% | 36.8% (5.90 of 16.02 mW) | power report |
+| Macro power in idle, TT | <= 1.0 mW (estimate) | 0.773 mW | power report |
+| Whole block in idle / full load, TT | <= 15% | 13.1% (2.54 of 19.34 mW, estimate) | power report |
+| Flops behind clock gates | >= 90% | 99.8% (10,352 of 10,371, 207 gates) | `scripts/check_gating.py` |
+| Every macro clock edge with its enable, logs as release 1.2's RTL | all three workloads | RTL and run 34's netlist: 0 edges without enable, logs equal (24,814 reads and 20,723 writes at full load), no same-word read and write | `scripts/macro_clock_check.py` |
+| SLVT share | <= 28% | 0.07% (62 of 85,241 cells) | `scripts/check_floorplan.py --final` |
 | Slew, capacitance | Liberty limits | within at every corner | sign-off `electrical` |
 | Received in to cancelled out | <= 24 cycles | 22 cycles | bench full_load |
 | Interval between cancelled samples at 12-cycle input | <= 12 cycles | 12 cycles | bench full_load |
-| Cycles a captured sample in the rotation array | recorded | 133 (8,458 a block) | bench full_load |
-| Cells | about 50,000 (lock: 100,000) | 97,209 synthesized (patched RTL), 98,639 finished | sign-off `size`, finishing |
-| Outline | 1.6:1 die, 54% starting utilization | die 234.576 x 146.61 um, 1.6000:1, unchanged by the ECO | `scripts/check_floorplan.py`, sign-off `frozen` |
-| Keep-out, northeast, a fifth of the short side | no cell, no shape below M5 | 30.78 um square at the die corner, none inside, none in the LEF | `scripts/check_floorplan.py --final` |
+| Cycles a captured sample in the rotation array | <= 140 (locked goal) | 133 (8,458 a block) | bench full_load |
+| Diagonal loop, schedule checker | <= 26 cycles | 25 | `model/schedule.py` |
+| Cells | about 50,000 (lock: 100,000) | 80,150 synthesized, 85,241 finished | sign-off `size` |
+| Keep-out, northeast, a fifth of the short side | no cell, no shape below M5 | 27.81 um square at the die corner, none inside, none in the LEF | `scripts/check_floorplan.py --final` |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off `routing`, own check |
-| SLVT share | <= 28% | 0.06% | `scripts/check_floorplan.py --final` |
-| Flops behind clock gates | >= 90% | 99.8% (10,678 of 10,697, 203 gates) | `scripts/check_gating.py` |
-| Static IR drop per rail | <= 3% | 1.06% worst rail (estimate) | sign-off `ir` |
+| Static IR drop per rail | <= 3% | 0.91% worst rail (estimate) | sign-off `ir` |
 | DRC, LVS | clean | clean (ASAP7 flow deck) | sign-off `drc`, `lvs` |
-| Testbench, RTL and gate-level | every run passes | 12 of 12 runs on the patched RTL, 24 of 24 on the two netlists | sign-off `bench`, `gatesim` |
-| Equivalence with the patched RTL's netlist | all | all, with `scan_en` at 0 | sign-off `equiv` |
-| Mutants | 85% all, 70% control | 27 of 30, 18 of 20 | sign-off `mutants` |
+| Testbench, RTL and gate-level | every run passes | 12 of 12 runs on the RTL, 24 of 24 on the two netlists | sign-off `bench`, `gatesim` |
+| Equivalence, netlist against RTL | all | final netlist proved equal to the synthesized one; against the RTL every register passes, 789 of 32,282 points on 20,000 random cycles, with `scan_en` at 0 | sign-off `equiv`, `rtl` |
+| Mutants | 85% all, 70% control | 27 of 30, 17 of 20 (release 1.2: 27 of 30, 18 of 20) | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.8% lines, 98.2% branches | sign-off `coverage` |
 | Scan chains | every chain shifts | 8 of 8 on the final netlist | `scripts/scan_shift.py` |
-| Four-state reset run of the patched RTL | no unknown control output | none | `scripts/four_state.py` |
+| Four-state reset run of the RTL | no unknown control output | none | `scripts/four_state.py` |
 
-Release 1.1 and 1.2 are compared in `runs/eco1.rst`, section 4.
+Release 1.2 and 2.0 are compared in `runs/release_2_0.rst`, the area by unit in `runs/area_recovery.rst`, and the clock tree builds in `runs/clock_tree_v2.rst`.
 
 ## Open
 
-- The clock report misses the skew and latency targets of release 1.1 (`signoff/pending`). On run 24 the largest latency of `clk` is 500.6 ps at SS and 384.2 ps at TT in the functional mode and 472.6 and 352.6 ps in the shift mode, against 450 and 342 ps, and the skew is 130.3 ps at SS and 107.0 ps at TT against 100 and 76 ps. The deepest register branch has two clock gates and about 13 buffered stages, a capture SRAM clock pin arrives first, and the report counts the derates on both sides. Sign-off's own skew figure is 76.0 ps. `make signoff` therefore ends in a failure of that one step.
-- The plan asked for each SRAM clock pin to arrive within a few ps of release 1.1. Two of eight do. No 48 free sites lie beside the north ends of two capture SRAMs, where release 1.1's hold buffers stand and no start cell may move, so their gates stand 22 and 28 um from the buffers that they replace and arrive 16 to 19 ps later at SS. Each 64x64 keeps its BUFx24 in front of its two gates, because the gates' clock pins at the end of its long input net broke the tree's slew target (run 23), so its pins arrive 23 to 28 ps later at SS and 12 to 17 ps later at FF. The SRAM inputs then needed 77 hold delay cells, and the TT skew and latency rose by 6.7 and 8.8 ps (`runs/eco1.rst`).
-- Four of the gates' test enables hang on scan enable nets above the leaf level (one BUFx8 and two BUFx12f nets, within those levels' load and span limits), because the leaves near the gates were full or too far.
-- The same five mutants as in release 1.1 survive the sign-off command's mutant check. Two are equivalent, and three change only clock and memory enables, which the unit benches catch on release 1.1's RTL ("Own checks on the finished layout", section 6). That was not repeated on the patched RTL.
-- The macro clock test simulates the netlist without delays, so it checks the gates' logic, not glitches at the macro pins. It runs the three power workloads only. Its check of a read and a write of one 64x64 word in one cycle was seen failing only on a mutated netlist, because no workload has such a cycle.
+- Five register clock pins of one rotation cell's gate trunk read 60.6 ps of slew at TT, against sign-off's limit of 60 ps (`signoff/pending`). Their BUFx24 takes its input over up to 30 um of wire from a BUFx24 whose six sinks lie 60 um apart; the tree stage's estimate read that net under its 38 ps target at SS, and its rule gives a repeater only to wires over 60 um. Run 32, with a slightly different netlist, read 55.8 ps there. The clock report's TT slew target misses on the same pins. A tighter repeater rule needs a new tree build, which was not run.
+- The clock report misses the skew and latency targets of the specification (`signoff/pending`). On run 34 the largest latency of `clk` is 500.3 ps at SS and 376.4 ps at TT in the functional mode and 476.0 and 356.2 ps in the shift mode, against 450 and 342 ps, and the skew is 140.9 ps at SS and 103.1 ps at TT against 100 and 76 ps. The restructured tree of release 2.0 (five builds, `runs/clock_tree_v2.rst`) cut the clock buffers from 1,915 to 801, the hold buffers from 1,263 to 615 and the skew a little, but not the latency: the deepest rotation cell register sits 12 cells from the port, four of them to cover the 175 um from the clock pin to the array gate, and the SRAM pins' 40 ps lead and 5% derate on each side of some 450 ps set a floor of about 90 ps under the skew. `make signoff` therefore ends in a failure of that one step. Sign-off's own skew figure is 72.3 ps.
+- The sign-off mutant draw of the 2.0 RTL catches 17 of 20 control mutants, against 18 of 20 on release 1.2's RTL; the draw follows the RTL, and the locked testbench sees only the ports. Of the six survivors, one is equivalent (a bit of the sequencer's `period_count >= lag` test, which its `sample < 64` test makes redundant; a Yosys proof and an exhaustive table), and five change only a clock or load enable. `make check-mutant-catches` shows each of those five caught by a unit bench (`runs/unit_benches_2.rst`).
+- The sign-off `rtl` check proves every register of run 34 but rests on 20,000 random cycles for 789 compare points (the filter's multiplier halves among them). Run 32 failed that check with the rotation cells' product pairs declared as an unpacked array, which the check could not match with the netlist although equivalence and the gate-level benches passed; the packed declaration of release 1.2 was restored (`runs/release_2_0.rst`).
+- Three of the four capture SRAMs' clock gates stand 12 to 22 um from the BUFx24 at their pins, because the 4 um channels beside the SRAMs hold a BUFx24 but not an ICGx8DC.
+- The clock tree stage resizes the RTL's ICGx1 gates to ICGx5 and ICGx8DC. Equivalence proves them as enables, and the gate-level scripts use own models of both cells.
+- The macro clock test simulates the netlist without delays, so it checks the gates' logic, not glitches at the macro pins. It runs the three power workloads only, and takes release 1.2's RTL from its commit, so a clone without history cannot run it.
 - `scan_en` is constant in both timing modes, so its edges are not timed. The specification requires the clocks to stop while it changes; no simulation changes it with the clocks running.
 - The specification does not say which sample arms the sample numbering when an enable write reaches the input stage in the cycle in which a received valid is at the port, or in the cycle after. The enable-window test keeps its writes out of those cycles.
-- The static IR drop is fed over the block's eleven M9 supply pins, as the SoC grid would reach them. No bump or pad plan of the SoC was applied. The power figures leave out glitch power.
-- The design is nearly twice the planned cell count, mainly because of the exact 24-bit squares of the shared reciprocal square root unit and the six 24 x 20 multipliers of each rotation cell.
+- The static IR drop is fed over the block's ten M9 supply pins, as the SoC grid would reach them. No bump or pad plan of the SoC was applied. The power figures leave out glitch power.
+- The design has 80,150 synthesized cells against the 50,000 planned, mainly because of the exact 24 x 20 products of the rotation cells, five multipliers each, and the exact 24-bit squares of the shared unit.
 - No ATPG tool has read the scan chain description, and only OpenROAD has read the hand-off LEF and Liberty views.
+- Run 34, the release run, reused run 33's stages from synthesis through routing, whose inputs are the same at both commits; `make signoff` of `7cb7dae` from an empty build folder was not run.
 
 ## Using the repository
 
-The tools are the installed `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, GNU patch, and Debian's Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+The tools are the installed `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, git, GNU patch, and Debian's Python 3 with NumPy and pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make check`, which CI runs through `.ci/run` with 8 threads. It runs the model tests and the schedule checker, compares the generated packages with their generators, runs the four unit benches, repeats the five enable mutants of the sign-off list on copies of the RTL against their unit benches, runs `signoff run signoff/pimc.toml --only lock,design,bench,mutants,coverage`, builds the flow through placement, runs `signoff run --early` on the placed database, holds the placed design to the floorplan, scan and clock-gating targets, shifts a pattern through every scan chain of the placed netlist, runs the RTL from an all-unknown state through both resets in Icarus, and estimates the workload power on the placed netlist. For ECO 1 it applies the patches to a copy, runs `signoff run signoff/pimc_eco1.toml --only lock,design,bench` and the four unit benches on the patched RTL. Its parts run four at a time.
+The test command is `make check`, which CI runs through `.ci/run` with 8 threads. It runs the model tests and the schedule checker, compares the generated packages with their generators, runs the five unit benches, repeats five surviving mutants of the sign-off draw on copies of the RTL against the unit benches, runs `signoff run signoff/pimc_v2.toml --only lock,design,bench,mutants,coverage`, runs the macro clock test on the RTL against release 1.2's RTL (taken from its commit with `git archive`, so the clone needs its history), builds the flow through placement, runs `signoff run --early` on the placed database, holds the placed design to the floorplan, starting utilization, scan and clock-gating targets, shifts a pattern through every scan chain of the placed netlist, runs the RTL from an all-unknown state through both resets in Icarus, and estimates the workload power on the placed netlist. Its parts run four at a time. It took 11.2 minutes on a clean clone of `d4590b5` with a layout run beside it.
 
 | Target | Does |
 |---|---|
-| `make place` | synthesis, floorplan, power grid and placement into `build/pimc/` |
-| `make finish` | clock tree, routing, ECO and finishing of the frozen design: `final.odb`, `final.def`, `final.v`, `final.gds`, `final.spef` |
-| `make eco1` | ECO 1 on the frozen `final.odb`, in `build/pimc_eco1/`: gates, the frozen ECO step, finishing |
-| `make eco1-views` | hand-off views of release 1.2 in `build/pimc_eco1/views/`: GDS, LEF, scan netlist, scan chain description, SPEF, SS and FF Liberty, SDC of each mode, power report |
-| `make signoff` | release 1.2: everything above, the sign-off command with `pimc_eco1` and the own scripts on the ECO's layout; fails if any of them fails |
-| `make signoff-frozen` | release 1.1's sign-off on the frozen layout, with `make views` |
+| `make place` | synthesis, floorplan, power grid and placement into `build/pimc_v2/` |
+| `make finish` | clock tree, routing, ECO and finishing: `final.odb`, `final.def`, `final.v`, `final.gds`, `final.spef` |
+| `make views` | hand-off views in `build/pimc_v2/views/`: GDS, LEF, scan netlist, scan chain description, SPEF, SS and FF Liberty, SDC of each mode, power report |
+| `make signoff` | everything above, the sign-off command with `pimc_v2` and the own scripts on the finished layout; fails if any of them fails |
 | `make check` | everything that CI runs |
 | `make cases` | regenerates the test vectors from the model |
-| `make picture-eco1` | the layout picture above, of the ECO's layout (`make picture`: the frozen layout) |
+| `make picture` | the layout picture above |
 | `make clock-analysis` | latency of the clock tree by stage kind and hold endpoints by tree position, before timing repair |
 
-Each stage reruns when the content of its inputs changes. Run 22, the frozen flow from an empty build folder through finishing, took 61 minutes at 4 threads (8 for detailed routing), and run 24, everything of ECO 1 on those stages through the sign-off command and the own scripts, 82 minutes. CI's `make check` took 16.5 minutes on a clean clone of `5d762c7` with two layout runs beside it.
+Each stage reruns when the content of its inputs changes. Run 33, everything from an empty build folder through the sign-off command and the own scripts, took 85 minutes at 4 threads (8 for detailed routing); release 1.2 took 61 minutes for the frozen flow and 82 for its ECO and sign-off.
 
-The specification is `doc/specification.rst` (ECO 1 in section 12), the ports and registers are in `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the review findings with their tests in `doc/design_review.rst`. `runs/` keeps the table of runs and a record of each run that decided something.
+The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the review findings with their tests in `doc/design_review.rst`. `runs/` keeps the table of runs and a record of each run that decided something.
