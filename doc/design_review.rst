@@ -91,10 +91,8 @@ again while it is set, and one clears it. The sample whose window holds the
 write arms the numbering, and neither of its transmit samples is numbered,
 on whichever side of the write it arrives.
 
-The specification does not fix which sample arms the numbering when the
-write reaches the input stage in the cycle in which the received valid is
-at the port, or in the cycle after it. The case keeps its writes out of
-those two cycles.
+The case places no write so that it reaches the input stage in the cycle
+in which the received valid is at the port, or in the cycle after it.
 
 3. Clock plan of release 1.1
 ============================

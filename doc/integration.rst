@@ -308,7 +308,7 @@ its own drivers. The SDC views keep the block's assumed driver (section
 Both are active low and asynchronous. Each is sampled by a two-flop
 synchronizer in its own domain, and assertion and release take effect two
 or three cycles after the pin. Each reset must be held low for at least
-100 ns with its clock running. At power-up both resets must be asserted,
+100 ns and four cycles of its own clock, with the clock running. At power-up both resets must be asserted,
 because the front end has no other reset, and one pulse can drive both.
 The SoC's reset nets need no timing relation to the clocks. The setup
 arcs from the reset pins to their clocks in the Liberty views come from the

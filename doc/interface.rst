@@ -108,10 +108,11 @@ The rules at the sample ports are the following.
 * The transmit sample that carries number n of a carrier must arrive
   between 9 cycles before and 1 cycle after the received sample numbered n.
 * While CONTROL.CANCEL_EN is 0 no stream is numbered. After CANCEL_EN is
-  set, the next accepted received valid arms the numbering, and the start
-  point is 2 cycles after it. The first valid of each stream after the
-  start point is numbered 0. The arming sample has no number and its terms
-  are zero.
+  set, the first received valid accepted in the core's access cycle or
+  later arms the numbering, and the start point is 2 cycles after it. The
+  first valid of each stream after the start point is numbered 0. The
+  arming sample has no number, its terms are zero and its output is the
+  received sample.
 * Received sample n is paired with transmit sample n - D of each carrier,
   where D is DELAY.D.
 
@@ -178,7 +179,9 @@ after s6                   host has seen ``reg_ack`` low and may raise ``reg_req
 
 A transfer therefore takes 7 ``reg_clk`` cycles from one request to the
 next with such a host. ``reg_rdata`` is 0 while the acknowledge of a write
-is high, and between transfers it keeps the last value that it showed.
+is high. Between transfers ``reg_rdata`` keeps its value, except that a
+transfer abandoned after s0 loads it (0 for a write) when the core
+completes it, with no ``reg_ack``.
 
 A host that lowers ``reg_req`` before ``reg_ack`` abandons the transfer.
 If s0 had already passed, the access is still performed once, and no
@@ -289,7 +292,7 @@ event in that same cycle shows up in the next read.
 
 The core reset pin ``rst_n`` takes effect two or three ``clk`` cycles after
 it falls and is released two or three cycles after it rises. It must be
-held low for at least 100 ns.
+held low for at least 100 ns and four cycles of its own clock.
 
 A core reset clears the datapath, the configuration and status registers,
 the active and shadow weights, both buffers and the adaptation state.
@@ -310,7 +313,8 @@ acknowledged completes with its data even if a reset follows.
 
 The register port reset pin ``reg_rst_n`` takes effect two or three
 ``reg_clk`` cycles after it falls and is released two or three cycles
-after it rises. It must be held low for at least 100 ns.
+after it rises. It must be held low for at least 100 ns and four cycles of
+its own clock.
 
 A register port reset clears only the front end. ``reg_ack`` is low from
 the fourth ``reg_clk`` edge after the pin falls at the latest, and
@@ -324,9 +328,10 @@ normally.
 6.3 Minimum length
 ------------------
 
-The minimum length of 100 ns covers the synchronizer and one cycle of
-clearing in each domain: 5 ns for the core (four ``clk`` cycles) and 40 ns
-for the front end (four ``reg_clk`` cycles). The front end length also lets
+The minimum length of 100 ns and four cycles of each reset's own clock
+covers the synchronizer and one cycle of clearing in each domain: 5 ns for
+the core (four ``clk`` cycles) and 40 ns for the front end (four
+``reg_clk`` cycles). The front end length also lets
 an acknowledge that the core raises for a cut transfer fall and pass the
 synchronizer before the front end accepts a new request. Both resets can
 therefore share one pulse on the board. A shorter pulse is outside the
@@ -360,6 +365,9 @@ both resets together                          Every register ends at its reset v
                                               that the host still holds after the release is
                                               performed as a new one.
 ============================================  =================================================
+
+A port reset is before or after s0 by the ``reg_clk`` edge at which it
+takes effect, not by the fall of its pin.
 
 A host that shares ``reg_rst_n`` lowers its request during the reset and
 issues it again afterwards. A repeated write of CONTROL with RESTART at 1
@@ -400,10 +408,11 @@ before their activation.
 7.3 Status events and clearing writes
 -------------------------------------
 
-An overrun or an alignment error in the access cycle of a STATUS write
-that clears the same field is kept, so OVERRUNS reads 1 and ALIGN_ERR
-reads 1 afterwards. A clearing write therefore never loses an event that
-the host has not read. OVERRUNS stops at 255 until it is cleared.
+An overrun is counted two cycles after its ``rx_valid`` is at the port,
+and an alignment error in slot cycle 4. A clearing write keeps an event
+counted in its own access cycle, so OVERRUNS reads 1 and ALIGN_ERR reads 1
+afterwards, and clears every earlier one, including those counted after
+the host's last read. OVERRUNS stops at 255 until it is cleared.
 ACTIVATIONS can only wrap.
 
 7.4 CONTROL write during a block
@@ -415,8 +424,9 @@ table. A write that leaves a bit at its value has no effect on it.
 =======================  ============================================================
 Change                   Outcome
 =======================  ============================================================
-CANCEL_EN set            the next accepted received valid arms the numbering, and all
-                         three counts start again at 0
+CANCEL_EN set            the first received valid accepted in the core's access cycle
+                         or later arms the numbering, and all three counts start
+                         again at 0
 CANCEL_EN cleared        numbering stops, the output is the received sample, and the
                          buffer being filled is discarded
 ADAPT_EN set             capture starts at the first slot that meets the conditions
@@ -445,10 +455,10 @@ while an initialization runs is outside the supported use.
 
 Every DELAY write clears the basis history and discards the buffer being
 filled. Capture can start again in the slot of the fourth accepted sample
-after the write. The new D applies to every received sample whose history
-lookup (slot cycle 3) falls after the write. The numbering of the streams
-is not restarted. A pair that the new D places outside the transmit
-history is an alignment error.
+after the write. The new D and the clear of the history apply to every
+received sample whose ``rx_valid`` is at the port in the core's access
+cycle or later. The numbering of the streams is not restarted. A pair that
+the new D places outside the transmit history is an alignment error.
 
 7.7 Overrun
 -----------

@@ -102,14 +102,14 @@ received sample that carries the same number. This arrival window is 11
 cycles long, shorter than the 12-cycle minimum spacing, so that a start
 point can be placed between two windows.
 
-While CONTROL.CANCEL_EN is 0 no stream is numbered. When CANCEL_EN is seen
-at 1, the input stage waits for the next accepted received valid. The start
-point is 2 cycles after that valid. The first valid of each stream after the
+While CONTROL.CANCEL_EN is 0 no stream is numbered. After CANCEL_EN is set,
+the first received valid accepted in the core's access cycle or later arms
+the numbering. The start point is 2 cycles after that valid. The first valid of each stream after the
 start point is numbered 0, and each later valid of the stream adds one.
 Because the start point lies after the window of the arming sample and
 before the window of the next one, the three counts start on samples of the
-same number, whatever the phase of the enable. The arming sample itself has
-no number and its terms are zero.
+same number, whatever the phase of the enable. The arming sample has no
+number, its terms are zero and its output is the received sample.
 
 Received sample n is paired with transmit sample n - D of each carrier,
 where D is DELAY.D (0 to 15). Each carrier's history holds its last 32
@@ -324,7 +324,8 @@ does not discard it. A full buffer waits for the rotation array, and is
 discarded by a cleared ADAPT_EN, a restart or a core reset. When both
 buffers are full, the one filled first starts first. A full buffer that
 was discarded still counts as the last one filled, so the fill order is
-not a strict alternation.
+not a strict alternation. A block discarded while being filled does not
+count as filled, so its buffer is used next.
 
 4.3 QR-decomposition RLS
 ------------------------
@@ -598,8 +599,12 @@ Address  Name                    Access  Reset        Content
 =======  ======================  ======  ===========  =============================================
 
 Writing 1 to STATUS bit 24 clears ALIGN_ERR, and writing 1 to bit 16
-clears OVERRUNS. An event in the cycle of the clearing write is kept. ACTIVATIONS counts weight activations and wraps. BUSY is 1
-while a block is in rotation. BLOCK_CYCLES holds the cycles from the start
+clears OVERRUNS. An overrun is counted two cycles after its ``rx_valid`` is
+at the port, and an alignment error in slot cycle 4. A clearing write keeps
+an event counted in its own access cycle, so OVERRUNS reads 1 and ALIGN_ERR
+reads 1 afterwards, and clears every earlier one, including those counted
+after the host's last read. ACTIVATIONS counts weight activations and
+wraps. BUSY is 1 while a block is in rotation. BLOCK_CYCLES holds the cycles from the start
 of the last block to its last weight write.
 
 6. Register port, clocks and resets
@@ -644,8 +649,9 @@ A register port reset (``reg_rst_n``) clears only the front end, and
 completes its side of any transfer in progress. The datapath, the
 configuration and the adaptation are not affected.
 
-Each reset must be held low for at least 100 ns. The register port front end has no other reset, so power-up needs both
-resets. The register port reset
+Each reset must be held low for at least 100 ns and four cycles of its own
+clock. The register port front end has no other reset, so power-up needs
+both resets. The register port reset
 needs three ``reg_clk`` cycles for its synchronizer and one to clear the
 front end (40 ns). The core reset needs three ``clk`` cycles for its
 synchronizer and one to clear every flop behind a clock gate (5 ns). The

@@ -220,8 +220,8 @@ module pimc_config (
   end
 
   // Error flags
-  // An event in the cycle of a clearing write is kept, so the write clears
-  // only what the host could have read before it.
+  // An event in the cycle of a clearing write is kept, and every earlier
+  // one is cleared, including those counted after the host's last read.
   logic clear_overruns;
   logic clear_align_error;
   logic errors_enable;

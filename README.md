@@ -59,7 +59,6 @@ Release 1.2 and 2.0 are compared in `runs/release_2_0.rst`, the area by unit in 
 - The clock tree stage resizes the RTL's ICGx1 gates to ICGx5 and ICGx8DC. Equivalence proves them as enables, and the gate-level scripts use own models of both cells.
 - The macro clock test simulates the netlist without delays, so it checks the gates' logic, not glitches at the macro pins. It runs the three power workloads only, and takes release 1.2's RTL from its commit, so a clone without history cannot run it.
 - `scan_en` is constant in both timing modes, so its edges are not timed. The specification requires the clocks to stop while it changes; no simulation changes it with the clocks running.
-- The specification does not say which sample arms the sample numbering when an enable write reaches the input stage in the cycle in which a received valid is at the port, or in the cycle after. The enable-window test keeps its writes out of those cycles.
 - The static IR drop is fed over the block's ten M9 supply pins, as the SoC grid would reach them. No bump or pad plan of the SoC was applied. The power figures leave out glitch power.
 - The design has 80,150 synthesized cells against the 50,000 planned, mainly because of the exact 24 x 20 products of the rotation cells, five multipliers each, and the exact 24-bit squares of the shared unit.
 - No ATPG tool has read the scan chain description, and only OpenROAD has read the hand-off LEF and Liberty views.
