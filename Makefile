@@ -32,7 +32,8 @@ all: place
 INPUTS_synth     := $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(CONFIG)
 INPUTS_floorplan := flow/floorplan.tcl $(CONFIG) $(SDC_FUNC)
 INPUTS_pdn       := flow/pdn.tcl $(CONFIG)
-INPUTS_place     := flow/place.tcl flow/scan.tcl scripts/report_regions.tcl $(CONFIG) $(SDC_FUNC)
+INPUTS_place     := flow/place.tcl flow/place_shift.tcl flow/scan.tcl scripts/report_regions.tcl $(CONFIG) \
+                    $(SDC_FUNC) constraints/pimc_shift.sdc
 
 $(BUILD)/sums/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -58,8 +59,11 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/sums/floorplan.sum
 $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(BUILD)/sums/pdn.sum
 	$(OPENROAD) -log $(BUILD)/logs/pdn.log flow/pdn.tcl
 
+# The placed block is kept only when the shift mode's constraints also
+# leave no endpoint unconstrained.
 $(BUILD)/place.odb: $(BUILD)/pdn.odb $(BUILD)/sums/place.sum
 	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
+	$(OPENROAD) -log $(BUILD)/logs/place_shift.log flow/place_shift.tcl || { rm -f $@; exit 1; }
 
 -include flow/backend.mk
 

@@ -20,8 +20,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ------------------------------------------------------------------------------
 
-# The scan enable selects the chains and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# The constant goes on the scan flops' own scan enables, not on the port. A
+# constant 1 on a clock gate's test enable disables the gate's clock arc in
+# OpenSTA, which would leave every flop behind a gate unclocked. With the
+# port free, each gate passes the clock as it does in shift.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # ------------------------------------------------------------------------------
 # Derates

@@ -434,8 +434,9 @@ placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
 high. It selects the scan input of every flop and is also the test enable
 of every clock gate, so every gated clock runs while it is high. There is no
 other test mode pin, and ``scan_en`` is held at 0 in functional use. Its
-edges are not timed, so the tester must stop ``clk`` and ``reg_clk`` while
-it changes and give one shift period (10 ns) before the next clock edge.
+edges into the scan flops are not timed, so the tester must stop ``clk``
+and ``reg_clk`` while it changes and give one shift period (10 ns) before
+the next clock edge.
 Each chain runs through the registers of one clock gate before the next,
 so the flop order follows the clock tree rather than the floorplan.
 

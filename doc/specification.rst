@@ -980,11 +980,16 @@ within 1%, and chain 7 holds the ``reg_clk`` domain. No chain crosses a
 clock domain, and no chain ends on a synchronizer's first stage. The chains
 invert, because ``SDFHx*`` has only QN. In shift mode ``scan_en`` is high,
 and it is also the test enable of every clock gate, the SRAM clock gates
-included, so every macro is clocked in every shift cycle. Both modes hold
-``scan_en`` constant, so its edges are not timed. It must change only while
-``clk`` and ``reg_clk`` are stopped, and the next clock edge must come at
-least one shift period (10 ns) after it, so that every scan flop and clock
-gate sees the new value first.
+included, so every macro is clocked in every shift cycle. The functional
+SDC holds ``scan_en`` at 0. The shift SDC holds the scan flops' own scan
+enables at 1 and leaves the port free, because OpenSTA stops the clock arc
+of a gate whose test enable is constant 1. Every scan flop is then clocked
+through its gate, and the port's paths to the gates' test enables are
+timed against the shift period. Its edges into the scan flops are timed in
+neither mode. It must change only while ``clk`` and ``reg_clk`` are
+stopped, and the next clock edge must come at least one shift period
+(10 ns) after it, so that every scan flop and clock gate sees the new value
+first.
 
 A shift path between the registers of two clock gates sees the skew
 between their branches, and hold repair pays for it. Stitched by location

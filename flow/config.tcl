@@ -182,3 +182,15 @@ proc read_constraints {sdc} {
         error "$sdc: $message"
     }
 }
+
+# check_setup only warns, so its text is read back. Any unconstrained
+# endpoint, unclocked register or missing port delay stops the flow.
+proc check_constraints {report} {
+    check_setup -verbose > $report
+    set stream [open $report]
+    set findings [split [string trim [read $stream]] \n]
+    close $stream
+    if {[llength $findings]} {
+        error "check_setup, [llength $findings] lines in $report:\n[join [lrange $findings 0 20] \n]"
+    }
+}

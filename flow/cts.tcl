@@ -139,8 +139,8 @@ puts "scan enable: [llength $scan_sinks] pins, [llength $old_buffers] buffers re
 global_connect
 detailed_placement
 
-# Both modes hold scan_en by case analysis, so the resizer would leave it
-# alone. The case is lifted for this repair only.
+# The functional SDC holds scan_en by case analysis, so the resizer would
+# leave it alone. The case is lifted for this repair only.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design

@@ -479,9 +479,8 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 # Delay is wanted here, so hold buffers stay LVT. The scan inputs keep their
-# hold check in the functional mode, and the shift mode cannot be used for
-# it, because OpenSTA passes no clock edge through a gate whose SE is held
-# at 1. The shift paths are therefore repaired here with the same tree.
+# hold check in the functional mode, with the tree that shift uses, so the
+# chain hops are repaired here too.
 set_dont_use {*_ASAP7_75t_SL}
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin

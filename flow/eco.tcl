@@ -144,8 +144,8 @@ if {[worst_hold] < $eco_hold_margin || [electrical_violations] > 0} {
     puts "eco: [dict size $slow_nets] nets over a slew limit at FF, $cluster_count cluster buffers"
     global_connect
 
-    # Both modes hold scan_en by case analysis, and the resizer leaves a
-    # constant net alone, so the case is lifted for the electrical repair.
+    # The functional SDC holds scan_en by case analysis, and the resizer leaves
+    # a constant net alone, so the case is lifted for the electrical repair.
     # Nets within 5% of a slew limit are repaired too, because the hold
     # buffers and the new routes after this step can add the last ps (run 33:
     # 320.01 ps against 320 ps at a placement buffer's input at SS).

@@ -73,16 +73,7 @@ foreach net {VDD VSS} {
 
 estimate_parasitics -placement
 
-# check_setup only warns, so its text is read back. Any unconstrained
-# endpoint, unclocked register or missing port delay stops the flow.
-set setup_report $report_dir/place_check_setup.txt
-check_setup -verbose > $setup_report
-set stream [open $setup_report]
-set findings [string trim [read $stream]]
-close $stream
-if {$findings ne ""} {
-    error "check_setup:\n$findings"
-}
+check_constraints $report_dir/place_check_setup.txt
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/place_setup.txt
 report_checks -path_delay min -group_path_count 5 > $report_dir/place_hold.txt

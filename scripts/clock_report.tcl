@@ -90,12 +90,18 @@ set port_rows {}
 set sram_rows {}
 foreach mode {func shift} {
     set ::clock_tree_built 1
+
+    # The shift SDC overrides every setting of the functional one except its
+    # constant on the scan enable port, which it leaves free.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
     read_constraints constraints/pimc_$mode.sdc
     if {$spef eq ""} {
         estimate_parasitics -placement
     }
-    # The port register window is judged in the functional mode, whose SDC
-    # budgets every data port. The shift mode budgets only the scan ports.
+    # The port register window is judged in the functional mode, whose port
+    # budgets are the tight ones.
     set port_names {}
     if {$mode eq "func"} {
         set port_names [port_registers clk]
@@ -181,10 +187,9 @@ foreach mode {func shift} {
                 lappend failures "$mode $corner $worst_name: [format %.1f $worst] ps from the mean of the port registers, window $port_register_window ps"
             }
         }
-        # Rising arrival at each SRAM clock pin, early and late. The shift
-        # mode passes no edge through a clock gate, whose test enable it holds.
+        # Rising arrival at each SRAM clock pin, early and late
         foreach inst [$block getInsts] {
-            if {$mode ne "func" || ![[$inst getMaster] isBlock]} continue
+            if {![[$inst getMaster] isBlock]} continue
             foreach pin_name $sram_clock_pins {
                 if {[$inst findITerm $pin_name] eq "NULL"} continue
                 set full_name "[$inst getName]/$pin_name"
