@@ -13,7 +13,8 @@ export ROUTE_THREADS
 # Stage inputs
 # ------------------------------------------------------------------------------
 
-INPUTS_cts    := flow/cts.tcl flow/cts_repair.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
+INPUTS_cts    := flow/cts.tcl flow/cts_repair.tcl flow/cts_shift.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC) \
+                 constraints/pimc_shift.sdc
 INPUTS_route  := flow/route.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
 INPUTS_eco    := flow/extract.tcl flow/eco.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
 INPUTS_finish := flow/finish.tcl $(BACKEND) $(CONFIG) $(SDC_FUNC)
@@ -30,10 +31,12 @@ eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # The tree is built in one session and corrected and repaired in another.
+# A third repairs the shift mode's hold, with that mode's SDC alone.
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/sums/cts.sum
 	@mkdir -p $(BUILD)/logs
 	$(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl
 	$(OPENROAD) -log $(BUILD)/logs/cts_repair.log flow/cts_repair.tcl
+	$(OPENROAD) -log $(BUILD)/logs/cts_shift.log flow/cts_shift.tcl || { rm -f $@; exit 1; }
 
 # Detailed routing raises its own thread count to ROUTE_THREADS.
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/sums/route.sum

@@ -117,6 +117,7 @@ read_constraints constraints/pimc_$mode.sdc
 # The SDC is written with the values that it resolved for this layout, so
 # that it reads without the sign-off command's helper procedures.
 if {$kind eq "sdc"} {
+    check_constraints $report_dir/views_check_setup_$mode.txt
     write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
     exit
 }
