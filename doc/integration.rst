@@ -18,7 +18,7 @@ cancelled stream on its east edge. The function and the registers are
 defined in the *Nisida-PIMC block specification* and the *Nisida-PIMC
 interface*.
 
-Every figure in this document comes from run 34, ``make signoff`` of
+Every figure in this document comes from run 36, ``make signoff`` of
 release 2.0, unless a table names an earlier run.
 
 1.1 Release 2.0
@@ -61,7 +61,7 @@ the RTL. Releases 1.0 to 1.2 build from their commits, as the README gives.
 -----------
 
 The die is a 1.6:1 rectangle sized for 54% starting utilization, with the
-same core margin on every edge. The outline of run 34 is given in the
+same core margin on every edge. The outline of run 36 is given in the
 following table.
 
 .. begin table outline (written by scripts/integration_tables.py)
@@ -80,7 +80,7 @@ Keep-out obstructions      placement, M1, M2, M3, M4
 
 .. end table outline
 
-The tables of run 34 in sections 2 to 4 are written from its database by
+The tables of run 36 in sections 2 to 4 are written from its database by
 ``scripts/integration_tables.py``, whose ``--check`` option compares them
 with a database.
 
@@ -114,7 +114,7 @@ edge's two layers. The west and east edges use M4 and M6, whose preferred
 direction in ASAP7 is horizontal, and the south edge uses M5 and M7, which
 are vertical. The north edge has no pins.
 
-The edges of run 34 are given in the following table. Positions are pin
+The edges of run 36 are given in the following table. Positions are pin
 centres in die coordinates, y on the west and east edges and x on the south
 edge.
 
@@ -130,7 +130,7 @@ south  94    M5, M7  2.460 to 61.136    0.580 to 0.676  M5 0.024 x 0.2, M7 0.032
 
 .. end table edges
 
-The ports of run 34 are given in the following table in the order of their
+The ports of run 36 are given in the following table in the order of their
 position along each edge.
 
 .. begin table ports (written by scripts/integration_tables.py)
@@ -175,7 +175,7 @@ Port           Bits  Edge   Layers  Bit 0 at (um)  Top bit at (um)
 
 The block has one supply net (``VDD``) and one ground net (``VSS``). Its
 supply pins are the M9 straps of its M8 and M9 mesh, which run north to
-south in pairs, with ``VSS`` 0.4 um west of ``VDD``. The straps of run 34
+south in pairs, with ``VSS`` 0.4 um west of ``VDD``. The straps of run 36
 are given in the following table, with the west edge of strap k.
 
 .. begin table supply (written by scripts/integration_tables.py)
@@ -220,12 +220,12 @@ each rail at its ten M9 pin straps from an ideal source, with the
 full-load activity at TT (0.70 V), and applied no bump or pad plan of the
 SoC. Any drop between the SoC's supply and the block's M9 pins therefore
 adds to the block's own and must fit in the remainder of the 3%. The share
-of run 34 is given in the following table, with release 1.2's block figure
+of run 36 is given in the following table, with release 1.2's block figure
 of run 24. It is an estimate, because the SRAMs' power comes from their
 typical models.
 
 =====  ===============  ==============  =====================  =====================
-Rail   Limit            Run 24          Block (run 34)         Left for the SoC
+Rail   Limit            Run 24          Block (run 36)         Left for the SoC
 =====  ===============  ==============  =====================  =====================
 VDD    3% (21.0 mV)     1.06%           0.91% (6.4 mV)         2.09% (14.6 mV)
 VSS    3% (21.0 mV)     0.98%           0.87% (6.1 mV)         2.13% (14.9 mV)
@@ -366,6 +366,14 @@ bounds are written as ``set_max_delay -ignore_clock_latency`` with
 layout, and their input and output delays refer to a register clock pin
 near the mean arrival (``-reference_pin``).
 
+The shift view holds the scan enable pins of the 10,371 scan flops at 1
+and leaves ``scan_en`` free, because OpenSTA stops the clock arc of a gate
+whose test enable is a constant 1. Every gate therefore passes the clock,
+and the view times every chain hop, every SRAM pin, the scan ports and the
+paths from ``scan_en`` to the gates' test enables. Neither view leaves an
+endpoint unconstrained on run 36. The shift mode's slack is given in
+section 9.
+
 The Liberty views are written in the functional mode and carry no scan
 arcs. The SoC times scan shift with the netlist, the SPEF and the shift
 mode's SDC.
@@ -447,7 +455,7 @@ clock, ports, length and polarity, and lists its flops from the scan input
 to the scan output. The SRAMs are not in the chains and have no bypass,
 so their outputs are unknown to pattern generation.
 
-The chains of run 34 are given in the following table, as the shift of
+The chains of run 36 are given in the following table, as the shift of
 every chain through the final netlist found them.
 
 =====  ===========  =====================================  ======  ===========
@@ -463,23 +471,26 @@ Chain  Clock        Ports                                  Flops   Polarity
 7      ``reg_clk``  ``scan_in[7]``, ``scan_out[7]``        72      direct
 =====  ===========  =====================================  ======  ===========
 
-9. Figures of run 34
+9. Figures of run 36
 ====================
 
 The figures that depend on the layout are given in the following table for
-run 34, ``make signoff`` of release 2.0, with those of run 24, release 1.2.
+run 36, ``make signoff`` of release 2.0, with those of run 24, release 1.2.
 Power and IR drop rest on the SRAMs' typical, abstract models and are
 estimates, as are timing figures on paths through the SRAMs.
 
 =========================================  ===============================  ===============================  ====================
-Figure                                     Run 24 (release 1.2)             Run 34 (release 2.0)             Source
+Figure                                     Run 24 (release 1.2)             Run 36 (release 2.0)             Source
 =========================================  ===============================  ===============================  ====================
 ``rx_valid`` to ``out_valid``              22 cycles (limit 24)             22 cycles                        sign-off ``bench``
-Setup slack, functional mode, SS           +33.6 ps                         +34.7 ps                         sign-off ``slack``
-Hold slack, FF                             +9.7 ps                          +9.5 ps                          sign-off ``slack``
-Port registers from the mean, SS           27.8 ps                          49.1 ps (limit 62.5 ps)          sign-off ``clocks``
-Mean ``clk`` arrival at the registers      SS 431.3, TT 325.4, FF 264.1 ps  SS 426.7, TT 322.1, FF 261.6 ps  sign-off ``clocks``
-Largest ``clk`` latency, functional mode   SS 500.6, TT 384.2, FF 318.3 ps  SS 500.3, TT 376.4, FF 304.7 ps  clock report
+Setup slack, functional mode, SS           +33.6 ps                         +24.8 ps                         sign-off ``slack``
+Hold slack, functional mode, FF            +9.7 ps                          +9.8 ps                          sign-off ``slack``
+Setup slack, shift mode, SS                not timed behind the gates       +1,100.9 ps                      sign-off ``slack``
+Hold slack, shift mode, SS and FF          not timed behind the gates       +18.5 and +9.8 ps                sign-off ``slack``
+Port registers from the mean, SS           27.8 ps                          22.5 ps ``clk``, 49.1 ps         sign-off ``clocks``
+                                                                            ``reg_clk``
+Mean ``clk`` arrival at the registers      SS 431.3, TT 325.4, FF 264.1 ps  SS 426.4, TT 321.8, FF 261.4 ps  sign-off ``clocks``
+Largest ``clk`` latency, functional mode   SS 500.6, TT 384.2, FF 318.3 ps  SS 500.6, TT 376.6, FF 304.8 ps  clock report
 Mean ``reg_clk`` arrival at the registers  SS 125.7, TT 94.1, FF 76.1 ps    SS 108.2, TT 81.9, FF 67.2 ps    sign-off ``clocks``
 Power at full load, TT, sign-off           32.8 mW, 16.5 mW in the SRAMs    31.8 mW, 16.5 mW in the SRAMs    sign-off ``power``
 Supply current at full load                47 mA a copy at 0.70 V           45 mA a copy at 0.70 V           from the power above

@@ -802,6 +802,10 @@ The tree is built and corrected in the following order.
 9. The SDC is read again with the tree built, and timing is repaired at SS
    for setup and at FF for hold, on estimates that include every wire of
    the finished tree.
+10. In a session of its own with the shift SDC alone, hold is repaired
+    again, with 15 ps more margin from ``reg_clk`` to ``clk``, for the
+    paths from ``scan_en`` to the gates' test enables that the ECO step
+    does not see.
 
 A group is the registers of one leaf gate, those of a unit gate that
 clocks registers itself, or those of one leaf buffer where no gate is above
@@ -904,8 +908,9 @@ and the TT figure is judged on its own.
 ---------------
 
 ``scan_en`` reaches every scan flop and clock gate, about 10,900 pins.
-Both modes hold it constant, so it has no timing, but its slew is bound by
-the cells' 320 ps limit at every corner. A net of many scan enable pins is
+The functional mode holds it constant, and the shift mode times only its
+paths to the clock gates' test enables (section 9), but its slew is bound
+by the cells' 320 ps limit at every corner. A net of many scan enable pins is
 mostly wire resistance, and the FF corner, whose pins are the heaviest, is
 the worst. Left to the resizer, a leaf with 70 loads over 22 x 15 um read
 120 ps on placement estimates and 323 ps at FF after extraction (run 11),

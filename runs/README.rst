@@ -49,6 +49,9 @@ Run   Netlist                       Stage       WNS (ps)   TNS (ps)      Hold   
 32    release 2.0, clean clone      finished    +24.3 SO   0.0           +9.7 SO   0, 0 DRC   12,573       release_2_0.rst
 33    3d36a77, clean clone          finished    +35.4 SO   0.0           +9.0 SO   0, 0 DRC   12,555       release_2_0.rst
 34    7cb7dae, 33's stages          finished    +34.7 SO   0.0           +9.5 SO   0, 0 DRC   12,555       release_2_0.rst
+35    0d54958, empty build          finished    +34.7      0.0           +9.1 FF   0, 0 DRC   12,555       shift_mode.rst
+36    10fcc0a, clean clone          finished    +24.8 SO   0.0           +9.8 SO   0, 0 DRC   12,557       shift_mode.rst
+37    b87c995, 36's stages          finished    +24.8 SO   0.0           +9.8 SO   0, 0 DRC   12,557       shift_mode.rst
 ====  ============================  ==========  =========  ============  ========  =========  ===========  ===============================
 
 Run 9 is the first run with the fixed floorplan; its figures are those of
@@ -85,11 +88,18 @@ stage on estimates; its figures are those of build 4, which became the
 release tree. Run 31 routed run 29's placement with release 1.1's tree
 scripts, as a trial of routing on the smaller die. Runs 32 and 33 are
 ``make signoff`` from clean clones with empty build and home folders, and
-their WNS and hold are the sign-off command's (SO). ``pimc_layout.png``
-shows run 33's finished layout and ``pimc_v2_place.png`` run 29's
-placement (``make picture``, with ``scripts/layout_picture.py`` in KLayout
+their WNS and hold are the sign-off command's (SO). ``pimc_v2_place.png``
+shows run 29's placement (``make picture``, with ``scripts/layout_picture.py`` in KLayout
 batch mode), with the standard cells coloured by unit, the SRAMs dark and
 the keep-out hatched.
+
+Runs 35 to 37 time the scan shift mode through the clock gates. Run 35 is
+``make finish`` of release 2.0 from an empty build folder, on which the new
+shift SDC was first judged; its figures are the flow's own. Run 36 is
+``make signoff`` from a clean clone with an empty build and home folder,
+with the shift mode's hold repair in the clock tree stage, and run 37 the
+same command on run 36's build folder after the pending list changed.
+``pimc_layout.png`` shows run 36's finished layout, drawn the same way.
 
 Runs 1 and 2 were timed without wires. Run 8 is the first back-end trial, from an earlier placement with the same ABC script (94,709 cells), timed with the flow's own extraction, not by sign-off; its area is the figure after the clock tree. Run 6 also had 10,973 slew violations
 on the scan enable. Run 7 is the reference placement of the first netlist.

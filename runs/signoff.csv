@@ -34,16 +34,16 @@ pimc_eco1,wire_length_um,505709
 pimc_v2,bench_adapt_cycles,133
 pimc_v2,bench_latency_cycles,22
 pimc_v2,bench_sample_cycles,12
-pimc_v2,cell_area_um2,12555
+pimc_v2,cell_area_um2,12557.3
 pimc_v2,core_area_um2,29392.7
 pimc_v2,die_area_um2,30935.8
 pimc_v2,excepted_endpoints,276
 pimc_v2,exceptions,26
-pimc_v2,hold_slack_ns,0.009467
+pimc_v2,hold_slack_ns,0.009838
 pimc_v2,max_delays_ns,1.25
 pimc_v2,period_ns,1.25
-pimc_v2,power_mw,31.8038
-pimc_v2,setup_slack_ns,0.034659
+pimc_v2,power_mw,31.8045
+pimc_v2,setup_slack_ns,0.024757
 pimc_v2,synth_cells,80150
-pimc_v2,timed_endpoints,42914
-pimc_v2,wire_length_um,483175
+pimc_v2,timed_endpoints,43121
+pimc_v2,wire_length_um,483302
