@@ -10,7 +10,8 @@ Release 2.0 was built and judged by ``make signoff SIGNOFF_FLAGS=--record``
 at 4 threads (8 for detailed routing). Runs 32 (commit ``6d1515d``) and 33
 (``3d36a77``) started from clean clones with empty build and home folders,
 and run 34 (``7cb7dae``) from a clean clone on run 33's build folder. Run
-34 is the release run.
+34 was the release run until the scan shift mode was timed through the
+clock gates in runs 36 and 37 (``shift_mode.rst``).
 
 1. Run 32
 =========
